@@ -1,0 +1,201 @@
+Detection algorithm
+===================
+
+This chapter defines the arithmetic of Doline-JD exactly. Every stored or
+transferred quantity is an integer, and every sum of products is formed exactly
+in a wide accumulator, so the order in which the hardware adds terms never
+changes a result. Results are rounded only at the points named here. The
+reference model (``model/``) implements these definitions and is the golden
+reference for the bit-exact testbench. The shift constants are named here and
+their values live in ``rtl/jd_pkg.sv``, which the model reads.
+
+Notation
+--------
+
+All values are complex integers unless stated. For an integer ``a`` and a shift
+``s > 0``:
+
+* ``rnd(a, s) = floor((a + 2^(s-1)) / 2^s)`` (round half up, arithmetic shift),
+* ``sat16(a)`` clamps to [-32768, 32767], ``sat12(a)`` to [-2048, 2047],
+* ``q16(a, s) = sat16(rnd(a, s))``,
+* ``op(v) = floor(v / 16)`` turns a stored 16-bit value into a 12-bit MAC operand,
+* ``conj`` negates the imaginary part.
+
+The complex functions apply to the real and imaginary parts separately.
+
+Slot and codes
+--------------
+
+A slot holds 864 received chips ``e[0..863]`` (12-bit I and Q). Field 1 is
+chips 0 to 351, the midamble 352 to 495, field 2 496 to 847, and the guard 848
+to 863. Field ``f`` (1 or 2) starts at chip offset ``o_1 = 0`` or ``o_2 = 496``.
+Each field carries 22 symbols of spreading factor 16 for each of up to 16 codes.
+Symbol ``s`` of field ``f`` has the symbol index ``s + 22 (f - 1)`` at the
+output port.
+
+Code ``k`` (0 to 15) uses the effective chip sequence
+
+``b_k[q] = w_k[q] * v[q] * j^q`` for ``q = 0..15``,
+
+where ``w_k[q] = (-1)^popcount(k & q)`` is row ``k`` of the Sylvester Hadamard
+matrix, ``v[q] = 1 - 2 * SCRAMBLE[q]`` is the scrambling code of the
+descriptor, and ``j^q`` is the chip rotation. Every ``b_k[q]`` is one of
+``1, j, -1, -j``, so a product with it is a swap and negation.
+
+Code ``k`` is active when bit ``k`` of the descriptor's code mask is set, and
+uses 16QAM when bit ``k`` of the modulation mask is set, QPSK otherwise.
+
+The midamble edge chips are ``m[i] = (1 - 2 * MID_HEAD[i]) * j^i`` for
+``i = 0..14`` and ``m[129 + i] = (1 - 2 * MID_TAIL[i]) * j^(129 + i)`` for
+``i = 0..14``. Only these 30 midamble chips reach a data field through the
+16-tap channel.
+
+Taps
+----
+
+A tap set is 16 complex 16-bit values ``h[0..15]``. The MAC operand of a tap is
+``h12[l] = op(h[l])``. The combined response of active code ``k`` is
+
+``g_k[m] = sum over q of b_k[q] * h12[m - q]``, for ``m = 0..30``,
+
+with ``h12`` zero outside 0 to 15, and ``g_k = 0`` for an inactive code.
+These values are exact and are never stored.
+
+Correlation blocks
+------------------
+
+For a tap set, the diagonal block and the block below it are
+
+* ``R0[k][k'] = sum_{m=0..30} conj(g_k[m]) * g_k'[m]``,
+* ``R1[k][k'] = sum_{m=0..14} conj(g_k[m]) * g_k'[m + 16]``.
+
+They are stored as
+
+* ``D[k][k'] = q16(R0[k][k'], S_R) + (k == k' ? NOISE : 0)``, saturated to 16 bits,
+* ``B[k][k'] = q16(R1[k][k'], S_R)``,
+
+where ``NOISE`` is the descriptor's noise variance (real). For an inactive code
+``k``, row and column ``k`` of ``D`` and ``B`` are zero except
+``D[k][k] = D_ONE``, which makes its unknowns solve to zero. The response
+builder may form these sums any exact way (the hardware uses the tap
+autocorrelation and the code structure).
+
+Block-row factor
+----------------
+
+The matrix of a system with ``N`` block rows is block tridiagonal with ``D`` on
+the diagonal and ``B`` below it. Its block Cholesky factor has a diagonal block
+``L_b`` (lower triangular, with the reciprocal pivots ``p_b``) and, from block
+row 1 on, a block ``C_b`` left of it. Only two block rows are kept:
+
+* the exact first block row ``(L_0, p_0)``,
+* the converged block row ``(C, L, p)``, used for every block row from 1 on.
+
+One factor step computes a block row ``(C, L, p)`` from ``D``, ``B`` and the
+diagonal block ``(L', p')`` of the block row above it. The first block row is
+the same step with no ``C`` terms. With ``fin(a, p, SA, SP) = q16(q16(a, SA) * p, SP)``:
+
+* ``C[i][j] = fin(B[i][j] * 2^S_MF - sum_{k<j} op(C[i][k]) * conj(op(L'[j][k])), p'[j], SA_F, SP_F)`` for ``j = 0..15``,
+* ``L[i][j] = fin(D[i][j] * 2^S_MF - sum_{k=0..15} op(C[i][k]) * conj(op(C[j][k])) - sum_{k<j} op(L[i][k]) * conj(op(L[j][k])), p[j], SA_F, SP_F)`` for ``j < i``,
+* ``t_i = D[i][i] * 2^S_MF - sum_{k=0..15} |op(C[i][k])|^2 - sum_{k<i} |op(L[i][k])|^2`` (real),
+* ``p[i] = pivot(t_i)``.
+
+The pivot is the reciprocal square root
+
+``pivot(t) = min(65535, isqrt(floor(2^(2 P_PIV) / max(t, 1))))``,
+
+an unsigned 16-bit value. ``isqrt`` is the integer square root (floor).
+
+Pass 1 builds ``(L_0, p_0)`` by the first step, then three steps, each from the
+diagonal block of the one before, and keeps the third as the converged row.
+
+Edge terms and matched filter
+-----------------------------
+
+A system covers the chips ``[n0, n1)`` of field ``f``, which hold its
+symbols. The known chips around it are the pilot chips ``x_f`` (zero in pass 1)
+and the midamble edge chips. With ``xo[n] = x_f[n]`` outside ``[n0, n1)`` and
+zero inside, the received chips with the edge terms removed are
+
+``ec[n] = sat12(e[o_f + n] - rnd(sum_l h12[l] * xo[n - l], S_X))`` for ``n = n0 .. n1 + 14``.
+
+The extended pilot chips ``x_f[n]`` are defined for ``n = -15 .. 366``:
+
+* inside the field (``0 <= n < 352``), the respread pilots (pass 2) or zero (pass 1),
+* for field 1 at ``n = 352 .. 366``, ``P_MID * m[n - 352]``,
+* for field 2 at ``n = -15 .. -1``, ``P_MID * m[144 + n]``,
+* zero elsewhere.
+
+The channel matched filter and the despreader give, for each symbol ``s`` of
+the system and each code ``k``,
+
+* ``u[n] = q16(sum_{l=0..15} conj(h12[l]) * ec[n + l], S_U)`` for ``n = n0 .. n1 - 1``,
+* ``y[s][k] = q16(sum_{q=0..15} conj(b_k[q]) * u[16 s + q], S_Y)``, zero for an inactive code.
+
+Substitution
+------------
+
+For block row ``b`` of a system, with ``(L_b, p_b) = (L_0, p_0)`` for ``b = 0``
+and ``(L, p)`` otherwise, and ``C`` the converged off-diagonal block:
+
+* forward, ``z[b][i] = fin(y[b][i] * 2^S_MZ - [b > 0] sum_k op(C[i][k]) * op(z[b-1][k]) - sum_{j<i} op(L_b[i][j]) * op(z[b][j]), p_b[i], SA_Z, SP_Z)``,
+* back, ``d[b][i] = fin(z[b][i] * 2^S_MD - sum_{j>i} conj(op(L_b[j][i])) * op(d[b][j]) - [b < N-1] sum_k conj(op(C[k][i])) * op(d[b+1][k]), p_b[i], SA_D, SP_D)``.
+
+Forward substitution runs ``b`` upward and ``i`` upward, back substitution
+``b`` downward and ``i`` downward. The term with the unknown solved last is
+added last, which is what allows the five-cycle recurrence.
+
+Pass 1
+------
+
+Pass 1 uses the midamble taps. Each field is one system with
+``[n0, n1) = [0, 352)`` and 22 block rows, pilots zero (only the midamble edge
+terms are removed). Its solutions ``d1[f][s][k]`` are sliced into pilots.
+
+Slicing
+-------
+
+For the base revision, each axis ``a`` of ``d1`` becomes a pilot level:
+
+* QPSK: ``+1`` if ``a >= 0``, else ``-1``,
+* 16QAM: sign as above, magnitude 3 if ``|a| >= THR_16`` else 1.
+
+The pilot value of a level is ``P_QPSK * level`` for QPSK and ``P_16 * level``
+for 16QAM, so the pilot chips of field ``f`` are
+``x_f[16 s + q] = sum over active k of b_k[q] * pilot_k[s]``.
+Inactive codes contribute nothing.
+
+Pass 2
+------
+
+Each field is split into four segments of 6, 5, 5 and 6 symbols, starting at
+symbols 0, 6, 11 and 16. The segments are processed in the order field 1
+segments 0 to 3, then field 2 segments 0 to 3. For a segment with symbols
+``s0 .. s0 + ns - 1`` and the window ``W = [16 s0, 16 (s0 + ns))``:
+
+1. Least-squares taps. With the extended pilot chips ``x = x_f``,
+   ``G[l][l'] = sum_{n in W} conj(x[n - l]) * x[n - l']`` and
+   ``r[l] = sum_{n in W} conj(x[n - l]) * e[o_f + n]``. The change from the
+   midamble taps ``h`` solves
+   ``(q16(G, S_G) + LAMBDA I) delta = q16(r * 2^S_RV - sum_l' G[l][l'] * h12[l'], S_V)``
+   with the factor step (first block only) and the substitution above
+   (``N = 1``), where ``LAMBDA = q16(NOISE * 2^S_LN, S_LD)``, at least 1. The
+   segment taps are ``h_s[l] = sat16(h[l] + rnd(delta[l], S_DT))``. If any
+   pivot argument ``t_i`` of this factor is below ``T_FLOOR``, the segment keeps
+   the midamble taps unchanged.
+2. Correlation blocks ``D`` and ``B`` of ``h_s``.
+3. The exact first block row of the segment, and one factor step from the
+   converged diagonal block of the segment before it (for the first segment of
+   field 1, from pass 1's converged row) into the converged row of the segment.
+4. Edge terms and matched filter with ``[n0, n1) = W``, taps ``h_s`` and the
+   pilot chips of the neighbouring symbols.
+5. Forward and back substitution with ``N = ns``.
+
+The segment's ``d`` values are the output soft symbols, ``sym_re`` and
+``sym_im`` of code ``k`` and symbol ``s0 + i``. Only active codes are output.
+
+Final revision
+--------------
+
+The final revision replaces the hard pilot levels by soft ones. Its
+definitions are added to this chapter with its change.

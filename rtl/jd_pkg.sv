@@ -1,0 +1,55 @@
+// Doline-JD constants
+
+package jd_pkg;
+
+  // slot layout
+  localparam int CHIPS_PER_SLOT = 864;
+  localparam int FIELD_CHIPS = 352;
+  localparam int FIELD2_OFFSET = 496;
+  localparam int SYMBOLS_PER_FIELD = 22;
+  localparam int CODES = 16;
+  localparam int TAPS = 16;
+
+  // MAC array
+  localparam int LANES = 5;
+  localparam int ACC_WIDTH = 40;
+
+  // correlation blocks
+  localparam int S_R = 11;
+  localparam int D_ONE = 8192;
+
+  // factor step
+  localparam int S_MF = 7;
+  localparam int SA_F = 6;
+  localparam int SP_F = 12;
+  localparam int P_PIV = 22;
+
+  // matched filter and edge terms
+  localparam int S_X = 8;
+  localparam int S_U = 4;
+  localparam int S_Y = 3;
+
+  // substitution
+  localparam int S_MZ = 6;
+  localparam int SA_Z = 5;
+  localparam int SP_Z = 13;
+  localparam int S_MD = 6;
+  localparam int SA_D = 7;
+  localparam int SP_D = 11;
+
+  // pilots
+  localparam int P_QPSK = 11;
+  localparam int P_16 = 5;
+  localparam int P_MID = 64;
+  localparam int THR_16 = 5181;
+
+  // segment least squares
+  localparam int S_G = 6;
+  localparam int S_RV = 8;
+  localparam int S_V = 8;
+  localparam int S_LN = 4;
+  localparam int S_LD = 0;
+  localparam int S_DT = 3;
+  localparam int T_FLOOR = 4096;
+
+endpackage
