@@ -6,14 +6,14 @@ transferred quantity is an integer, and every sum of products is formed exactly
 in a wide accumulator, so the order in which the hardware adds terms never
 changes a result. Results are rounded only at the points named here. The
 reference model (``model/``) implements these definitions and is the golden
-reference for the bit-exact testbench. The shift constants are named here and
-their values live in ``rtl/jd_pkg.sv``, which the model reads.
+reference for the bit-exact testbench. The shift and scale constants are named
+here and their values live in ``rtl/jd_pkg.sv``, which the model reads.
 
 Notation
 --------
 
 All values are complex integers unless stated. For an integer ``a`` and a shift
-``s > 0``:
+``s >= 1``:
 
 * ``rnd(a, s) = floor((a + 2^(s-1)) / 2^s)`` (round half up, arithmetic shift),
 * ``sat16(a)`` clamps to [-32768, 32767], ``sat12(a)`` to [-2048, 2047],
@@ -21,7 +21,10 @@ All values are complex integers unless stated. For an integer ``a`` and a shift
 * ``op(v) = floor(v / 16)`` turns a stored 16-bit value into a 12-bit MAC operand,
 * ``conj`` negates the imaginary part.
 
-The complex functions apply to the real and imaginary parts separately.
+The complex functions apply to the real and imaginary parts separately. Every
+shift constant used with ``rnd`` is at least 1. Every exact sum fits the
+accumulator of ``ACC_WIDTH`` bits, and the model stops with an error if one
+does not.
 
 Slot and codes
 --------------
@@ -50,6 +53,52 @@ The midamble edge chips are ``m[i] = (1 - 2 * MID_HEAD[i]) * j^i`` for
 ``i = 0..14``. Only these 30 midamble chips reach a data field through the
 16-tap channel.
 
+Signal scale
+------------
+
+The arithmetic assumes one scale for chips, taps and symbols, and the upstream
+estimator and the front end must deliver it. A transmitted symbol of code ``k``
+is counted in pilot units, in which a QPSK symbol has ``P_QPSK`` per axis, a
+16QAM symbol ``P_16`` or ``3 P_16`` per axis, and a midamble chip ``P_MID``.
+The transmitted chip ``x[n]`` is the sum over active codes of ``b_k[q]`` times
+the symbol. The received chips and the taps then satisfy
+
+``e[n] = 2^(-S_X) * sum_l h12[l] * x[n - l] + noise``,
+
+with ``h12`` the 12-bit taps defined below. The descriptor's ``NOISE`` is the
+variance ``sigma^2`` of that complex noise at the scale of the correlation
+blocks, ``NOISE = sigma^2 * 2^(2 S_X - S_R) / E_s``, where
+``E_s = 2 P_QPSK^2`` is the symbol energy. With these constants, a tap set of
+energy ``sum |h12|^2 = 2^19`` puts 16 codes at about 250 per axis of ``e``,
+and gives diagonal correlation values near 8192.
+
+The output symbols are ``2^6`` times the transmitted symbol in pilot units, so
+a QPSK symbol comes out near ``64 P_QPSK`` per axis. The table gives the scale
+of every stored quantity, where ``F`` is the exact Cholesky factor of the
+correlation matrix in the units of ``D``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Stored value
+     - Constraint on the constants
+   * - ``C``, ``L``
+     - ``2^7 F``
+     - ``S_MF = 6``
+   * - Pivot ``p``
+     - ``2^P_PIV / sqrt(t)``
+     - ``SA_F + SP_F = SA_Z + SP_Z = SA_D + SP_D = P_PIV - 4``
+   * - ``z``
+     - ``2^(S_MZ + 1) F^-1 y``
+     -
+   * - ``d``
+     - ``2^(S_MZ + S_MD + 2) D^-1 y``
+     - output ``2^6`` pilot units needs ``S_MZ + S_MD + S_R = S_X + S_U + S_Y + 4``
+   * - ``delta``
+     - ``2^(S_MZ + S_MD + 2 + S_G - S_V - S_X)`` times the tap change in ``h12`` units
+     - ``rnd(delta, S_DT)`` in 16-bit tap units needs ``S_MZ + S_MD + S_G = S_V + S_X + S_DT + 2``
+
 Taps
 ----
 
@@ -71,14 +120,15 @@ For a tap set, the diagonal block and the block below it are
 
 They are stored as
 
-* ``D[k][k'] = q16(R0[k][k'], S_R) + (k == k' ? NOISE : 0)``, saturated to 16 bits,
+* ``D[k][k'] = sat16(q16(R0[k][k'], S_R) + (k == k' ? NOISE : 0))``,
 * ``B[k][k'] = q16(R1[k][k'], S_R)``,
 
 where ``NOISE`` is the descriptor's noise variance (real). For an inactive code
 ``k``, row and column ``k`` of ``D`` and ``B`` are zero except
-``D[k][k] = D_ONE``, which makes its unknowns solve to zero. The response
-builder may form these sums any exact way (the hardware uses the tap
-autocorrelation and the code structure).
+``D[k][k] = D_ONE``, which makes its unknowns solve to zero. Only the diagonal
+and the lower triangle of ``D`` are used. The response builder may form these
+sums any exact way (the hardware uses the tap autocorrelation and the code
+structure).
 
 Block-row factor
 ----------------
@@ -89,13 +139,14 @@ the diagonal and ``B`` below it. Its block Cholesky factor has a diagonal block
 row 1 on, a block ``C_b`` left of it. Only two block rows are kept:
 
 * the exact first block row ``(L_0, p_0)``,
-* the converged block row ``(C, L, p)``, used for every block row from 1 on.
+* a later block row ``(C, L, p)``, used for every block row from 1 on.
 
 One factor step computes a block row ``(C, L, p)`` from ``D``, ``B`` and the
 diagonal block ``(L', p')`` of the block row above it. The first block row is
-the same step with no ``C`` terms. With ``fin(a, p, SA, SP) = q16(q16(a, SA) * p, SP)``:
+the same step with no ``C`` terms. With ``fin(a, p, SA, SP) = q16(q16(a, SA) * p, SP)``
+and ``p`` the unsigned pivot, for each row ``i = 0..15`` in order:
 
-* ``C[i][j] = fin(B[i][j] * 2^S_MF - sum_{k<j} op(C[i][k]) * conj(op(L'[j][k])), p'[j], SA_F, SP_F)`` for ``j = 0..15``,
+* ``C[i][j] = fin(B[i][j] * 2^S_MF - sum_{k<j} op(C[i][k]) * conj(op(L'[j][k])), p'[j], SA_F, SP_F)`` for ``j = 0..15`` in order,
 * ``L[i][j] = fin(D[i][j] * 2^S_MF - sum_{k=0..15} op(C[i][k]) * conj(op(C[j][k])) - sum_{k<j} op(L[i][k]) * conj(op(L[j][k])), p[j], SA_F, SP_F)`` for ``j < i``,
 * ``t_i = D[i][i] * 2^S_MF - sum_{k=0..15} |op(C[i][k])|^2 - sum_{k<i} |op(L[i][k])|^2`` (real),
 * ``p[i] = pivot(t_i)``.
@@ -106,8 +157,16 @@ The pivot is the reciprocal square root
 
 an unsigned 16-bit value. ``isqrt`` is the integer square root (floor).
 
-Pass 1 builds ``(L_0, p_0)`` by the first step, then three steps, each from the
-diagonal block of the one before, and keeps the third as the converged row.
+Pass 1 builds ``(L_0, p_0)`` by the first step, then ``P1_STEPS`` steps, each
+from the diagonal block of the one before, and keeps the last as the row for
+block rows 1 to 21. Two steps give a slightly better result than three,
+because the kept row then differs less from the exact second block row, which
+is where the approximation meets the exact first block. A pass-2 segment builds its own ``(L_0, p_0)`` and one step from it,
+which is its exact second block row, and uses that for block rows 1 to
+``ns - 1``. Note that the first step of the segment starts from the segment's
+own first block and not from the segment before it. A warm start from the
+previous segment's row is wrong by the change of the channel between the two
+segments, and it costs more than 10 dB of SINR at 120 and 350 km/h.
 
 Edge terms and matched filter
 -----------------------------
@@ -130,20 +189,24 @@ The channel matched filter and the despreader give, for each symbol ``s`` of
 the system and each code ``k``,
 
 * ``u[n] = q16(sum_{l=0..15} conj(h12[l]) * ec[n + l], S_U)`` for ``n = n0 .. n1 - 1``,
-* ``y[s][k] = q16(sum_{q=0..15} conj(b_k[q]) * u[16 s + q], S_Y)``, zero for an inactive code.
+* ``y[s][k] = q16(sum_{q=0..15} conj(b_k[q]) * u[n0 + 16 s + q], S_Y)``, zero for an inactive code.
+
+The despreader uses the full 16-bit ``u``. It needs no multiplier, because
+``b_k[q]`` is a unit.
 
 Substitution
 ------------
 
 For block row ``b`` of a system, with ``(L_b, p_b) = (L_0, p_0)`` for ``b = 0``
-and ``(L, p)`` otherwise, and ``C`` the converged off-diagonal block:
+and ``(L, p)`` otherwise, and ``C`` the off-diagonal block of the kept row:
 
 * forward, ``z[b][i] = fin(y[b][i] * 2^S_MZ - [b > 0] sum_k op(C[i][k]) * op(z[b-1][k]) - sum_{j<i} op(L_b[i][j]) * op(z[b][j]), p_b[i], SA_Z, SP_Z)``,
 * back, ``d[b][i] = fin(z[b][i] * 2^S_MD - sum_{j>i} conj(op(L_b[j][i])) * op(d[b][j]) - [b < N-1] sum_k conj(op(C[k][i])) * op(d[b+1][k]), p_b[i], SA_D, SP_D)``.
 
 Forward substitution runs ``b`` upward and ``i`` upward, back substitution
 ``b`` downward and ``i`` downward. The term with the unknown solved last is
-added last, which is what allows the five-cycle recurrence.
+added last, which is what allows the five-cycle recurrence. Because the sums
+are exact, the order of the other terms is free.
 
 Pass 1
 ------
@@ -160,10 +223,12 @@ For the base revision, each axis ``a`` of ``d1`` becomes a pilot level:
 * QPSK: ``+1`` if ``a >= 0``, else ``-1``,
 * 16QAM: sign as above, magnitude 3 if ``|a| >= THR_16`` else 1.
 
-The pilot value of a level is ``P_QPSK * level`` for QPSK and ``P_16 * level``
-for 16QAM, so the pilot chips of field ``f`` are
+``THR_16 = 2 P_16 * 2^6``, the midpoint between the 16QAM levels at the output
+scale. The pilot value of a level is ``P_QPSK * level`` for QPSK and
+``P_16 * level`` for 16QAM, so the pilot chips of field ``f`` are
 ``x_f[16 s + q] = sum over active k of b_k[q] * pilot_k[s]``.
-Inactive codes contribute nothing.
+Inactive codes contribute nothing. Every pilot chip fits 12 bits, because
+``16 * 3 * P_16 < 2048``.
 
 Pass 2
 ------
@@ -171,28 +236,39 @@ Pass 2
 Each field is split into four segments of 6, 5, 5 and 6 symbols, starting at
 symbols 0, 6, 11 and 16. The segments are processed in the order field 1
 segments 0 to 3, then field 2 segments 0 to 3. For a segment with symbols
-``s0 .. s0 + ns - 1`` and the window ``W = [16 s0, 16 (s0 + ns))``:
+``s0 .. s0 + ns - 1`` and the window ``W = [16 s0, 16 (s0 + ns))``, with
+``x = x_f`` the extended pilot chips of the whole field:
 
-1. Least-squares taps. With the extended pilot chips ``x = x_f``,
+1. Residual. ``res[n] = sat12(e[o_f + n] - rnd(sum_l h12[l] * x[n - l], S_X))``
+   for ``n`` in ``W``, with ``h12`` from the midamble taps ``h``. This is the
+   edge-term removal of the matched filter with the pilots inside the window
+   kept.
+2. Normal equations.
    ``G[l][l'] = sum_{n in W} conj(x[n - l]) * x[n - l']`` and
-   ``r[l] = sum_{n in W} conj(x[n - l]) * e[o_f + n]``. The change from the
-   midamble taps ``h`` solves
-   ``(q16(G, S_G) + LAMBDA I) delta = q16(r * 2^S_RV - sum_l' G[l][l'] * h12[l'], S_V)``
-   with the factor step (first block only) and the substitution above
-   (``N = 1``), where ``LAMBDA = q16(NOISE * 2^S_LN, S_LD)``, at least 1. The
-   segment taps are ``h_s[l] = sat16(h[l] + rnd(delta[l], S_DT))``. If any
-   pivot argument ``t_i`` of this factor is below ``T_FLOOR``, the segment keeps
-   the midamble taps unchanged.
-2. Correlation blocks ``D`` and ``B`` of ``h_s``.
-3. The exact first block row of the segment, and one factor step from the
-   converged diagonal block of the segment before it (for the first segment of
-   field 1, from pass 1's converged row) into the converged row of the segment.
-4. Edge terms and matched filter with ``[n0, n1) = W``, taps ``h_s`` and the
+   ``r[l] = sum_{n in W} conj(x[n - l]) * res[n]``, both exact.
+3. Loaded system.
+   ``A[l][l'] = sat16(q16(G[l][l'], S_G) + (l == l' ? LAMBDA : 0))`` and
+   ``v[l] = q16(r[l], S_V)``, where
+   ``LAMBDA = max(1, rnd(NOISE * 2^S_LN, S_LD))``.
+4. Tap change. The first factor step of ``A`` (``D = A``, no ``C``) gives
+   ``(L, p)`` and the pivot arguments ``t_i``. If any ``t_i`` is below
+   ``T_FLOOR``, the segment keeps the midamble taps, ``h_s = h``. Otherwise the
+   substitution with ``N = 1`` and ``y = v`` gives ``delta``, and the segment
+   taps are ``h_s[l] = sat16(h[l] + rnd(delta[l], S_DT))``.
+5. Correlation blocks ``D`` and ``B`` of ``h_s``.
+6. The exact first block row of the segment, and one factor step from it.
+7. Edge terms and matched filter with ``[n0, n1) = W``, taps ``h_s`` and the
    pilot chips of the neighbouring symbols.
-5. Forward and back substitution with ``N = ns``.
+8. Forward and back substitution with ``N = ns``.
 
 The segment's ``d`` values are the output soft symbols, ``sym_re`` and
 ``sym_im`` of code ``k`` and symbol ``s0 + i``. Only active codes are output.
+
+The floor catches a segment whose pilots do not excite every tap, for example
+one code whose effective sequence sums to zero, sent with the same symbol over
+the whole window. ``G`` is then singular, the loading alone is too small at a
+high SNR, and the rounding of ``G`` can make a pivot argument negative. The
+test case ``ls_singular`` covers it.
 
 Final revision
 --------------

@@ -1,0 +1,39 @@
+# Doline-JD build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/doline_jd.toml
+THREADS ?= 8
+
+.PHONY: help test ci model cases bench signoff-ci signoff signoff-early views clean
+
+help:
+	@echo "make test       CI: lock, design and bench sign-off checks, flow to global placement, early checks"
+	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make bench      run every bench run on the RTL with Verilator"
+	@echo "make place      synthesis, floorplan, grid, scan and placement"
+	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks"
+
+# reference model and test cases
+model:
+	$(PYTHON) model/report.py --out build/model
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# bench on the RTL
+bench:
+	scripts/run_bench.sh
+
+include model/Makefile.inc
+
+# continuous integration
+test: ci
+
+ci: signoff-ci ci-flow
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+
+include flow/flow.mk

@@ -1,0 +1,259 @@
+Doline-JD specification
+=======================
+
+Doline-JD is the joint detector of a TD-SCDMA handset modem. For each downlink
+slot it takes the 864 received chips and the 16 channel taps of the upstream
+midamble estimator, equalizes up to 16 codes of spreading factor 16 by minimum
+mean-square-error block linear equalization, and then tracks the channel
+through the slot. The first-pass decisions become virtual pilots, the taps of
+four segments per data field are estimated again by least squares, and each
+segment is detected again with its own taps. The soft symbols of the second
+pass leave on the east edge for the demapper.
+
+The block is one flat level, ``doline_jd``, in IHP SG13G2 at 120 MHz, with nine
+of the kit's SRAMs. Two revisions share one outline and one pinout. The base
+revision uses hard-decision pilots. The final revision uses soft pilots and is
+built from the base by a change under ``eco/``.
+
+The other chapters are the interface (ports, protocols, registers, resets and
+fixed latencies), the detection algorithm (the exact arithmetic), the cycle
+schedule, and the integration notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Logic
+   * - ``core_clk``
+     - 120 MHz
+     - 8.33333
+     - All processing, the tap port and the symbol port
+   * - ``fe_clk``
+     - 30.72 MHz
+     - 32.55208
+     - Sample ingest and the write side of the burst buffer
+   * - ``bus_clk``
+     - 61.44 MHz
+     - 16.27604
+     - Control and status registers
+
+The clocks are mutually asynchronous. The timing modes are ``func`` (normal
+operation) and ``shift`` (scan shift at 25 MHz on all three clock ports, with
+``scan_en`` and ``scan_mode`` held at 1). Capture is not a separate sign-off
+mode.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Sample ingest
+     - ``jd_ingest``
+     - fe_clk
+     - Counts chips from the slot mark, checks the field marks, writes each
+       slot into a free bank pair, and sends one event per slot to the core.
+   * - Control registers
+     - ``jd_regs``
+     - bus_clk
+     - Register file, descriptor commit, status and counters.
+   * - Core port
+     - ``jd_core_port``
+     - core_clk
+     - Core ends of the crossings, and the status counters.
+   * - Tap input
+     - ``jd_tap_input``
+     - core_clk
+     - The tap port and the register that holds one tap set.
+   * - Pass sequencer
+     - ``jd_sequencer``
+     - core_clk
+     - Pairs slots with descriptors and tap sets, runs the jobs of both
+       passes, owns the memory ports and the lane allocation.
+   * - Response builder
+     - ``jd_response``
+     - core_clk
+     - Correlation blocks of a tap set from the tap autocorrelation and the
+       code structure, and the despreading of matched-filter chips.
+   * - Complex MAC array
+     - ``jd_mac_array``, ``jd_mac_lane``
+     - core_clk
+     - Five lanes of 12-bit by 12-bit complex multiply with a 40-bit
+       accumulator. Operand A comes from the broadcast bus or either factor
+       read bus, operand B from lane-local registers.
+   * - Pivot unit
+     - ``jd_pivot``
+     - core_clk
+     - Reciprocal square root of each pivot.
+   * - Slicer and remodulator
+     - ``jd_slicer``, ``jd_remod``
+     - core_clk
+     - Pilots from the pass-1 solutions, and the respread pilot chips.
+   * - Symbol output
+     - ``jd_output``
+     - core_clk
+     - Reads solved symbols from the solution memory after each segment and
+       drives the symbol port.
+
+Wrappers hold every cell that is not plain logic: ``jd_sram_*`` around each
+macro, ``jd_clock_gate`` around ``sg13g2_slgcp_1``, ``jd_sync`` for
+synchronizers and ``jd_reset_sync`` for reset release.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_burst0`` to ``u_burst3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Two slots, two banks each (even and odd chips), 432 words a bank, 12-bit I and Q a word
+   * - ``u_core/u_mfsol``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Word ``16 s + k`` holds unknown ``(s, k)`` of field 1 and of field 2: matched-filter output, then forward, then back solution (352 words)
+   * - ``u_core/u_factor0``, ``u_core/u_factor1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - One converged block row (256 words of ``C``, 120 of ``L``) and the exact first diagonal block (120 words), 496 words
+   * - ``u_core/u_taps``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Midamble tap set and eight segment tap sets, 144 words
+   * - ``u_core/u_pilots``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Pilots of both fields, one symbol of all 16 codes a word (44 words, base)
+
+Every macro input comes from a register in its wrapper, and the read data is
+captured by a register at the macro pins with no logic between, because the
+512-word macros need about 6.6 ns from clock to data at the slow corner. The
+read data of a request is available three cycles later. The delay inputs are
+tied to 1, the BIST ports are inactive, and the macro enable is low whenever a
+macro is not accessed.
+
+Main sizes and margins
+----------------------
+
+The burst buffer holds two slots, so one slot can be written while the other
+is detected. A slot of 864 chips in two banks is 432 words of a 512-word macro.
+
+One block row of the factor has ``16 x 16 = 256`` entries of ``C`` and
+``16 x 15 / 2 = 120`` strictly lower entries of ``L``. With the exact first
+diagonal block (another 120) a factor macro holds 496 of its 512 words. The
+pivots are 16-bit real values, 32 a factor, and sit in a register file beside
+the pivot unit.
+
+The SRAM read path is about 6.6 ns from clock to data at the slow corner. With
+5% late derate on the macro (6.93 ns), 0.25 ns of setup uncertainty and the
+capture flop's setup time, it fits the 8.33 ns period only if the data goes
+straight into a register at the macro pins. The clock of each macro and of its
+capture register must therefore come from the same branch of the tree.
+
+A slot lasts 675 us, which is 81,000 core cycles. The locked processing limit
+is 63,000 cycles a slot, and the latency limit is 78,000 cycles from the last
+chip to the last symbol, which leaves 3,000 cycles of the slot for the start of
+the next one. The chapter Cycle schedule gives the cycles of each step at five
+and six lanes.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - fe_clk chips
+     - core_clk
+     - Through the two-port macros. The core reads a bank pair only after the slot event.
+   * - fe_clk slot event toggle, with held flags (dropped, overrun, framing, pair)
+     - core_clk
+     - Two-flop synchronizer for the toggle, the flags qualified by it
+   * - core_clk bank release toggles
+     - fe_clk
+     - Two-flop synchronizers
+   * - bus_clk descriptor
+     - core_clk
+     - Held registers, qualified by a synchronized commit toggle
+   * - core_clk descriptor-taken toggle
+     - bus_clk
+     - Two-flop synchronizer
+   * - core_clk status and counters
+     - bus_clk
+     - Held registers, qualified by a synchronized update toggle
+   * - bus_clk ``CTRL.ENABLE``
+     - core_clk, fe_clk
+     - Two-flop synchronizers of a level
+   * - each reset port
+     - every domain
+     - Asynchronous assertion, two-flop synchronized release
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+8.333 ns with ``set_false_path -hold``. No clock group or blanket false path is
+used. No scan chain ends on a synchronizer's first stage.
+
+Clock gating and idle power
+---------------------------
+
+Idle power is the standard-cell power with no slot assigned, clock tree
+included. It must be at most 15% of the power at sustained full load in both
+revisions. The core clock is therefore gated near its root: each processing
+unit has its own ``jd_clock_gate``, enabled by the sequencer only while the
+unit has a job. The always-on part of the core domain is the start logic, the
+crossing ends, the tap register and the reset synchronizer. The test enable of
+every gate is ``scan_en``.
+
+The full-load workload feeds one slot every 81,000 core cycles. The idle
+workload runs the same clocks with no slot assigned. The ratio is measured on
+the routed netlist with extracted parasitics.
+
+Test
+----
+
+Every flop is a scan flop. There are eight chains, balanced within each clock
+domain: six on ``core_clk``, one on ``fe_clk`` and one on ``bus_clk``, so no
+chain mixes clocks. ``scan_mode`` bypasses the reset synchronizers so that the
+tester controls the resets. A scan shift simulation flushes every chain.
+
+Floorplan and power
+-------------------
+
+The die is a rectangle with an aspect ratio of 3:2, long side east-west.
+Utilization is the standard-cell area of the synthesized and scan-replaced
+netlist divided by the core area less the macro area. The outline is set so
+that the final revision starts at 54%, which brings the base near 50%.
+
+The floorplan follows the data flow from west to east. The four burst buffers
+sit at the west end in two pairs, each pair facing a shared channel of about
+100 um, next to the sample pins and the ingest. The MAC array, pivot unit,
+response builder and sequencer sit in the middle band, with the two factor
+macros and the taps macro on the north and south edges closest to them. The
+solution and pilot macros sit toward the east, near the slicer, the
+remodulator and the output stage. Every macro's pins face the logic. The
+channels between macros are at least 40 um wide or hold a soft blockage. The
+bus pins and ``core_clk`` enter through a gap in the north macro row.
+
+Signals route on Metal1 to Metal5. The power grid is Metal1 rails, Metal5
+horizontal straps that also cross each macro's Metal4 supply pins, and
+TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left
+to the modem. The static IR-drop limit is 3% per rail, with the feed points
+where the modem's TopMetal2 grid crosses the TopMetal1 straps.
+
+Verification
+------------
+
+The reference model implements the chapter Detection algorithm bit for bit. It
+generates the test cases in ``tests/cases`` and reports the detection quality
+against an exact floating-point equalizer. The self-checking top-level
+testbench is written from this specification and compares every symbol with
+the model's. The chapter Verification lists its runs.
