@@ -273,5 +273,214 @@ test case ``ls_singular`` covers it.
 Final revision
 --------------
 
-The final revision replaces the hard pilot levels by soft ones. Its
-definitions are added to this chapter with its change.
+The final revision replaces the hard pilot levels of pass 1 by soft pilots,
+which approximate the conditional mean of each transmitted level given its
+pass-1 solution. The confidence of each code comes from its own pass-1
+residual. Everything else is as in the base revision. The soft pilots replace
+``P_QPSK * level`` and ``P_16 * level`` at the same scale, so the pilot chips
+are ``x_f[16 s + q] = sum over active k of b_k[q] * pilot_k[s]`` as before and
+still fit 12 bits.
+
+Noise sums
+~~~~~~~~~~
+
+For each active code ``k``, every axis ``a`` of every pass-1 solution
+``d1[f][s][k]`` gives the 12-bit value ``alpha = op(a)`` and the level
+``level`` of the base slicer (section Slicing). Its distance to that level is
+
+``err = alpha - 4 P level``,
+
+where ``P`` is ``P_QPSK`` for a QPSK code and ``P_16`` for a 16QAM code, so
+``4 P`` is the level at the scale of ``op(d1)``. The value ``err`` fits 12 bits.
+The noise sum of the code is the exact sum over both fields, all 22 symbols and
+both axes,
+
+``V_k = sum_{f, s} (err_re^2 + err_im^2)``,
+
+which is below ``2^29``. The sum can be formed while the pass-1 back
+substitution produces the solutions, but it is complete only when both fields
+are solved, so the soft pilots are formed in a separate pass after it.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal of ``V_k`` is taken by a leading-one shift and a 16-entry
+table, with no division:
+
+* ``V = max(V_k, SOFT_V_MIN)``,
+* ``E = floor(log2(V))``, the position of the leading one,
+* ``i = floor(V / 2^(E - 4)) mod 16``, the four bits below it,
+* ``R_k = SOFT_RECIP_i`` and ``sh_k = E - SOFT_E0``.
+
+``SOFT_RECIP_i = 128 round(512 / (33 + 2 i))``, so ``R_k`` is near
+``2^(11 + E) / V`` and is a multiple of 128 from 1024 to 2048. It has at most
+five significant bits, so its product with an axis value takes a few additions.
+Because ``SOFT_V_MIN = 2^SOFT_E0``, the shift ``sh_k`` is never negative. The
+pivot unit is not used.
+
+Tables
+~~~~~~
+
+Two piecewise-linear tables ``T_QPSK`` and ``T_16`` of eight segments each
+take an input ``0 <= x <= SOFT_X_MAX``. With ``m`` the modulation and ``j`` the
+largest index in 0 to 7 with ``x >= SOFT_m_Xj``,
+
+``T_m(x) = SOFT_m_Yj + floor(SOFT_m_Mj * (x - SOFT_m_Xj) / 2^SOFT_S_T)``.
+
+``SOFT_m_X0`` is 0 and ``SOFT_m_M7`` is 0, so each table is flat at its peak
+(``P_QPSK`` or ``P_16``) from its last breakpoint on. The breakpoints, values
+and slopes are constants of the RTL package. They approximate
+``P tanh(x / X_m)`` with ``X_m = 2^(SOFT_E0 + 11) / (4 P * 88 * 4)`` to within
+2 pilot units, about 66.9 for QPSK and 148.9 for 16QAM.
+
+Soft pilot of one axis
+~~~~~~~~~~~~~~~~~~~~~~
+
+For the axis value ``alpha`` of code ``k``:
+
+* ``prod = |alpha| * R_k``, exact and unsigned (at most ``2^22``),
+* ``x = min(floor(prod / 2^sh_k), SOFT_X_MAX)``,
+* QPSK: ``mag = T_QPSK(x)``,
+* 16QAM: ``outer = floor((prod - 8 P_16 R_k) / 2^sh_k)``, which may be
+  negative, and
+  ``mag = T_16(x) + P_16 + sgn(outer) * T_16(min(|outer|, SOFT_X_MAX))``,
+  with ``sgn(outer) = -1`` for ``outer < 0`` and ``+1`` otherwise,
+* ``pilot = mag`` if ``alpha >= 0``, else ``-mag``.
+
+Inactive codes have zero pilots. A QPSK pilot lies in
+``[-P_QPSK, P_QPSK]`` and a 16QAM pilot in ``[-3 P_16, 3 P_16]``. The floors
+at the shifts and in the table are the only rounding points.
+
+Note that ``x`` is about ``|alpha| 2^23 / V_k``. For QPSK, the conditional mean
+of the level under Gaussian noise of the measured variance ``V_k / 88`` is
+``P tanh(4 P |alpha| 88 / V_k)``, and the table uses four times that argument.
+Of the factors 1, 2, 4 and 8, the factor of 4 gave the fewest pass-2 bit
+errors in the model, over 24 slots of 16 codes at 20 dB, both at 120 and at
+350 km/h. A larger factor moves the pilots towards the hard levels.
+
+For 16QAM the pilot is the sum of two binary means, the inner one across zero
+and the outer one across ``2 * 4 P_16`` (the threshold ``THR_16`` at the scale
+of ``op``). At the levels 1 and 3 the two terms give ``P_16`` and ``3 P_16``.
+
+Pilot memory words
+~~~~~~~~~~~~~~~~~~
+
+The final revision stores three pilots in each 64-bit word of ``u_pilots``.
+Pilot ``j = 16 s + k`` of field ``f`` (symbol ``s``, code ``k``) is placed in
+word ``SOFT_FIELD_WORDS * f + floor(j / 3)`` at slot ``m = j mod 3``, so
+consecutive codes of one symbol share a word and the remodulator reads six
+words for the 16 pilots of a symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the word
+     - Content
+   * - ``20 m + 9`` to ``20 m``
+     - real part of the pilot in slot ``m``, 10-bit two's complement
+   * - ``20 m + 19`` to ``20 m + 10``
+     - imaginary part of the pilot in slot ``m``
+   * - 63 to 60
+     - zero
+
+Words 0 to 117 hold field 1 and words 118 to 235 field 2. Slots 1 and 2 of
+words 117 and 235 are zero. Words ``SOFT_NOISE_BASE + k`` (240 to 255) hold
+the noise sum ``V_k`` in bits 28 to 0 while it is formed. The first block row
+of the back substitution writes it and the later rows add to it.
+
+Soft slicing pass
+~~~~~~~~~~~~~~~~~
+
+After the pass-1 back substitution, the pass reads the 16 noise words and forms
+``R_k`` and ``sh_k`` for every code. It then reads the words of ``u_mfsol`` in
+address order, one a cycle. Each word holds the solutions ``(s, k)`` of both
+fields, so four axes are sliced each cycle, and the pilot words of both fields
+fill at the same rate (two writes for every three reads). At the model's
+latencies (three cycles for a macro read, one for the reciprocal and three for
+the soft slicer) the pass takes 379 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Use
+   * - ``SOFT_V_MIN``
+     - 4096
+     - floor of the noise sum, ``2^SOFT_E0``
+   * - ``SOFT_E0``
+     - 12
+     - shift reference of the reciprocal
+   * - ``SOFT_S_T``
+     - 8
+     - fraction bits of the table slopes
+   * - ``SOFT_X_MAX``
+     - 1023
+     - saturation of the table input
+   * - ``SOFT_PILOT_BITS``
+     - 10
+     - bits per axis of a stored pilot
+   * - ``SOFT_FIELD_WORDS``
+     - 118
+     - pilot words per field
+   * - ``SOFT_NOISE_BASE``
+     - 240
+     - first noise word
+   * - ``SOFT_RECIP_0`` to ``SOFT_RECIP_15``
+     - 2048 to 1024
+     - reciprocal mantissas
+   * - ``SOFT_QPSK_X0`` to ``_M7``, ``SOFT_16_X0`` to ``_M7``
+     - see the package
+     - breakpoints ``X``, values ``Y`` and slopes ``M`` of the tables
+
+Quality
+~~~~~~~
+
+The table gives the bit error rates of the model over 24 slots at 20 dB chip
+SNR and 2 GHz, with 16 codes of mixed QPSK and 16QAM
+(``make model-final``). The last column is pass 2 with the transmitted symbols
+as pilots, which bounds what any pilot rule can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Speed
+     - Modulation
+     - Pass 1
+     - Pass 2, base
+     - Pass 2, final
+     - True pilots
+   * - 120 km/h
+     - QPSK
+     - 0.0148
+     - 0.0114
+     - 0.0111
+     - 0.0008
+   * - 120 km/h
+     - 16QAM
+     - 0.0712
+     - 0.0549
+     - 0.0542
+     - 0.0177
+   * - 350 km/h
+     - QPSK
+     - 0.1438
+     - 0.1253
+     - 0.1247
+     - 0.0025
+   * - 350 km/h
+     - 16QAM
+     - 0.2495
+     - 0.2135
+     - 0.2126
+     - 0.0264
+
+In this load the soft pilots gain 0.2 dB of output SINR at 120 km/h and
+0.4 dB at 350 km/h, but they lower the bit error rate by at most 3% of its
+value. With 8 QPSK codes at 350 km/h, the same
+report shows a rise of about 1%. Note that at 350 km/h the errors of the
+pass-1 decisions, not their rounding to hard levels, limit pass 2.
+
+``model/soft_table.py`` derives the reciprocal and table constants, and
+``soft_table.py --check`` compares the package with that derivation and
+bounds the table error.

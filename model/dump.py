@@ -5,6 +5,8 @@ import shutil
 
 import numpy as np
 
+import jd_model
+
 
 def word(value, bits):
     return int(value) & ((1 << bits) - 1)
@@ -67,6 +69,13 @@ def dump_slot(folder, e, h, descriptor, trace):
     for field, result in enumerate(trace["pilots"]):
         write(folder, f"pilots_f{field + 1}.hex", complex_lines(result["pilots"], 16))
         write(folder, f"pilot_chips_f{field + 1}.hex", complex_lines(result["chips"], 12))
+
+    # Soft pilots of the final revision
+    if "soft" in trace:
+        soft = trace["soft"]
+        write(folder, "soft_noise.hex", real_lines(soft["noise"], 32))
+        write(folder, "soft_weights.hex", [f"{shift:02x}{reciprocal:04x}" for reciprocal, shift in soft["weights"]])
+        write(folder, "soft_pilot_words.hex", [f"{value:016x}" for value in jd_model.pilot_words(soft["pilots"])])
 
     # Pass 2 segments, numbered 0 to 7 in processing order
     for number, segment in enumerate(trace["segments"]):

@@ -12,6 +12,7 @@ SEGMENT_START = (0, 6, 11, 16)
 SEGMENT_LENGTH = (6, 5, 5, 6)
 CODES = K["CODES"]
 TAPS = K["TAPS"]
+REVISIONS = ("base", "final")
 
 
 class AccumulatorOverflow(ArithmeticError):
@@ -409,6 +410,90 @@ def respread(pilots, codes):
     return x_re, x_im
 
 
+# Soft pilots of the final revision
+
+def noise_sums(d1, modulation_mask, code_mask):
+    """V_k, the squared distance of both fields' solutions to their hard levels."""
+    sums = np.zeros(CODES, dtype=np.int64)
+    for field in range(2):
+        levels = slice_levels(d1[field], modulation_mask, code_mask)
+        for k in range(CODES):
+            if not (code_mask >> k) & 1:
+                continue
+            unit = 4 * (K["P_16"] if (modulation_mask >> k) & 1 else K["P_QPSK"])
+            for axis in range(2):
+                error = op(d1[field][axis][:, k]) - unit * levels[axis][:, k]
+                sums[k] += int(np.dot(error, error))
+    check_acc(sums)
+    return sums
+
+
+def soft_reciprocal(noise):
+    """Mantissa reciprocal and shift of one code's noise sum."""
+    value = max(int(noise), K["SOFT_V_MIN"])
+    exponent = value.bit_length() - 1
+    index = (value >> (exponent - 4)) & 15
+    return K[f"SOFT_RECIP_{index}"], exponent - K["SOFT_E0"]
+
+
+def soft_table(x, modulation):
+    """Piecewise-linear table at input 0 <= x <= SOFT_X_MAX."""
+    segment = 0
+    for j in range(1, 8):
+        if x >= K[f"SOFT_{modulation}_X{j}"]:
+            segment = j
+    offset = x - K[f"SOFT_{modulation}_X{segment}"]
+    slope = K[f"SOFT_{modulation}_M{segment}"]
+    return K[f"SOFT_{modulation}_Y{segment}"] + ((slope * offset) >> K["SOFT_S_T"])
+
+
+def soft_axis(value, reciprocal, shift, large_constellation):
+    """Soft pilot of one axis of a pass-1 solution, in pilot units."""
+    alpha = int(value) >> 4
+    product = abs(alpha) * reciprocal
+    x = min(product >> shift, K["SOFT_X_MAX"])
+    if large_constellation:
+        outer = (product - 2 * 4 * K["P_16"] * reciprocal) >> shift
+        outer_value = soft_table(min(abs(outer), K["SOFT_X_MAX"]), "16")
+        magnitude = soft_table(x, "16") + K["P_16"] + (outer_value if outer >= 0 else -outer_value)
+    else:
+        magnitude = soft_table(x, "QPSK")
+    return magnitude if alpha >= 0 else -magnitude
+
+
+def soft_pilots(d1, modulation_mask, code_mask):
+    noise = noise_sums(d1, modulation_mask, code_mask)
+    weights = [soft_reciprocal(noise[k]) for k in range(CODES)]
+    fields = []
+    for field in range(2):
+        pilots = complex_zeros(d1[field][0].shape)
+        for k in range(CODES):
+            if not (code_mask >> k) & 1:
+                continue
+            reciprocal, shift = weights[k]
+            large = bool((modulation_mask >> k) & 1)
+            for axis in range(2):
+                for s, value in enumerate(d1[field][axis][:, k]):
+                    pilots[axis][s, k] = soft_axis(value, reciprocal, shift, large)
+        fields.append(pilots)
+    return {"noise": noise, "weights": weights, "pilots": fields}
+
+
+def pilot_words(pilots):
+    """Pilot memory words of the final revision, three pilots a word."""
+    bits = K["SOFT_PILOT_BITS"]
+    mask = (1 << bits) - 1
+    words = [0] * (2 * K["SOFT_FIELD_WORDS"])
+    for field in range(2):
+        re = pilots[field][0].reshape(-1)
+        im = pilots[field][1].reshape(-1)
+        for j in range(re.size):
+            word = K["SOFT_FIELD_WORDS"] * field + j // 3
+            slot = 2 * bits * (j % 3)
+            words[word] |= ((int(re[j]) & mask) | ((int(im[j]) & mask) << bits)) << slot
+    return words
+
+
 # Segment least squares
 
 def least_squares_taps(e, field, start, length, h, x_ext, noise):
@@ -467,8 +552,10 @@ def least_squares_taps(e, field, start, length, h, x_ext, noise):
 
 # Slot
 
-def run_slot(e, h, descriptor, trace=None, known_levels=None):
+def run_slot(e, h, descriptor, trace=None, known_levels=None, revision="base"):
     """Detect one slot. e: (re, im) of 864 chips, h: (re, im) of 16 taps."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
     codes = effective_codes(descriptor["scramble"])
     code_mask = descriptor["code_mask"]
     modulation_mask = descriptor["modulation_mask"]
@@ -499,11 +586,16 @@ def run_slot(e, h, descriptor, trace=None, known_levels=None):
     # Virtual pilots
     pilot_chips = []
     record["pilots"] = []
+    if revision == "final":
+        soft = soft_pilots(d1, modulation_mask, code_mask)
+        record["soft"] = soft
     for field in range(2):
         levels = slice_levels(d1[field], modulation_mask, code_mask)
         if known_levels is not None:
             levels = (known_levels[0][field], known_levels[1][field])
         pilots = pilot_values(levels, modulation_mask, code_mask)
+        if revision == "final":
+            pilots = soft["pilots"][field]
         chips = respread(pilots, codes)
         pilot_chips.append(extended_pilot_chips(field, chips, descriptor))
         record["pilots"].append({"levels": levels, "pilots": pilots, "chips": chips})

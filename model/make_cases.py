@@ -19,10 +19,14 @@ SINGULAR_SCRAMBLE = 0x5A3C
 
 
 def slot(seed, code_mask=0xFFFF, modulation_mask=0, scramble=0x5A3C, snr_db=20.0,
-         speed_kmh=350.0, assigned=True, **options):
+         speed_kmh=350.0, assigned=True, revision="base", **options):
     return dict(seed=seed, code_mask=code_mask, modulation_mask=modulation_mask,
                 scramble=scramble, snr_db=snr_db, speed_kmh=speed_kmh, assigned=assigned,
-                options=options)
+                revision=revision, options=options)
+
+
+def final_revision(entries):
+    return [dict(entry, revision="final") for entry in entries]
 
 
 def singular_slot():
@@ -65,6 +69,10 @@ CASES = {
     "ls_singular": [singular_slot()],
 }
 
+# Same channels as full16 and qpsk4, detected with soft pilots
+CASES["final_full16"] = final_revision(CASES["full16"])
+CASES["final_qpsk4"] = final_revision(CASES["qpsk4"])
+
 
 def simulate(entry):
     return channel.simulate_slot(entry["seed"], entry["code_mask"], entry["modulation_mask"],
@@ -89,9 +97,9 @@ def case_files(name, dump_root=None):
 
         # Detect and record
         trace = {}
-        outputs = jd_model.run_slot(sim["e"], sim["h"], descriptor, trace)
+        outputs = jd_model.run_slot(sim["e"], sim["h"], descriptor, trace, revision=entry["revision"])
         floored = sum(segment["ls"]["floored"] for segment in trace["segments"])
-        print(f"case {name} slot {number}: {len(outputs)} symbols, "
+        print(f"case {name} slot {number}: {entry['revision']} revision, {len(outputs)} symbols, "
               f"noise {descriptor['noise']}, floored segments {floored}", flush=True)
         files["desc.hex"] += [
             f"{1:08x}",

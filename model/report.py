@@ -178,6 +178,79 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5)
     return lines
 
 
+def revision_quality(slots, snr_db, speed_kmh, log, code_mask=0xFFFF, qam_share=0.5):
+    """Pass 1, pass 2 of both revisions and pass 2 with the transmitted symbols as pilots."""
+    names = ("pass1", "base", "final", "true")
+    errors = {}
+    sinr = Accumulator()
+    seed_base = 1000 + int(speed_kmh) * 10 + int(snr_db)
+    for number in range(slots):
+        sim = random_slot(seed_base + number, snr_db, speed_kmh, code_mask, qam_share)
+        descriptor = sim["descriptor"]
+        mask = active_codes(descriptor)
+        traces = {}
+        for name in names[1:]:
+            traces[name] = {}
+            known = sim["levels"] if name == "true" else None
+            revision = "final" if name == "final" else "base"
+            jd_model.run_slot(sim["e"], sim["h"], descriptor, traces[name], known_levels=known,
+                              revision=revision)
+
+        # Bit errors and SINR over every segment
+        for index, segment in enumerate(traces["base"]["segments"]):
+            field = segment["field"]
+            window = slice(segment["start"], segment["start"] + segment["length"])
+            estimates = {"pass1": tuple(part[window] for part in traces["base"]["d1"][field])}
+            for name in names[1:]:
+                estimates[name] = traces[name]["segments"][index]["d"]
+            sent = transmitted(sim, field)[window]
+            for name in names:
+                sinr.add(name, sent, as_complex(estimates[name]), mask)
+            for k in np.flatnonzero(mask):
+                modulation = (descriptor["modulation_mask"] >> k) & 1
+                for axis in range(2):
+                    sent_levels = sim["levels"][axis][field][window, k]
+                    for name in names:
+                        wrong, total = bit_errors(estimates[name][axis][:, k], sent_levels, modulation)
+                        key = (name, "16QAM" if modulation else "QPSK")
+                        counted = errors.get(key, (0, 0))
+                        errors[key] = (counted[0] + wrong, counted[1] + total)
+        log(f"  slot {number + 1} of {slots} done")
+
+    # Table of one operating point
+    load = (f"{bin(code_mask).count('1')} codes, "
+            + ("QPSK and 16QAM mixed" if qam_share > 0 else "QPSK only"))
+    lines = [f"{speed_kmh:g} km/h, {snr_db:g} dB chip SNR, 2 GHz, {slots} slots, {load}",
+             f"{'':>6} {'':>8} {'pass 1':>15} {'pass 2 base':>15} {'pass 2 final':>15} "
+             f"{'true pilots':>15}"]
+    for modulation in ("QPSK", "16QAM"):
+        cells = []
+        for name in names:
+            wrong, total = errors.get((name, modulation), (0, 0))
+            cells.append(f"{wrong / total:.4f} ({wrong:>5})" if total else "-")
+        if errors.get(("pass1", modulation), (0, 0))[1]:
+            total = errors[("pass1", modulation)][1]
+            lines.append(f"{'BER':>6} {modulation:>8} " + " ".join(f"{c:>15}" for c in cells)
+                         + f"   of {total} bits")
+    lines.append(f"{'SINR':>6} {'dB':>8} " + " ".join(f"{sinr.value(name):>15.2f}" for name in names))
+    return lines
+
+
+def final_report(slots, snr_db, out, log):
+    report = ["Soft virtual pilots of the final revision against the hard pilots of the base",
+              "BER counts hard bit errors of the output symbols of every segment (errors in parentheses)",
+              "true pilots: pass 2 with the transmitted symbols as pilots, the bound of any pilot rule",
+              ""]
+    for speed in (120.0, 350.0):
+        for code_mask, qam_share in ((0xFFFF, 0.5), (0x5A5A, 0.0)):
+            log(f"final revision quality at {speed:g} km/h, code mask {code_mask:#06x}")
+            report += revision_quality(slots, snr_db, speed, log, code_mask, qam_share) + [""]
+    text = "\n".join(report)
+    (out / "quality_final.txt").write_text(text)
+    print(text)
+    print(f"written {out / 'quality_final.txt'}")
+
+
 def midamble_check(out, log):
     """Pass 1 edge rows of the case midamble_edge with and without the edge terms."""
     sys.path.insert(0, str(ROOT / "model"))
@@ -245,12 +318,17 @@ def main():
     parser.add_argument("--slots", type=int, default=12)
     parser.add_argument("--snr", type=float, default=20.0)
     parser.add_argument("--speeds", default="0,120,350")
+    parser.add_argument("--final", action="store_true")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
     def log(text):
         print(text, flush=True)
+
+    if arguments.final:
+        final_report(arguments.slots, arguments.snr, out, log)
+        return
 
     report = []
     for speed in (float(value) for value in arguments.speeds.split(",")):

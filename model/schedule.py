@@ -17,6 +17,10 @@ TAP_LATENCY = 3
 RESPONSE_ENTRIES = 136 + 256
 RESPONSE_LATENCY = 16
 SLICE_TAIL = 200
+READ_LATENCY = 3
+RECIPROCAL_LATENCY = 1
+SOFT_SLICER_LATENCY = 3
+SOFT_AXES_PER_CYCLE = 4
 EVENT_LATENCY = 10
 SLOT_LIMIT = 63000
 SEGMENTS = (6, 5, 5, 6)
@@ -98,9 +102,18 @@ def least_squares(symbols, lanes):
     return sum(p[0] for p in parts), sum(p[1] for p in parts)
 
 
+def soft_slicing(axes_per_cycle=SOFT_AXES_PER_CYCLE):
+    """Noise sums in, weights, then the solution words through the soft slicer."""
+    noise_reads = K["CODES"]
+    weights = noise_reads + READ_LATENCY + RECIPROCAL_LATENCY
+    axes = 4 * K["CODES"] * K["SYMBOLS_PER_FIELD"]
+    cycles = weights + axes // axes_per_cycle + READ_LATENCY + SOFT_SLICER_LATENCY + 1
+    return 0, cycles
+
+
 # Slot
 
-def slot_schedule(lanes, steps):
+def slot_schedule(lanes, steps, revision="base"):
     rows = []
 
     def add(step, work, lanes_used, bus, cycles):
@@ -117,6 +130,8 @@ def slot_schedule(lanes, steps):
     lockstep = substitution(22, 2)
     add("p1 substitution, 2 fields", (2 * lockstep[0], lockstep[1]), "0-3", "factor 0 and 1", None)
     add("p1 slicing tail", (0, SLICE_TAIL), "-", "-", None)
+    if revision == "final":
+        add("p1 soft slicing pass", soft_slicing(), "-", "solution, pilots", None)
     pass1 = sum(row[4] for row in rows)
 
     # Pass 2 stage A and stage B per segment
@@ -139,10 +154,10 @@ def slot_schedule(lanes, steps):
     return rows, stage_a, stage_b, pass1, pass2, output, slot_cycles
 
 
-def render(lanes, steps):
-    rows, stage_a, stage_b, pass1, pass2, output, slot_cycles = slot_schedule(lanes, steps)
-    lines = [f"LANES = {lanes}, pass 1 factor steps = {steps}, pivot latency {PIVOT_LATENCY}, "
-             f"recurrence {RECURRENCE} cycles per unknown", "",
+def render(lanes, steps, revision="base"):
+    rows, stage_a, stage_b, pass1, pass2, output, slot_cycles = slot_schedule(lanes, steps, revision)
+    lines = [f"{revision} revision, LANES = {lanes}, pass 1 factor steps = {steps}, "
+             f"pivot latency {PIVOT_LATENCY}, recurrence {RECURRENCE} cycles per unknown", "",
              f"{'step':<30} {'MACs':>7} {'lanes':>6} {'bus':<18} {'cycles':>7}"]
     for step, macs, lanes_used, bus, cycles in rows:
         lines.append(f"{step:<30} {macs:>7} {lanes_used:>6} {bus:<18} {cycles:>7}")
@@ -166,6 +181,12 @@ def render(lanes, steps):
               f"({100.0 * (SLOT_LIMIT - slot_cycles) / SLOT_LIMIT:.1f}%)"]
     if slot_cycles > SLOT_LIMIT:
         lines.append(f"OVER the limit of {SLOT_LIMIT} cycles")
+    if revision == "final":
+        for axes in (2, 1):
+            extra = soft_slicing(axes)[1] - soft_slicing()[1]
+            unit = "axis" if axes == 1 else "axes"
+            lines.append(f"soft slicer at {axes} {unit} a cycle instead of {SOFT_AXES_PER_CYCLE}: "
+                         f"pass {soft_slicing(axes)[1]}, slot_cycles {slot_cycles + extra}")
     return lines, slot_cycles
 
 
@@ -175,15 +196,17 @@ def main():
     arguments = parser.parse_args()
     report = []
     totals = {}
-    for lanes in (5, 6):
-        for steps in sorted({K["P1_STEPS"], 3}):
-            print(f"schedule at {lanes} lanes, {steps} pass-1 steps", flush=True)
-            lines, total = render(lanes, steps)
-            totals[(lanes, steps)] = total
-            report += lines + ["", ""]
+    for revision in ("base", "final"):
+        for lanes in (5, 6):
+            for steps in sorted({K["P1_STEPS"], 3}):
+                print(f"schedule of the {revision} revision at {lanes} lanes, {steps} pass-1 steps",
+                      flush=True)
+                lines, total = render(lanes, steps, revision)
+                totals[(revision, lanes, steps)] = total
+                report += lines + ["", ""]
     report.append("summary (slot_cycles)")
-    for (lanes, steps), total in totals.items():
-        report.append(f"  LANES {lanes}, pass-1 steps {steps}: {total}")
+    for (revision, lanes, steps), total in totals.items():
+        report.append(f"  {revision:<5} LANES {lanes}, pass-1 steps {steps}: {total}")
     text = "\n".join(report) + "\n"
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
