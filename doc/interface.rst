@@ -53,6 +53,14 @@ the last of the resets that reach it has been released.
      - all state
      - all state
 
+The commit state of the bus domain is ``DESC_PENDING``, the committed
+descriptor copy, ``CTRL.ENABLE``, ``BUSY`` and ``ENABLED``. The descriptor
+registers, the counters and the sticky status bits are kept. From two
+``bus_clk`` cycles after a core or front-end reset is asserted until two cycles
+after it is released, ``bus_ack`` stays low, so a request waits. A request
+sampled in the first two cycles of such a reset completes, but a write of
+``CTRL`` or ``COMMIT`` then has no effect.
+
 All state of the core and front-end domains is pairing state, because the slot
 in flight, its banks, its taps and its descriptor belong together, so any reset
 clears both domains. The bus domain keeps the descriptor and counter registers
@@ -103,7 +111,16 @@ The ingest drops a slot in these cases, and then sends a dropped-slot event:
 * ``smp_field_mark`` is high on a chip other than 0 or 496, or low on chip 496,
 * a new slot mark arrives before chip 863 (the partial slot is dropped and the new slot starts).
 
-Chips before the first slot mark after reset or restart are ignored.
+A field mark that is low on chip 0 is not an error, because the slot mark
+already frames the slot. The event of a slot dropped for overrun or a field
+mark error is sent at its chip 863. The event of a slot cut short by a new slot
+mark is sent at that mark. Events are at least two ``fe_clk`` cycles apart, so
+slot marks on four or more consecutive chips merge their dropped events and
+count fewer drops.
+
+Chips before the first slot mark after reset or restart are ignored. When
+``CTRL.ENABLE`` falls in the middle of a slot, the partial slot is discarded
+with no event and no count.
 
 Taps in
 -------
@@ -262,7 +279,8 @@ Registers
 
 All registers reset to 0 except ``ID``. ``DESC_PENDING`` is 1 from a commit
 until the core has taken the descriptor. ``BUSY`` and ``ENABLED`` show the core's
-state with a few cycles of delay. The counters are updated a few ``bus_clk``
+state about 30 core cycles late, the time of the synchronizers and the status
+update. The counters are updated a few ``bus_clk``
 cycles after the event. ``ENABLED`` follows ``CTRL.ENABLE`` once the core and the
 ingest have seen it.
 
