@@ -41,7 +41,7 @@ for args in "${runs[@]}"; do
     echo "bench: $name crashed or exited non-zero"
   fi
   seconds=$(( $(date +%s) - start ))
-  last=$(tail -n 1 "$build/$name.log")
+  last=$(grep -v "^- " "$build/$name.log" | tail -n 1)
   grep -h "^FIGURE" "$build/$name.log" || true
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$build/$name.log"; then
     echo "bench: $name PASS (${seconds} s)"

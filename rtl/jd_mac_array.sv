@@ -1,0 +1,186 @@
+// Complex MAC array
+
+module jd_mac_array
+  import jd_pkg::*;
+  import jd_core_pkg::*;
+#(
+  parameter int LANE_COUNT = LANES
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // operations as issued, three cycles ahead of the macro read data
+  input  lane_op_t               issue_op [LANE_COUNT],
+  input  logic [LANE_COUNT-1:0]  issue_valid,
+  input  broadcast_t             issue_broadcast,
+  input  logic                   pair_mode,
+  input  logic [15:0]            constant,
+
+  // read buses
+  input  logic [127:0]           burst_data,
+  input  logic [63:0]            mfsol_data,
+  input  logic [31:0]            factor0_data,
+  input  logic [31:0]            factor1_data,
+  input  logic [31:0]            taps_data,
+  input  logic [63:0]            pilots_data,
+  input  logic [383:0]           h12_bank,
+  input  logic [23:0]            pilot_chip,
+  output broadcast_t             remod_broadcast,
+
+  // pivots
+  output logic [5:0]             pivot_index [LANE_COUNT],
+  input  logic [15:0]            pivot_value [LANE_COUNT],
+
+  // results
+  output logic [79:0]            accumulator [LANE_COUNT],
+  output logic [LANE_COUNT-1:0]  wide_valid,
+  output tag_t                   wide_tag [LANE_COUNT],
+  output logic [LANE_COUNT-1:0]  solved_valid,
+  output logic [31:0]            solved_value [LANE_COUNT],
+  output tag_t                   solved_tag [LANE_COUNT],
+  output logic [LANE_COUNT-1:0]  chain_update
+);
+
+  // Delay operations to meet the read data
+  lane_op_t                  delay_op [3][LANE_COUNT];
+  logic [LANE_COUNT-1:0]     delay_valid [3];
+  broadcast_t                delay_broadcast [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid[0] <= '0;
+      delay_valid[1] <= '0;
+      delay_valid[2] <= '0;
+    end else begin
+      delay_valid[0] <= issue_valid;
+      delay_valid[1] <= delay_valid[0];
+      delay_valid[2] <= delay_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_op[0] <= issue_op;
+    delay_op[1] <= delay_op[0];
+    delay_op[2] <= delay_op[1];
+    delay_broadcast[0] <= issue_broadcast;
+    delay_broadcast[1] <= delay_broadcast[0];
+    delay_broadcast[2] <= delay_broadcast[1];
+  end
+
+  assign remod_broadcast = delay_broadcast[1];
+
+  // Broadcast bus
+  broadcast_t       broadcast;
+  logic [23:0]      broadcast_operand;
+  logic [63:0]      broadcast_raw;
+  logic [23:0]      chip;
+  logic signed [12:0] chip_re;
+  logic signed [12:0] chip_im;
+  logic signed [15:0] edge_re;
+  logic signed [15:0] edge_im;
+  logic signed [17:0] clean_re;
+  logic signed [17:0] clean_im;
+  logic [31:0]      raw_half;
+
+  assign broadcast = delay_broadcast[2];
+
+  // Remove the edge term from a received chip
+  always_comb begin
+    chip = burst_data[32 * broadcast.index[1:0] +: 24];
+    chip_re = 13'($signed(chip[11:0]));
+    chip_im = 13'($signed(chip[23:12]));
+    edge_re = broadcast.edge_valid ? $signed(taps_data[15:0]) : 16'sd0;
+    edge_im = broadcast.edge_valid ? $signed(taps_data[31:16]) : 16'sd0;
+    clean_re = 18'(chip_re) - 18'(edge_re);
+    clean_im = 18'(chip_im) - 18'(edge_im);
+  end
+
+  always_comb begin
+    case (broadcast.source)
+      BC_PILOTS_WORD: broadcast_raw = pilots_data;
+      BC_MFSOL_WORD: broadcast_raw = mfsol_data;
+      BC_TAPS_WORD: broadcast_raw = {taps_data, taps_data};
+      BC_FACTOR_WORD: broadcast_raw = {factor1_data, factor0_data};
+      default: broadcast_raw = {48'd0, constant};
+    endcase
+    raw_half = broadcast.index[0] ? broadcast_raw[63:32] : broadcast_raw[31:0];
+  end
+
+  always_comb begin
+    case (broadcast.source)
+      BC_H12: broadcast_operand = h12_bank[24 * broadcast.index[3:0] +: 24];
+      BC_CHIP: broadcast_operand = {saturate12(clean_im), saturate12(clean_re)};
+      BC_PILOT: broadcast_operand = pilot_chip;
+      BC_CONSTANT: broadcast_operand = 24'd0;
+      default: broadcast_operand = {raw_half[31:20], raw_half[15:4]};
+    endcase
+  end
+
+  function automatic logic [11:0] saturate12(input logic signed [17:0] value);
+    if (value > 18'sd2047) begin
+      return 12'h7ff;
+    end else if (value < -18'sd2048) begin
+      return 12'h800;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+  // Lanes
+  logic [LANE_COUNT-1:0] solved_to_regfile;
+  logic [4:0]            solved_address [LANE_COUNT];
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    logic [79:0] partner_accumulator;
+    logic        external_write;
+    logic [4:0]  external_address;
+    logic [23:0] external_data;
+
+    // Pair lanes 0 and 1 with lanes 2 and 3 for two-bus substitution
+    if (lane < 2) begin : g_merge
+      assign partner_accumulator = pair_mode ? accumulator[lane + 2] : 80'd0;
+      assign external_write = 1'b0;
+      assign external_address = 5'd0;
+      assign external_data = 24'd0;
+    end else if (lane < 4) begin : g_follow
+      assign partner_accumulator = 80'd0;
+      assign external_write = pair_mode & solved_to_regfile[lane - 2];
+      assign external_address = solved_address[lane - 2];
+      assign external_data = {solved_value[lane - 2][31:20], solved_value[lane - 2][15:4]};
+    end else begin : g_single
+      assign partner_accumulator = 80'd0;
+      assign external_write = 1'b0;
+      assign external_address = 5'd0;
+      assign external_data = 24'd0;
+    end
+
+    jd_mac_lane u_lane (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .op                  (delay_op[2][lane]),
+      .op_valid            (delay_valid[2][lane]),
+      .broadcast_operand   (broadcast_operand),
+      .broadcast_raw       (broadcast_raw),
+      .solution_data       (mfsol_data),
+      .pilot_chip          (pilot_chip),
+      .factor0_data        (factor0_data),
+      .factor1_data        (factor1_data),
+      .pivot_index         (pivot_index[lane]),
+      .pivot_value         (pivot_value[lane]),
+      .partner_accumulator (partner_accumulator),
+      .external_write      (external_write),
+      .external_address    (external_address),
+      .external_data       (external_data),
+      .accumulator         (accumulator[lane]),
+      .wide_valid          (wide_valid[lane]),
+      .wide_tag            (wide_tag[lane]),
+      .solved_valid        (solved_valid[lane]),
+      .solved_to_regfile   (solved_to_regfile[lane]),
+      .solved_address      (solved_address[lane]),
+      .solved_value        (solved_value[lane]),
+      .solved_tag          (solved_tag[lane]),
+      .chain_update        (chain_update[lane])
+    );
+  end
+
+endmodule

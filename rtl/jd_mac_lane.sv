@@ -1,0 +1,386 @@
+// Complex MAC lane
+
+module jd_mac_lane
+  import jd_pkg::*;
+  import jd_core_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // operation at the operand stage
+  input  lane_op_t    op,
+  input  logic        op_valid,
+  input  logic [23:0] broadcast_operand,
+  input  logic [63:0] broadcast_raw,
+  input  logic [63:0] solution_data,
+  input  logic [23:0] pilot_chip,
+  input  logic [31:0] factor0_data,
+  input  logic [31:0] factor1_data,
+
+  // pivot of the operation at the accumulate stage
+  output logic [5:0]  pivot_index,
+  input  logic [15:0] pivot_value,
+
+  // partner lane
+  input  logic [79:0] partner_accumulator,
+  input  logic        external_write,
+  input  logic [4:0]  external_address,
+  input  logic [23:0] external_data,
+
+  // results
+  output logic [79:0] accumulator,
+  output logic        wide_valid,
+  output tag_t        wide_tag,
+  output logic        solved_valid,
+  output logic        solved_to_regfile,
+  output logic [4:0]  solved_address,
+  output logic [31:0] solved_value,
+  output tag_t        solved_tag,
+  output logic        chain_update
+);
+
+  localparam int PRODUCT_WIDTH = 26;
+
+  // Operand stage
+  lane_op_t    m1_op;
+  logic        m1_valid;
+  logic [11:0] m1_a_re;
+  logic [11:0] m1_a_im;
+  logic [31:0] m1_preload;
+  logic [31:0] preload_register;
+  logic [11:0] selected_re;
+  logic [11:0] selected_im;
+  logic [31:0] raw_half;
+  logic [23:0] regfile [32];
+
+  // Select operand A
+  always_comb begin
+    case (op.a_select)
+      A_FACTOR0: begin
+        selected_re = factor0_data[15:4];
+        selected_im = factor0_data[31:20];
+      end
+      A_FACTOR1: begin
+        selected_re = factor1_data[15:4];
+        selected_im = factor1_data[31:20];
+      end
+      default: begin
+        selected_re = broadcast_operand[11:0];
+        selected_im = broadcast_operand[23:12];
+      end
+    endcase
+  end
+
+  logic [63:0] raw_word;
+
+  assign raw_word = op.preload_solution ? solution_data : broadcast_raw;
+  assign raw_half = op.preload_half ? raw_word[63:32] : raw_word[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_valid <= 1'b0;
+    end else begin
+      m1_valid <= op_valid & (op.mac | op.first | op.last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m1_op <= op;
+    m1_a_re <= selected_re;
+    m1_a_im <= selected_im;
+    m1_preload <= preload_register;
+  end
+
+  // Capture a preload value for a later first term
+  always_ff @(posedge clk) begin
+    if (op_valid && op.preload_write) begin
+      preload_register <= raw_half;
+    end
+  end
+
+  // Multiply stage one
+  logic        m2_valid;
+  lane_op_t    m2_op;
+  logic [31:0] m2_preload;
+  logic [23:0] b_word;
+  logic signed [11:0] a_re;
+  logic signed [11:0] a_im;
+  logic signed [11:0] b_re;
+  logic signed [11:0] b_im;
+  logic signed [17:0] rr_high;
+  logic signed [17:0] rr_low;
+  logic signed [17:0] ii_high;
+  logic signed [17:0] ii_low;
+  logic signed [17:0] ri_high;
+  logic signed [17:0] ri_low;
+  logic signed [17:0] ir_high;
+  logic signed [17:0] ir_low;
+
+  assign b_word = regfile[m1_op.b_address];
+
+  // Select operands; conjugates are applied as signs after the multiply
+  always_comb begin
+    b_re = b_word[11:0];
+    b_im = b_word[23:12];
+    if (m1_op.a_select == A_SELF) begin
+      a_re = b_word[11:0];
+      a_im = b_word[23:12];
+    end else begin
+      a_re = m1_a_re;
+      a_im = m1_a_im;
+    end
+  end
+
+  // Split each product on the B operand into signed high and unsigned low halves
+  always_ff @(posedge clk) begin
+    rr_high <= a_re * $signed(b_re[11:6]);
+    rr_low <= a_re * $signed({1'b0, b_re[5:0]});
+    ii_high <= a_im * $signed(b_im[11:6]);
+    ii_low <= a_im * $signed({1'b0, b_im[5:0]});
+    ri_high <= a_re * $signed(b_im[11:6]);
+    ri_low <= a_re * $signed({1'b0, b_im[5:0]});
+    ir_high <= a_im * $signed(b_re[11:6]);
+    ir_low <= a_im * $signed({1'b0, b_re[5:0]});
+    m2_op <= m1_op;
+    m2_preload <= m1_preload;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_valid <= 1'b0;
+    end else begin
+      m2_valid <= m1_valid;
+    end
+  end
+
+  // Multiply stage two
+  logic        p_valid;
+  lane_op_t    p_op;
+  logic signed [PRODUCT_WIDTH-1:0] product_re;
+  logic signed [PRODUCT_WIDTH-1:0] product_im;
+  logic signed [39:0] init_re;
+  logic signed [39:0] init_im;
+  logic signed [PRODUCT_WIDTH-1:0] sum_re;
+  logic signed [PRODUCT_WIDTH-1:0] sum_im;
+  logic signed [39:0] preload_re;
+  logic signed [39:0] preload_im;
+  logic signed [39:0] round_constant;
+  logic [3:0]  pre_shift;
+  logic [3:0]  m2_round_shift;
+
+  // Form the complex product with the conjugate signs
+  logic signed [PRODUCT_WIDTH-1:0] rr;
+  logic signed [PRODUCT_WIDTH-1:0] ii;
+  logic signed [PRODUCT_WIDTH-1:0] ri;
+  logic signed [PRODUCT_WIDTH-1:0] ir;
+
+  always_comb begin
+    rr = (PRODUCT_WIDTH'(rr_high) <<< 6) + PRODUCT_WIDTH'(rr_low);
+    ii = (PRODUCT_WIDTH'(ii_high) <<< 6) + PRODUCT_WIDTH'(ii_low);
+    ri = (PRODUCT_WIDTH'(ri_high) <<< 6) + PRODUCT_WIDTH'(ri_low);
+    ir = (PRODUCT_WIDTH'(ir_high) <<< 6) + PRODUCT_WIDTH'(ir_low);
+    sum_re = (m2_op.conj_a ^ m2_op.conj_b) ? rr + ii : rr - ii;
+    sum_im = (m2_op.conj_b ? -ri : ri) + (m2_op.conj_a ? -ir : ir);
+  end
+
+  // Look up the preload shift and rounding point of the mode
+  always_comb begin
+    case (m2_op.mode)
+      MODE_FACTOR: pre_shift = 4'(S_MF);
+      MODE_FORWARD: pre_shift = 4'(S_MZ);
+      MODE_BACK: pre_shift = 4'(S_MD);
+      MODE_GRAM: pre_shift = 4'(S_G);
+      default: pre_shift = 4'd0;
+    endcase
+  end
+
+  jd_mode_shift u_round_shift (
+    .mode  (m2_op.mode),
+    .shift (m2_round_shift)
+  );
+
+  always_comb begin
+    preload_re = 40'($signed(m2_preload[15:0])) <<< pre_shift;
+    preload_im = 40'($signed(m2_preload[31:16])) <<< pre_shift;
+    round_constant = (m2_round_shift == 4'd0) ? 40'sd0 : (40'sd1 <<< (m2_round_shift - 4'd1));
+  end
+
+  always_ff @(posedge clk) begin
+    product_re <= m2_op.negate ? -sum_re : sum_re;
+    product_im <= m2_op.negate ? -sum_im : sum_im;
+    init_re <= (m2_op.round ? round_constant : 40'sd0) + (m2_op.use_preload ? preload_re : 40'sd0);
+    init_im <= (m2_op.round ? round_constant : 40'sd0) + (m2_op.use_preload ? preload_im : 40'sd0);
+    p_op <= m2_op;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= m2_valid;
+    end
+  end
+
+  // Accumulate stage
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic signed [39:0] next_re;
+  logic signed [39:0] next_im;
+  logic signed [39:0] merge_re;
+  logic signed [39:0] merge_im;
+  logic signed [39:0] term_re;
+  logic signed [39:0] term_im;
+  logic [3:0]  round_shift;
+  logic signed [39:0] shifted_re;
+  logic signed [39:0] shifted_im;
+  logic signed [15:0] rounded_re;
+  logic signed [15:0] rounded_im;
+
+  always_comb begin
+    merge_re = p_op.merge ? $signed(partner_accumulator[39:0]) : 40'sd0;
+    merge_im = p_op.merge ? $signed(partner_accumulator[79:40]) : 40'sd0;
+    term_re = p_op.mac ? 40'(product_re) : 40'sd0;
+    term_im = p_op.mac ? 40'(product_im) : 40'sd0;
+    next_re = (p_op.first ? init_re : acc_re) + term_re + merge_re;
+    next_im = (p_op.first ? init_im : acc_im) + term_im + merge_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_valid) begin
+      acc_re <= next_re;
+      acc_im <= next_im;
+    end
+  end
+
+  assign accumulator = {acc_im, acc_re};
+
+  // Round and saturate to 16 bits
+  jd_mode_shift u_accumulate_shift (
+    .mode  (p_op.mode),
+    .shift (round_shift)
+  );
+
+  jd_saturate_shift u_saturate_re (
+    .value  (next_re),
+    .shift  (round_shift),
+    .result (rounded_re)
+  );
+
+  jd_saturate_shift u_saturate_im (
+    .value  (next_im),
+    .shift  (round_shift),
+    .result (rounded_im)
+  );
+
+  assign pivot_index = p_op.pivot_index;
+  assign chain_update = p_valid & p_op.chain;
+
+  // Scale stage one
+  logic        f1_valid;
+  lane_op_t    f1_op;
+  logic signed [15:0] f1_re;
+  logic signed [15:0] f1_im;
+  logic signed [24:0] scale_re_high;
+  logic signed [24:0] scale_re_low;
+  logic signed [24:0] scale_im_high;
+  logic signed [24:0] scale_im_low;
+  logic [15:0] pivot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+    end else begin
+      f1_valid <= p_valid & p_op.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f1_op <= p_op;
+    f1_re <= rounded_re;
+    f1_im <= rounded_im;
+    pivot_q <= pivot_value;
+  end
+
+  // Split the pivot multiply on the pivot bytes
+  always_ff @(posedge clk) begin
+    scale_re_high <= f1_re * $signed({1'b0, pivot_q[15:8]});
+    scale_re_low <= f1_re * $signed({1'b0, pivot_q[7:0]});
+    scale_im_high <= f1_im * $signed({1'b0, pivot_q[15:8]});
+    scale_im_low <= f1_im * $signed({1'b0, pivot_q[7:0]});
+  end
+
+  assign wide_valid = f1_valid & ((f1_op.mode == MODE_WIDE) | (f1_op.tag.destination == DEST_PIVOT));
+  assign wide_tag = f1_op.tag;
+
+  // Scale stage two
+  logic        f2_valid;
+  lane_op_t    f2_op;
+  logic signed [15:0] f2_re;
+  logic signed [15:0] f2_im;
+  logic signed [39:0] scaled_re;
+  logic signed [39:0] scaled_im;
+  logic signed [15:0] final_re;
+  logic signed [15:0] final_im;
+  logic [3:0]  scale_shift;
+  logic        scaled_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_valid <= 1'b0;
+    end else begin
+      f2_valid <= f1_valid & (f1_op.mode != MODE_WIDE) & (f1_op.tag.destination != DEST_PIVOT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f2_op <= f1_op;
+    f2_re <= f1_re;
+    f2_im <= f1_im;
+  end
+
+  always_comb begin
+    case (f2_op.mode)
+      MODE_FACTOR: scale_shift = 4'(SP_F);
+      MODE_FORWARD: scale_shift = 4'(SP_Z);
+      MODE_BACK: scale_shift = 4'(SP_D);
+      default: scale_shift = 4'd0;
+    endcase
+    scaled_mode = (scale_shift != 4'd0);
+  end
+
+  // Add the rounding constant with the partial products
+  always_comb begin
+    scaled_re = (40'(scale_re_high) <<< 8) + 40'(scale_re_low) + (40'sd1 <<< (scale_shift - 4'd1));
+    scaled_im = (40'(scale_im_high) <<< 8) + 40'(scale_im_low) + (40'sd1 <<< (scale_shift - 4'd1));
+  end
+
+  jd_saturate_shift u_scale_re (
+    .value  (scaled_re),
+    .shift  (scale_shift),
+    .result (final_re)
+  );
+
+  jd_saturate_shift u_scale_im (
+    .value  (scaled_im),
+    .shift  (scale_shift),
+    .result (final_im)
+  );
+
+  assign solved_valid = f2_valid;
+  assign solved_to_regfile = f2_valid & f2_op.to_regfile;
+  assign solved_address = f2_op.write_address;
+  assign solved_value = scaled_mode ? {final_im, final_re} : {f2_im, f2_re};
+  assign solved_tag = f2_op.tag;
+
+  // Register file writes: solved value, partner value, then loads
+  always_ff @(posedge clk) begin
+    if (solved_to_regfile) begin
+      regfile[solved_address] <= {solved_value[31:20], solved_value[15:4]};
+    end else if (external_write) begin
+      regfile[external_address] <= external_data;
+    end else if (op_valid && op.load) begin
+      regfile[op.write_address] <= op.load_pilot ? pilot_chip : {selected_im, selected_re};
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Pivot unit
+
+module jd_pivot
+  import jd_pkg::*;
+#(
+  parameter int LANE_COUNT = LANES
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // pivot argument from a lane accumulator
+  input  logic        start,
+  input  logic [39:0] argument,
+  input  logic [5:0]  index,
+  output logic        busy,
+
+  // floor check of the least-squares factor
+  input  logic        floor_clear,
+  output logic        floored,
+
+  // reciprocal pivots to the lanes
+  input  logic [5:0]  read_index [LANE_COUNT],
+  output logic [15:0] read_value [LANE_COUNT]
+);
+
+  localparam logic [79:0] LIMIT = 80'd1 << (2 * P_PIV);
+
+  logic [15:0] pivots [64];
+  logic [4:0]  bit_count;
+  logic [15:0] root;
+  logic [79:0] square_product;
+  logic [79:0] root_product;
+  logic [79:0] value;
+  logic [5:0]  target;
+  logic [79:0] trial;
+  logic [3:0]  bit_index;
+
+  // Clamp the argument below at one
+  logic signed [39:0] argument_signed;
+
+  assign argument_signed = $signed(argument);
+
+  // Find the largest root whose square times the argument stays within the limit
+  assign bit_index = 4'(bit_count - 5'd1);
+  assign trial = square_product + (root_product << (bit_index + 5'd1)) + (value << (5'(bit_index) * 5'd2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_count <= 5'd0;
+    end else if (start) begin
+      bit_count <= 5'd16;
+    end else if (bit_count != 5'd0) begin
+      bit_count <= bit_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      value <= (argument_signed < 40'sd1) ? 80'd1 : 80'(argument_signed);
+      target <= index;
+      root <= 16'd0;
+      square_product <= 80'd0;
+      root_product <= 80'd0;
+    end else if (bit_count != 5'd0) begin
+      if (trial <= LIMIT) begin
+        root[bit_index] <= 1'b1;
+        square_product <= trial;
+        root_product <= root_product + (value << bit_index);
+      end
+    end
+  end
+
+  // Write the pivot when the last bit is decided
+  logic finishing;
+
+  assign finishing = (bit_count == 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (finishing) begin
+      pivots[target] <= (trial <= LIMIT) ? (root | 16'd1) : root;
+    end
+  end
+
+  assign busy = start | (bit_count != 5'd0);
+
+  // Note a pivot argument below the floor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floored <= 1'b0;
+    end else if (floor_clear) begin
+      floored <= 1'b0;
+    end else if (start && (argument_signed < 40'(T_FLOOR))) begin
+      floored <= 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_read
+    assign read_value[lane] = pivots[read_index[lane]];
+  end
+
+endmodule

@@ -1,0 +1,482 @@
+// Core bench against the reference model
+
+module core_tb;
+
+  import jd_pkg::*;
+
+  // Sequencer steps
+  localparam int STEP_CORRELATION = 3;
+  localparam int STEP_FIRST_FACTOR = 4;
+  localparam int STEP_ITERATION = 5;
+  localparam int STEP_FILTER = 7;
+  localparam int STEP_SUBSTITUTION = 8;
+  localparam int STEP_LEAST_SQUARES = 10;
+  localparam int STEP_LEAST_SQUARES_FACTOR = 11;
+  localparam int STEP_SEGMENT_TAPS = 13;
+
+  // Clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.1667 clk = ~clk;
+
+  // Case files
+  string case_dir;
+  string dump_dir;
+  int    slot_number;
+  int    errors = 0;
+  int    checks = 0;
+
+  logic [23:0]  chips [864 * 8];
+  logic [31:0]  taps [16 * 8];
+  logic [31:0]  desc [6 * 8];
+  logic [31:0]  count [1];
+
+  // Core ports
+  logic         event_valid = 1'b0;
+  logic         event_dropped = 1'b0;
+  logic         event_pair = 1'b0;
+  logic         release_valid;
+  logic         release_pair;
+  logic         descriptor_pending = 1'b0;
+  logic [15:0]  descriptor_code_mask;
+  logic [15:0]  descriptor_modulation_mask;
+  logic [15:0]  descriptor_scramble;
+  logic [15:0]  descriptor_noise;
+  logic [14:0]  descriptor_midamble_head;
+  logic [14:0]  descriptor_midamble_tail;
+  logic         descriptor_take;
+  logic         tap_set_valid = 1'b0;
+  logic [255:0] tap_set_re;
+  logic [255:0] tap_set_im;
+  logic         tap_set_take;
+  logic [3:0]   burst_read_enable;
+  logic [8:0]   burst_read_address;
+  logic [127:0] burst_read_data;
+  logic         sym_valid;
+  logic         sym_ready = 1'b1;
+  logic [15:0]  sym_re;
+  logic [15:0]  sym_im;
+  logic [3:0]   sym_code;
+  logic [5:0]   sym_index;
+  logic         slot_done;
+  logic         slot_dropped;
+  logic         slot_unassigned;
+  logic         busy;
+
+  jd_core dut (
+    .clk                        (clk),
+    .rst_n                      (rst_n),
+    .scan_en                    (1'b0),
+    .enable                     (1'b1),
+    .event_valid                (event_valid),
+    .event_dropped              (event_dropped),
+    .event_pair                 (event_pair),
+    .release_valid              (release_valid),
+    .release_pair               (release_pair),
+    .descriptor_pending         (descriptor_pending),
+    .descriptor_code_mask       (descriptor_code_mask),
+    .descriptor_modulation_mask (descriptor_modulation_mask),
+    .descriptor_scramble        (descriptor_scramble),
+    .descriptor_noise           (descriptor_noise),
+    .descriptor_midamble_head   (descriptor_midamble_head),
+    .descriptor_midamble_tail   (descriptor_midamble_tail),
+    .descriptor_take            (descriptor_take),
+    .tap_set_valid              (tap_set_valid),
+    .tap_set_re                 (tap_set_re),
+    .tap_set_im                 (tap_set_im),
+    .tap_set_take               (tap_set_take),
+    .burst_read_enable          (burst_read_enable),
+    .burst_read_address         (burst_read_address),
+    .burst_read_data            (burst_read_data),
+    .sym_valid                  (sym_valid),
+    .sym_ready                  (sym_ready),
+    .sym_re                     (sym_re),
+    .sym_im                     (sym_im),
+    .sym_code                   (sym_code),
+    .sym_index                  (sym_index),
+    .slot_done                  (slot_done),
+    .slot_dropped               (slot_dropped),
+    .slot_unassigned            (slot_unassigned),
+    .busy                       (busy)
+  );
+
+  // Burst buffer read side: chip n of pair P in macro 2P + n%2 at n/2, three-cycle latency
+  logic [31:0]  burst [4][512];
+  logic [127:0] burst_pipe [3];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      burst_pipe[0][32 * m +: 32] <= burst_read_enable[m] ? burst[m][burst_read_address] : burst_pipe[0][32 * m +: 32];
+    end
+    burst_pipe[1] <= burst_pipe[0];
+    burst_pipe[2] <= burst_pipe[1];
+  end
+
+  assign burst_read_data = burst_pipe[2];
+
+  // Reference dumps
+  logic [31:0] ref_d [256];
+  logic [31:0] ref_b [256];
+  logic [31:0] ref_l [256];
+  logic [31:0] ref_c [256];
+  logic [15:0] ref_p [16];
+  logic [31:0] ref_f1 [352];
+  logic [31:0] ref_f2 [352];
+
+  function automatic int triangle(int i);
+    return i * (i - 1) / 2;
+  endfunction
+
+  function automatic int d_word(int i, int j);
+    int offset = 0;
+    for (int c = 0; c < j; c++) begin
+      offset += 8 - c / 2;
+    end
+    return 48 + offset + (i - (j & ~1)) / 2;
+  endfunction
+
+  task automatic compare(string name, int index, logic [39:0] expected, logic [39:0] actual);
+    checks++;
+    if (expected !== actual) begin
+      errors++;
+      if (errors < 40) begin
+        $display("MISMATCH %s[%0d]: expected %h, got %h", name, index, expected, actual);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] half(logic [63:0] word, int upper);
+    return upper ? word[63:32] : word[31:0];
+  endfunction
+
+  task automatic check_correlation(string prefix);
+    $readmemh({dump_dir, "/", prefix, "_D.hex"}, ref_d);
+    $readmemh({dump_dir, "/", prefix, "_B.hex"}, ref_b);
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i >= j) begin
+          compare({prefix, " D"}, 16 * i + j, 40'(ref_d[16 * i + j]), 40'(half(dut.u_pilots.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[d_word(i, j)], i & 1)));
+        end
+        compare({prefix, " B"}, 16 * i + j, 40'(ref_b[16 * i + j]), 40'(half(dut.u_pilots.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[128 + 8 * j + i / 2], i & 1)));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] factor_word(int macro, int address);
+    return macro ? dut.u_factor1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address]
+                 : dut.u_factor0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+  endfunction
+
+  task automatic check_factor(string name, int macro, int first, int with_c);
+    int l_base = first ? 384 : 256;
+    int bank = 32 * macro + (first ? 0 : 16);
+    $readmemh({dump_dir, "/", name, "_L.hex"}, ref_l);
+    $readmemh({dump_dir, "/", name, "_p.hex"}, ref_p);
+    if (with_c) begin
+      $readmemh({dump_dir, "/", name, "_C.hex"}, ref_c);
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < i; j++) begin
+        compare({name, " L"}, 16 * i + j, 40'(ref_l[16 * i + j]), 40'(factor_word(macro, l_base + triangle(i) + j)));
+      end
+      if (with_c) begin
+        for (int j = 0; j < 16; j++) begin
+          compare({name, " C"}, 16 * i + j, 40'(ref_c[16 * i + j]), 40'(factor_word(macro, 16 * i + j)));
+        end
+      end
+      if (!(first && macro == 1)) begin
+        compare({name, " p"}, i, 40'(ref_p[i]), 40'(dut.u_pivot.pivots[bank + i]));
+      end
+    end
+  endtask
+
+  task automatic check_solution(string name);
+    $readmemh({dump_dir, "/p1_f1_", name, ".hex"}, ref_f1);
+    $readmemh({dump_dir, "/p1_f2_", name, ".hex"}, ref_f2);
+    for (int r = 0; r < 352; r++) begin
+      compare({"f1 ", name}, r, 40'(ref_f1[r]), 40'(dut.u_mfsol.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r][31:0]));
+      compare({"f2 ", name}, r, 40'(ref_f2[r]), 40'(dut.u_mfsol.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r][63:32]));
+    end
+  endtask
+
+  // Pilot value of a stored level nibble
+  function automatic logic [31:0] pilot_value(logic [3:0] level, int k);
+    int scale;
+    int re;
+    int im;
+    if (!descriptor_code_mask[k]) begin
+      return 32'd0;
+    end
+    scale = descriptor_modulation_mask[k] ? P_16 : P_QPSK;
+    re = scale * (level[0] ? 3 : 1) * (level[1] ? -1 : 1);
+    im = scale * (level[2] ? 3 : 1) * (level[3] ? -1 : 1);
+    return {16'(im), 16'(re)};
+  endfunction
+
+  task automatic check_pilots();
+    logic [63:0] word;
+    $readmemh({dump_dir, "/pilots_f1.hex"}, ref_f1);
+    $readmemh({dump_dir, "/pilots_f2.hex"}, ref_f2);
+    for (int s = 0; s < 22; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        word = dut.u_pilots.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[s];
+        compare("f1 pilot", 16 * s + k, 40'(ref_f1[16 * s + k]), 40'(pilot_value(word[4 * k +: 4], k)));
+        word = dut.u_pilots.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[22 + s];
+        compare("f2 pilot", 16 * s + k, 40'(ref_f2[16 * s + k]), 40'(pilot_value(word[4 * k +: 4], k)));
+      end
+    end
+  endtask
+
+  task automatic check_segment_solution(string name, int count, int base);
+    $readmemh({dump_dir, "/", name, ".hex"}, ref_f1);
+    for (int r = 0; r < count; r++) begin
+      compare(name, r, 40'(ref_f1[r]), 40'(dut.u_mfsol.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[base + r][31:0]));
+    end
+  endtask
+
+  task automatic check_least_squares(string prefix);
+    $readmemh({dump_dir, "/", prefix, "_A.hex"}, ref_d);
+    $readmemh({dump_dir, "/", prefix, "_v.hex"}, ref_f1);
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b <= a; b++) begin
+        compare({prefix, " A"}, 16 * a + b, 40'(ref_d[16 * a + b]), 40'(dut.u_pilots.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[48 + a * (a + 1) / 2 + b][31:0]));
+      end
+      compare({prefix, " v"}, a, 40'(ref_f1[a]), 40'(dut.u_mfsol.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[496 + a][31:0]));
+    end
+  endtask
+
+  task automatic check_taps(string prefix, int segment);
+    $readmemh({dump_dir, "/", prefix, "_taps.hex"}, ref_f1);
+    for (int l = 0; l < 16; l++) begin
+      compare({prefix, " taps"}, l, 40'(ref_f1[l]), 40'(dut.u_taps.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[16 + 16 * segment + l]));
+    end
+  endtask
+
+  task automatic report(string what);
+    $display("[%0t] %-28s checks %0d, errors %0d", $time, what, checks, errors);
+  endtask
+
+  // Check each step as the sequencer leaves it
+  int iteration_seen = 0;
+  logic backward_seen = 1'b0;
+  longint cycle = 0;
+  longint slot_start_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/full16";
+    if (!$value$plusargs("dump=%s", dump_dir)) dump_dir = "build/model/full16/slot0";
+    if (!$value$plusargs("slot=%d", slot_number)) slot_number = 0;
+    $readmemh({case_dir, "/chips.hex"}, chips);
+    $readmemh({case_dir, "/taps.hex"}, taps);
+    $readmemh({case_dir, "/desc.hex"}, desc);
+    $display("core_tb: case %s slot %0d, dumps %s", case_dir, slot_number, dump_dir);
+
+    // Load the slot into bank pair 0
+    for (int n = 0; n < 864; n++) begin
+      burst[n % 2][n / 2] = {8'd0, chips[864 * slot_number + n]};
+    end
+    for (int l = 0; l < 16; l++) begin
+      tap_set_re[16 * l +: 16] = taps[16 * slot_number + l][15:0];
+      tap_set_im[16 * l +: 16] = taps[16 * slot_number + l][31:16];
+    end
+    {descriptor_modulation_mask, descriptor_code_mask} = desc[6 * slot_number + 1];
+    descriptor_scramble = desc[6 * slot_number + 2][15:0];
+    descriptor_noise = desc[6 * slot_number + 3][15:0];
+    descriptor_midamble_head = desc[6 * slot_number + 4][14:0];
+    descriptor_midamble_tail = desc[6 * slot_number + 4][30:16];
+
+    $readmemh({case_dir, "/expect.hex"}, expected);
+    for (int p = 0; p < slot_number; p++) begin
+      if (desc[6 * p] != 0) begin
+        expected_next += desc[6 * p + 5];
+      end
+    end
+
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    // Descriptor, slot event and taps
+    descriptor_pending = 1'b1;
+    event_valid = 1'b1;
+    @(negedge clk);
+    event_valid = 1'b0;
+    descriptor_pending = 1'b0;
+    tap_set_valid = 1'b1;
+    slot_start_cycle = cycle;
+  end
+
+  always @(negedge clk) begin
+    if (tap_set_take) begin
+      tap_set_valid <= 1'b0;
+    end
+  end
+
+  // Step checks
+  always @(posedge clk) begin
+    if (rst_n && dut.u_sequencer.step_done) begin
+      automatic int second = dut.u_sequencer.second_pass;
+      automatic int segment = dut.u_sequencer.segment;
+      automatic int macro = dut.u_sequencer.segment_macro;
+      automatic int length = dut.u_sequencer.segment_length;
+      automatic string prefix = $sformatf("s%0d", segment);
+      case (int'(dut.u_sequencer.step))
+        STEP_CORRELATION: begin
+          repeat (4) @(posedge clk);
+          check_correlation(second ? prefix : "p1");
+          report(second ? {prefix, " correlation blocks"} : "pass 1 correlation blocks");
+        end
+        STEP_FIRST_FACTOR: begin
+          repeat (4) @(posedge clk);
+          if (second) begin
+            check_factor({prefix, "_first"}, macro, 1, 0);
+            report({prefix, " first block row"});
+          end else begin
+            check_factor("p1_row0", 0, 1, 0);
+            check_factor("p1_row0", 1, 1, 0);
+            report("pass 1 first block row");
+          end
+        end
+        STEP_ITERATION: begin
+          repeat (4) @(posedge clk);
+          if (second) begin
+            check_factor({prefix, "_row1"}, macro, 0, 1);
+            report({prefix, " factor step"});
+          end else begin
+            iteration_seen++;
+            check_factor($sformatf("p1_row%0d", iteration_seen), iteration_seen % 2, 0, 1);
+            report($sformatf("pass 1 factor step %0d", iteration_seen));
+          end
+        end
+        STEP_FILTER: begin
+          repeat (4) @(posedge clk);
+          if (second) begin
+            check_segment_solution({prefix, "_y"}, 16 * length, 256 * (segment % 2));
+            report({prefix, " matched filter"});
+          end else begin
+            check_solution("y");
+            report("pass 1 matched filter");
+          end
+        end
+        STEP_SUBSTITUTION: begin
+          repeat (4) @(posedge clk);
+          begin
+            check_solution("d");
+            report("pass 1 back substitution");
+            check_pilots();
+            report("pass 1 pilots");
+          end
+        end
+        STEP_LEAST_SQUARES: begin
+          repeat (4) @(posedge clk);
+          check_least_squares(prefix);
+          report({prefix, " least squares"});
+        end
+        STEP_LEAST_SQUARES_FACTOR: begin
+          repeat (4) @(posedge clk);
+          check_factor({prefix, "_ls"}, macro, 1, 0);
+          report({prefix, " least-squares factor"});
+        end
+        STEP_SEGMENT_TAPS: begin
+          repeat (4) @(posedge clk);
+          check_taps(prefix, segment);
+          report({prefix, " taps"});
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (rst_n && dut.u_sequencer.second_pass && int'(dut.u_sequencer.solve_state) == 1 && dut.u_sequencer.substitution_done) begin
+      automatic int solved = dut.u_sequencer.solve_segment;
+      repeat (4) @(posedge clk);
+      check_segment_solution($sformatf("s%0d_d", solved), 16 * ((solved % 4 == 1 || solved % 4 == 2) ? 5 : 6), 256 * (solved % 2));
+      report($sformatf("s%0d substitution", solved));
+    end
+    if (rst_n && int'(dut.u_sequencer.step) == STEP_SUBSTITUTION && !dut.u_sequencer.second_pass && dut.u_sequencer.substitution_backward && !backward_seen) begin
+      backward_seen = 1'b1;
+      repeat (20) @(posedge clk);
+      check_solution("z");
+      report("pass 1 forward substitution");
+    end
+  end
+
+  // Symbols against the expected list
+  logic [43:0] expected [4096];
+  int          expected_next = 0;
+  int          symbols_seen = 0;
+  longint      pass1_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && sym_valid && sym_ready) begin
+      checks++;
+      symbols_seen++;
+      if ({sym_code, sym_index, sym_re, sym_im} !== expected[expected_next]) begin
+        errors++;
+        if (errors < 40) begin
+          $display("MISMATCH symbol %0d: expected %h, got %h", symbols_seen - 1, expected[expected_next], {sym_code, sym_index, sym_re, sym_im});
+        end
+      end
+      expected_next++;
+    end
+    if (rst_n && int'(dut.u_sequencer.step) == STEP_SUBSTITUTION && !dut.u_sequencer.second_pass && dut.u_sequencer.step_done) begin
+      pass1_cycles = cycle - slot_start_cycle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && slot_done) begin
+      repeat (10) @(posedge clk);
+      $display("core_tb: pass 1 took %0d cycles, the slot %0d cycles, %0d symbols", pass1_cycles, cycle - slot_start_cycle, symbols_seen);
+      $display("core_tb: %s, %0d checks, %0d errors", (errors == 0) ? "PASS" : "FAIL", checks, errors);
+      $finish;
+    end
+  end
+
+  // Trace of the factor job
+  bit trace;
+  int last_state = -1;
+
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace && int'(dut.u_sequencer.u_factor.state) != last_state) begin
+      last_state = int'(dut.u_sequencer.u_factor.state);
+      $display("[%0d] factor state %0d group %0d column %0d term %0d since %0d stall %0d", cycle, last_state,
+               dut.u_sequencer.u_factor.group, dut.u_sequencer.u_factor.column, dut.u_sequencer.u_factor.term,
+               dut.u_sequencer.u_factor.since_final, dut.u_sequencer.stall_a);
+    end
+  end
+
+  // Trace of lane results
+  always @(posedge clk) begin
+    if ($test$plusargs("results")) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dut.solved_valid[l] && (cycle < 1400 || (cycle > 1600 && cycle < 1650))) begin
+          $display("[%0d] lane %0d result %h tag %0d/%0d/%0d", cycle, l, dut.solved_value[l],
+                   dut.solved_tag[l].destination, dut.solved_tag[l].select, dut.solved_tag[l].address);
+        end
+        if (l == 0 && dut.factor_enable[0] && dut.factor_write[0] && (cycle < 1400 || dut.factor_address[0] == 387)) begin
+          $display("[%0d] factor0 write %0d %h", cycle, dut.factor_address[0], dut.factor_write_data[0]);
+        end
+        if (dut.u_mac_array.delay_valid[2][l] && dut.u_mac_array.delay_op[2][l].preload_write && cycle < 1400) begin
+          $display("[%0d] lane %0d preload %h half %0d", cycle, l, dut.u_mac_array.broadcast_raw, dut.u_mac_array.delay_op[2][l].preload_half);
+        end
+      end
+    end
+  end
+
+  initial begin
+    #20ms;
+    $display("core_tb: factor issue %0d stall %0d writer %0d pending %b dest %0d l_terms %0d term %0d",
+             dut.u_sequencer.u_factor.issue, dut.u_sequencer.stall_a, dut.writer_valid, dut.u_writer.pending,
+             dut.writer_destination, dut.u_sequencer.u_factor.l_terms, dut.u_sequencer.u_factor.term);
+    $display("core_tb: FAIL, time-out at step %0d", dut.u_sequencer.step);
+    $finish;
+  end
+
+endmodule
