@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off that decided something. WNS
+and TNS are setup slack at the slow corner in the ``func`` mode, hold is the
+worst hold slack at the fast corner, overflow is the global-route overflow, and
+area is the standard-cell area. A dash means that the run did not reach the
+stage that gives the figure. The records beside this table give the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``r01_first_synthesis``
+     - ``fc73fea``
+     - synthesis
+     - 174,421
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,351,980
