@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=qpsk4",
@@ -91,8 +91,10 @@
       "+test=resets +seed=7",
       "+test=resets_sweep",
       "+test=regs +seed=11",
-      "+test=idle"
-    ]
+      "+test=idle",
+      "+test=edges"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",

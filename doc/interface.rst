@@ -293,8 +293,11 @@ to allow for the crossing. The core takes it at the slot event, so a commit for
 the following slot never changes the slot in flight. A slot whose event finds
 no committed descriptor is unassigned: its bank pair is freed, it is counted in
 ``SLOTS_UNASSIGNED``, and no tap set is expected for it. The descriptor of a
-dropped slot, if committed, is taken and discarded, and the next tap set with
-it.
+dropped slot, if committed, is taken and discarded, and so is that slot's own
+tap set. Tap sets are matched to slot events in slot order, so the set that is
+discarded is the one that follows the sets of all earlier assigned slots, even
+if a later slot's set is already held. A bank pair is free again once the core
+has read its chips for the last time, no later than the last symbol of its slot.
 
 Requests that meet
 ------------------

@@ -104,6 +104,10 @@ module jd_core
   logic slicer_clk;
   logic output_clk;
   logic processing_enable;
+  logic output_start;
+  logic response_active;
+  logic pivot_active;
+  logic pilot_active;
 
   assign processing_enable = processing | slot_start;
 
@@ -123,28 +127,28 @@ module jd_core
 
   jd_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (processing_enable),
+    .enable      (processing & response_active),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   jd_clock_gate u_pivot_gate (
     .clk         (clk),
-    .enable      (processing_enable),
+    .enable      (processing & pivot_active),
     .test_enable (scan_en),
     .gated_clk   (pivot_clk)
   );
 
   jd_clock_gate u_slicer_gate (
     .clk         (clk),
-    .enable      (processing_enable),
+    .enable      (processing & pilot_active),
     .test_enable (scan_en),
     .gated_clk   (slicer_clk)
   );
 
   jd_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_busy | processing),
+    .enable      (output_busy | output_start),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -181,7 +185,6 @@ module jd_core
   logic [15:0]  constant;
   logic         floor_clear;
   logic         pivot_floored;
-  logic         output_start;
   logic [8:0]   output_base;
   logic [5:0]   output_first_index;
   logic [2:0]   output_symbol_count;
@@ -282,8 +285,8 @@ module jd_core
     .slicer_write_valid      (slicer_write_valid),
     .slicer_write_address    (slicer_write_address),
     .slicer_write_data       (slicer_write_data),
-    .burst_read_enable       (burst_read_enable),
-    .burst_read_address      (burst_read_address),
+    .burst_read_enable       (burst_read_enable_next),
+    .burst_read_address      (burst_read_address_next),
     .mfsol_enable            (mfsol_enable),
     .mfsol_write             (mfsol_write),
     .mfsol_address           (mfsol_address),
@@ -303,7 +306,10 @@ module jd_core
     .pilots_enable_port      (pilots_port_enable),
     .pilots_write            (pilots_write),
     .pilots_address          (pilots_address),
-    .pilots_write_data       (pilots_write_data)
+    .pilots_write_data       (pilots_write_data),
+    .response_active         (response_active),
+    .pivot_active            (pivot_active),
+    .pilot_active            (pilot_active)
   );
 
   // MAC array
@@ -399,18 +405,18 @@ module jd_core
   );
 
   // Idle lanes: nothing issued, delayed or in the lane, and no result waiting to be written
-  logic [9:0] activity [LANE_COUNT];
+  logic [11:0] activity [LANE_COUNT];
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_activity
     always_ff @(posedge array_clk or negedge rst_n) begin
       if (!rst_n) begin
-        activity[lane] <= 10'd0;
+        activity[lane] <= 12'd0;
       end else begin
-        activity[lane] <= {activity[lane][8:0], issue_valid[lane]};
+        activity[lane] <= {activity[lane][10:0], issue_valid[lane]};
       end
     end
 
-    assign lane_idle[lane] = (activity[lane] == 10'd0) && !issue_valid[lane] && !writer_waiting[lane];
+    assign lane_idle[lane] = (activity[lane] == 12'd0) && !issue_valid[lane] && !writer_waiting[lane];
   end
 
   // Pivot unit
@@ -514,49 +520,103 @@ module jd_core
   assign output_busy = output_active;
   assign slot_done = processing_done;
 
+  // Register every macro request after the arbitration, so the wrapper inputs start from flops
+  logic         mfsol_enable_q;
+  logic         mfsol_write_q;
+  logic [8:0]   mfsol_address_q;
+  logic [63:0]  mfsol_write_data_q;
+  logic         factor_enable_q [2];
+  logic         factor_write_q [2];
+  logic [8:0]   factor_address_q [2];
+  logic [31:0]  factor_write_data_q [2];
+  logic         taps_enable_q;
+  logic         taps_write_q;
+  logic [7:0]   taps_address_q;
+  logic [31:0]  taps_write_data_q;
+  logic         pilots_enable_q;
+  logic         pilots_write_q;
+  logic [7:0]   pilots_address_q;
+  logic [63:0]  pilots_write_data_q;
+  logic [3:0]   burst_read_enable_next;
+  logic [8:0]   burst_read_address_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mfsol_enable_q <= 1'b0;
+      factor_enable_q[0] <= 1'b0;
+      factor_enable_q[1] <= 1'b0;
+      taps_enable_q <= 1'b0;
+      pilots_enable_q <= 1'b0;
+      burst_read_enable <= 4'd0;
+    end else begin
+      mfsol_enable_q <= mfsol_enable;
+      factor_enable_q[0] <= factor_enable[0];
+      factor_enable_q[1] <= factor_enable[1];
+      taps_enable_q <= taps_enable;
+      pilots_enable_q <= pilots_port_enable;
+      burst_read_enable <= burst_read_enable_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mfsol_write_q <= mfsol_write;
+    mfsol_address_q <= mfsol_address;
+    mfsol_write_data_q <= mfsol_write_data;
+    factor_write_q <= factor_write;
+    factor_address_q <= factor_address;
+    factor_write_data_q <= factor_write_data;
+    taps_write_q <= taps_write;
+    taps_address_q <= taps_address;
+    taps_write_data_q <= taps_write_data;
+    pilots_write_q <= pilots_write;
+    pilots_address_q <= pilots_address;
+    pilots_write_data_q <= pilots_write_data;
+    burst_read_address <= burst_read_address_next;
+  end
+
   // Core memories
   jd_sram_512x64 u_mfsol (
     .clk        (clk),
-    .enable     (mfsol_enable),
-    .write      (mfsol_write),
-    .address    (mfsol_address),
-    .write_data (mfsol_write_data),
+    .enable     (mfsol_enable_q),
+    .write      (mfsol_write_q),
+    .address    (mfsol_address_q),
+    .write_data (mfsol_write_data_q),
     .read_data  (mfsol_read_data)
   );
 
   jd_sram_512x32 u_factor0 (
     .clk        (clk),
-    .enable     (factor_enable[0]),
-    .write      (factor_write[0]),
-    .address    (factor_address[0]),
-    .write_data (factor_write_data[0]),
+    .enable     (factor_enable_q[0]),
+    .write      (factor_write_q[0]),
+    .address    (factor_address_q[0]),
+    .write_data (factor_write_data_q[0]),
     .read_data  (factor_read_data[0])
   );
 
   jd_sram_512x32 u_factor1 (
     .clk        (clk),
-    .enable     (factor_enable[1]),
-    .write      (factor_write[1]),
-    .address    (factor_address[1]),
-    .write_data (factor_write_data[1]),
+    .enable     (factor_enable_q[1]),
+    .write      (factor_write_q[1]),
+    .address    (factor_address_q[1]),
+    .write_data (factor_write_data_q[1]),
     .read_data  (factor_read_data[1])
   );
 
   jd_sram_256x32 u_taps (
     .clk        (clk),
-    .enable     (taps_enable),
-    .write      (taps_write),
-    .address    (taps_address),
-    .write_data (taps_write_data),
+    .enable     (taps_enable_q),
+    .write      (taps_write_q),
+    .address    (taps_address_q),
+    .write_data (taps_write_data_q),
     .read_data  (taps_read_data)
   );
 
   jd_sram_256x64 u_pilots (
     .clk        (clk),
-    .enable     (pilots_port_enable),
-    .write      (pilots_write),
-    .address    (pilots_address),
-    .write_data (pilots_write_data),
+    .enable     (pilots_enable_q),
+    .write      (pilots_write_q),
+    .address    (pilots_address_q),
+    .write_data (pilots_write_data_q),
     .read_data  (pilots_read_data)
   );
 

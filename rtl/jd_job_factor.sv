@@ -405,8 +405,9 @@ module jd_job_factor
           end
         end
 
+        // Only the first group reads a row of this group's C phase in its first column
         L_SETTLE: begin
-          if (since_final >= 5'd14) begin
+          if (since_final >= 5'd16 || group != 3'd0) begin
             state <= L_PRELOAD;
             lane_step <= 3'd0;
           end
@@ -491,7 +492,7 @@ module jd_job_factor
           started <= 1'b0;
           if ({1'b0, column} == last_row) begin
             if (group == 3'(GROUPS - 1)) begin
-              if (pipeline_idle && since_final >= 5'd14) begin
+              if (pipeline_idle && since_final >= 5'd16) begin
                 column <= 4'd0;
                 state <= IDLE;
                 done <= 1'b1;

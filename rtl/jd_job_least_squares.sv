@@ -204,7 +204,7 @@ module jd_job_least_squares
         broadcast.field = field;
         broadcast.pilot_index = 9'(chip + 11'sd16);
         for (int l = 0; l < LANE_COUNT; l++) begin
-          op_valid[l] = (phase < 3'd2) && (diagonal[l] + 5'(correction) < 5'd16);
+          op_valid[l] = (phase < 3'd2) && (6'(diagonal[l]) + 6'(correction) < 6'd16);
           op[l].mac = 1'b1;
           op[l].mode = MODE_GRAM;
           op[l].conj_b = 1'b1;
@@ -331,10 +331,10 @@ module jd_job_least_squares
           end
         end
 
-        // Space the corrections so that the writer keeps up with four results at a time
+        // Space the corrections so that the writer keeps up with one result per lane
         GRAM_CORRECT: begin
           phase <= phase + 3'd1;
-          if (phase == 3'd5) begin
+          if (phase == 3'(LANE_COUNT)) begin
             phase <= 3'd0;
             correction <= correction + 4'd1;
             if (correction == 4'd15) begin

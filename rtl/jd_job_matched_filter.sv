@@ -78,6 +78,15 @@ module jd_job_matched_filter
     edge_chip = right ? (window_end + 11'(position)) : (window_start - 11'sd15 + 11'(position));
   end
 
+  // Field 1 has no known chips before it and field 2 none after it, so those edge terms are zero
+  logic        skip_left;
+  logic        skip_right;
+  logic        side_skipped;
+
+  assign skip_left = !current_field && (first_symbol == 5'd0);
+  assign skip_right = current_field && (window_end == 11'sd352);
+  assign side_skipped = right ? skip_right : skip_left;
+
   // Matched-filter chip of this cycle
   logic [4:0]  group_size;
   logic signed [10:0] filter_chip;
@@ -89,8 +98,8 @@ module jd_job_matched_filter
     group_size = ((32'(group) + 32'd1) * LANE_COUNT > 16) ? 5'(16 - group * LANE_COUNT) : 5'(LANE_COUNT);
     filter_chip = window_start + 11'(16 * symbol) + 11'(group * LANE_COUNT) + 11'(position);
     slot_chip = 10'(filter_chip) + field_offset;
-    left_edge = (filter_chip < window_start + 11'sd15);
-    right_edge = (filter_chip >= window_end);
+    left_edge = (filter_chip < window_start + 11'sd15) && !skip_left;
+    right_edge = (filter_chip >= window_end) && !skip_right;
   end
 
   // Tap of each lane for the chip on the bus
@@ -126,18 +135,18 @@ module jd_job_matched_filter
 
       // Edge term: rnd(sum over l of h12[l] xo[n - l], S_X)
       EDGE_TERMS: begin
-        broadcast.source = BC_PILOT;
+        broadcast.source = side_skipped ? BC_CONSTANT : BC_PILOT;
         broadcast.field = current_field;
         broadcast.pilot_index = 9'(edge_chip + 11'sd16);
         for (int l = 0; l < LANE_COUNT; l++) begin
           op[l].mode = MODE_EDGE;
           op[l].mac = 1'b1;
           if (right) begin
-            op_valid[l] = edge_lane[l] && (5'(position) <= 5'(edge_index[l]));
+            op_valid[l] = edge_lane[l] && !side_skipped && (5'(position) <= 5'(edge_index[l]));
             op[l].first = (position == 5'd0);
             op[l].b_address = 5'(edge_index[l]) - position;
           end else begin
-            op_valid[l] = edge_lane[l] && (position >= 5'(edge_index[l]));
+            op_valid[l] = edge_lane[l] && !side_skipped && (position >= 5'(edge_index[l]));
             op[l].first = (position == 5'(edge_index[l]));
             op[l].b_address = 5'(edge_index[l]) + 5'd15 - position;
           end
@@ -222,7 +231,19 @@ module jd_job_matched_filter
         end
 
         EDGE_TERMS: begin
-          if (!stall) begin
+          if (side_skipped) begin
+            position <= 5'd0;
+            group <= 3'd0;
+            right <= ~right;
+            if (right) begin
+              if (pair && !current_field) begin
+                current_field <= 1'b1;
+              end else begin
+                state <= SETTLE;
+                settle_count <= 5'd0;
+              end
+            end
+          end else if (!stall) begin
             position <= position + 5'd1;
             if (position == 5'd14) begin
               position <= 5'd0;

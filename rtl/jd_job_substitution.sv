@@ -13,6 +13,7 @@ module jd_job_substitution
   input  logic        start,
   input  logic        pair,
   input  logic        macro,
+  input  logic        first_macro,
   input  logic [4:0]  blocks,
   input  logic [8:0]  base,
   output logic        done,
@@ -73,7 +74,7 @@ module jd_job_substitution
       cycle_count = (term_count == 6'd0) ? 5'd1 : 5'(term_count);
     end
     l_base = (block == 5'd0) ? 9'd384 : 9'd256;
-    pivot_base = {(pair && block == 5'd0) ? 1'b0 : macro, block != 5'd0, 4'd0};
+    pivot_base = {(block == 5'd0) ? first_macro : macro, block != 5'd0, 4'd0};
     last_unknown = backward ? (unknown == 4'd0) : (unknown == 4'd15);
     if (backward) begin
       next_unknown = unknown - 4'd1;
@@ -155,7 +156,7 @@ module jd_job_substitution
 
     case (state)
       PRELOAD: begin
-        issue = (since_final >= 5'd14);
+        issue = (since_final >= 5'd16);
         mfsol_read = issue;
         mfsol_address = base + {block, unknown};
         op_valid[0] = issue;
@@ -292,7 +293,7 @@ module jd_job_substitution
         end
 
         DRAIN: begin
-          if (pipeline_idle && since_final >= 5'd14) begin
+          if (pipeline_idle && since_final >= 5'd16) begin
             state <= IDLE;
             backward <= 1'b0;
             done <= 1'b1;

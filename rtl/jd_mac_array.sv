@@ -41,33 +41,37 @@ module jd_mac_array
   output logic [LANE_COUNT-1:0]  chain_update
 );
 
-  // Delay operations to meet the read data
-  lane_op_t                  delay_op [3][LANE_COUNT];
-  logic [LANE_COUNT-1:0]     delay_valid [3];
-  broadcast_t                delay_broadcast [3];
+  // Delay operations to meet the read data: one request register, three macro cycles and the
+  // bus register below
+  localparam int DELAY = 5;
+
+  lane_op_t                  delay_op [DELAY][LANE_COUNT];
+  logic [LANE_COUNT-1:0]     delay_valid [DELAY];
+  broadcast_t                delay_broadcast [DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_valid[0] <= '0;
-      delay_valid[1] <= '0;
-      delay_valid[2] <= '0;
+      for (int d = 0; d < DELAY; d++) begin
+        delay_valid[d] <= '0;
+      end
     end else begin
       delay_valid[0] <= issue_valid;
-      delay_valid[1] <= delay_valid[0];
-      delay_valid[2] <= delay_valid[1];
+      for (int d = 1; d < DELAY; d++) begin
+        delay_valid[d] <= delay_valid[d - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     delay_op[0] <= issue_op;
-    delay_op[1] <= delay_op[0];
-    delay_op[2] <= delay_op[1];
     delay_broadcast[0] <= issue_broadcast;
-    delay_broadcast[1] <= delay_broadcast[0];
-    delay_broadcast[2] <= delay_broadcast[1];
+    for (int d = 1; d < DELAY; d++) begin
+      delay_op[d] <= delay_op[d - 1];
+      delay_broadcast[d] <= delay_broadcast[d - 1];
+    end
   end
 
-  assign remod_broadcast = delay_broadcast[1];
+  assign remod_broadcast = delay_broadcast[DELAY - 3];
 
   // Broadcast bus
   broadcast_t       broadcast;
@@ -82,7 +86,7 @@ module jd_mac_array
   logic signed [17:0] clean_im;
   logic [31:0]      raw_half;
 
-  assign broadcast = delay_broadcast[2];
+  assign broadcast = delay_broadcast[DELAY - 2];
 
   // Remove the edge term from a received chip
   always_comb begin
@@ -116,6 +120,23 @@ module jd_mac_array
     endcase
   end
 
+  // Register the buses once before they fan out to the lanes
+  logic [23:0]      broadcast_operand_q;
+  logic [63:0]      broadcast_raw_q;
+  logic [31:0]      factor0_q;
+  logic [31:0]      factor1_q;
+  logic [63:0]      mfsol_q;
+  logic [23:0]      pilot_chip_q;
+
+  always_ff @(posedge clk) begin
+    broadcast_operand_q <= broadcast_operand;
+    broadcast_raw_q <= broadcast_raw;
+    factor0_q <= factor0_data;
+    factor1_q <= factor1_data;
+    mfsol_q <= mfsol_data;
+    pilot_chip_q <= pilot_chip;
+  end
+
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
     if (value > 18'sd2047) begin
       return 12'h7ff;
@@ -125,6 +146,18 @@ module jd_mac_array
       return value[11:0];
     end
   endfunction
+
+  // Pairing of lanes for two-bus substitution, held in a register; the merge flag of an
+  // operation selects the partner's sum, so only the register-file copy needs it
+  logic pair_mode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_mode_q <= 1'b0;
+    end else begin
+      pair_mode_q <= pair_mode;
+    end
+  end
 
   // Lanes
   logic [LANE_COUNT-1:0] solved_to_regfile;
@@ -138,13 +171,13 @@ module jd_mac_array
 
     // Pair lanes 0 and 1 with lanes 2 and 3 for two-bus substitution
     if (lane < 2) begin : g_merge
-      assign partner_accumulator = pair_mode ? accumulator[lane + 2] : 80'd0;
+      assign partner_accumulator = accumulator[lane + 2];
       assign external_write = 1'b0;
       assign external_address = 5'd0;
       assign external_data = 24'd0;
     end else if (lane < 4) begin : g_follow
       assign partner_accumulator = 80'd0;
-      assign external_write = pair_mode & solved_to_regfile[lane - 2];
+      assign external_write = pair_mode_q & solved_to_regfile[lane - 2];
       assign external_address = solved_address[lane - 2];
       assign external_data = {solved_value[lane - 2][31:20], solved_value[lane - 2][15:4]};
     end else begin : g_single
@@ -157,14 +190,14 @@ module jd_mac_array
     jd_mac_lane u_lane (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .op                  (delay_op[2][lane]),
-      .op_valid            (delay_valid[2][lane]),
-      .broadcast_operand   (broadcast_operand),
-      .broadcast_raw       (broadcast_raw),
-      .solution_data       (mfsol_data),
-      .pilot_chip          (pilot_chip),
-      .factor0_data        (factor0_data),
-      .factor1_data        (factor1_data),
+      .op                  (delay_op[DELAY - 1][lane]),
+      .op_valid            (delay_valid[DELAY - 1][lane]),
+      .broadcast_operand   (broadcast_operand_q),
+      .broadcast_raw       (broadcast_raw_q),
+      .solution_data       (mfsol_q),
+      .pilot_chip          (pilot_chip_q),
+      .factor0_data        (factor0_q),
+      .factor1_data        (factor1_q),
       .pivot_index         (pivot_index[lane]),
       .pivot_value         (pivot_value[lane]),
       .partner_accumulator (partner_accumulator),

@@ -33,9 +33,11 @@ module jd_output (
   logic [2:0]  symbol;
   logic [3:0]  code;
   logic [2:0]  in_flight;
+  localparam int LATENCY = 4;
+
   logic [2:0]  stored;
-  logic [9:0]  request_tag [3];
-  logic [2:0]  request_valid;
+  logic [9:0]  request_tag [LATENCY];
+  logic [LATENCY-1:0] request_valid;
   logic        request;
 
   // Read the next active code while the queue has room
@@ -66,19 +68,25 @@ module jd_output (
   // Track reads in flight with their code and index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= 3'd0;
+      request_valid <= '0;
     end else begin
-      request_valid <= {request_valid[1:0], request};
+      request_valid <= {request_valid[LATENCY-2:0], request};
     end
   end
 
   always_ff @(posedge clk) begin
     request_tag[0] <= {code, first_index + 6'(symbol)};
-    request_tag[1] <= request_tag[0];
-    request_tag[2] <= request_tag[1];
+    for (int d = 1; d < LATENCY; d++) begin
+      request_tag[d] <= request_tag[d - 1];
+    end
   end
 
-  assign in_flight = 3'(request_valid[0]) + 3'(request_valid[1]) + 3'(request_valid[2]);
+  always_comb begin
+    in_flight = 3'd0;
+    for (int d = 0; d < LATENCY; d++) begin
+      in_flight = in_flight + 3'(request_valid[d]);
+    end
+  end
 
   // Queue of symbols for the port
   logic [41:0] queue [DEPTH];
@@ -87,12 +95,12 @@ module jd_output (
   logic        load;
   logic        push;
 
-  assign push = request_valid[2];
+  assign push = request_valid[LATENCY-1];
   assign load = (stored != 3'd0) && (!sym_valid || sym_ready);
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[tail] <= {request_tag[2], read_data[31:0]};
+      queue[tail] <= {request_tag[LATENCY-1], read_data[31:0]};
     end
   end
 
@@ -129,6 +137,6 @@ module jd_output (
     end
   end
 
-  assign busy = active | (request_valid != 3'd0) | (stored != 3'd0) | sym_valid;
+  assign busy = active | (request_valid != '0) | (stored != 3'd0) | sym_valid;
 
 endmodule

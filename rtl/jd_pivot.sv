@@ -23,26 +23,34 @@ module jd_pivot
   output logic [15:0] read_value [LANE_COUNT]
 );
 
-  localparam logic [79:0] LIMIT = 80'd1 << (2 * P_PIV);
+  localparam int WIDTH = 73;
+  localparam logic [WIDTH-1:0] LIMIT = WIDTH'(1) << (2 * P_PIV);
 
   logic [15:0] pivots [64];
   logic [4:0]  bit_count;
   logic [15:0] root;
-  logic [79:0] square_product;
-  logic [79:0] root_product;
-  logic [79:0] value;
   logic [5:0]  target;
-  logic [79:0] trial;
+
+  // Find the largest root whose square times the argument stays within the limit
+  // For the bit i under test, square holds root^2 t, middle holds 2^(i+1) root t
+  // and power holds 2^(2i) t, so every shift is by a constant.
+  logic [WIDTH-1:0] square;
+  logic [WIDTH-1:0] middle;
+  logic [WIDTH-1:0] power;
+  logic [WIDTH-1:0] trial;
   logic [3:0]  bit_index;
+  logic        accept;
 
   // Clamp the argument below at one
   logic signed [39:0] argument_signed;
+  logic [38:0] argument_clamped;
 
   assign argument_signed = $signed(argument);
+  assign argument_clamped = (argument_signed < 40'sd1) ? 39'd1 : argument[38:0];
 
-  // Find the largest root whose square times the argument stays within the limit
   assign bit_index = 4'(bit_count - 5'd1);
-  assign trial = square_product + (root_product << (bit_index + 5'd1)) + (value << (5'(bit_index) * 5'd2));
+  assign trial = square + middle + power;
+  assign accept = (trial <= LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,16 +64,19 @@ module jd_pivot
 
   always_ff @(posedge clk) begin
     if (start) begin
-      value <= (argument_signed < 40'sd1) ? 80'd1 : 80'(argument_signed);
       target <= index;
       root <= 16'd0;
-      square_product <= 80'd0;
-      root_product <= 80'd0;
+      square <= '0;
+      middle <= '0;
+      power <= WIDTH'(argument_clamped) << 30;
     end else if (bit_count != 5'd0) begin
-      if (trial <= LIMIT) begin
+      power <= power >> 2;
+      if (accept) begin
         root[bit_index] <= 1'b1;
-        square_product <= trial;
-        root_product <= root_product + (value << bit_index);
+        square <= trial;
+        middle <= (middle >> 1) + power;
+      end else begin
+        middle <= middle >> 1;
       end
     end
   end
@@ -77,7 +88,7 @@ module jd_pivot
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      pivots[target] <= (trial <= LIMIT) ? (root | 16'd1) : root;
+      pivots[target] <= accept ? (root | 16'd1) : root;
     end
   end
 

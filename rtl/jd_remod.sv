@@ -39,14 +39,6 @@ module jd_remod
   logic [4:0]  symbol;
   logic [2:0]  slot;
   logic [63:0] word;
-  logic signed [11:0] sum_re;
-  logic signed [11:0] sum_im;
-  logic signed [11:0] value_re;
-  logic signed [11:0] value_im;
-  logic [1:0]  rotation;
-  logic        negative;
-  logic [3:0]  mid_index;
-  logic        mid_bit;
 
   assign chip = $signed({2'b0, request.pilot_index}) - 11'sd16;
   assign position = chip[3:0];
@@ -54,93 +46,106 @@ module jd_remod
   assign slot = 3'(symbol - window_symbol + 5'd1);
   assign word = window[slot];
 
-  // Sum the pilots of the active codes with their Walsh and scrambling signs
+  // Fold the chip rotation and the scrambling sign into the pilot signs
+  // Negation commutes with the 12-bit wrap of the sum, so the rotated chip is
+  // a sum of signed pilot constants and needs no negation after the adders.
+  logic        swap;
+  logic        negate_re;
+  logic        negate_im;
+
+  assign swap = position[0];
+  assign negate_re = position[1] ^ position[0] ^ scramble[position];
+  assign negate_im = position[1] ^ scramble[position];
+
+  // Look up the signed pilot of each code on each output axis
+  function automatic logic signed [11:0] pilot_value(input logic quadrature_amplitude, input logic outer, input logic negative);
+    logic signed [11:0] magnitude;
+    if (quadrature_amplitude) begin
+      magnitude = outer ? 12'(3 * P_16) : 12'(P_16);
+    end else begin
+      magnitude = outer ? 12'(3 * P_QPSK) : 12'(P_QPSK);
+    end
+    return negative ? -magnitude : magnitude;
+  endfunction
+
+  logic signed [11:0] term_re [16];
+  logic signed [11:0] term_im [16];
+
   always_comb begin
-    sum_re = '0;
-    sum_im = '0;
     for (int k = 0; k < 16; k++) begin
       logic [3:0] level;
-      logic signed [8:0] magnitude;
-      logic signed [8:0] pilot_re;
-      logic signed [8:0] pilot_im;
+      logic       walsh;
       level = word[4 * k +: 4];
-      magnitude = modulation_mask[k] ? 9'(P_16) : 9'(P_QPSK);
-      pilot_re = level[0] ? 9'(3 * magnitude) : magnitude;
-      pilot_im = level[2] ? 9'(3 * magnitude) : magnitude;
-      if (level[1]) begin
-        pilot_re = -pilot_re;
-      end
-      if (level[3]) begin
-        pilot_im = -pilot_im;
-      end
-      if (code_mask[k]) begin
-        if (^(4'(k) & position)) begin
-          sum_re = sum_re - 12'(pilot_re);
-          sum_im = sum_im - 12'(pilot_im);
-        end else begin
-          sum_re = sum_re + 12'(pilot_re);
-          sum_im = sum_im + 12'(pilot_im);
-        end
+      walsh = ^(4'(k) & position);
+      if (!code_mask[k]) begin
+        term_re[k] = '0;
+        term_im[k] = '0;
+      end else if (swap) begin
+        term_re[k] = pilot_value(modulation_mask[k], level[2], level[3] ^ walsh ^ negate_re);
+        term_im[k] = pilot_value(modulation_mask[k], level[0], level[1] ^ walsh ^ negate_im);
+      end else begin
+        term_re[k] = pilot_value(modulation_mask[k], level[0], level[1] ^ walsh ^ negate_re);
+        term_im[k] = pilot_value(modulation_mask[k], level[2], level[3] ^ walsh ^ negate_im);
       end
     end
   end
 
-  // Apply the scrambling sign and the chip rotation, or use the midamble
+  // Sum the sixteen terms in a balanced tree
+  logic signed [11:0] pair_re [8];
+  logic signed [11:0] pair_im [8];
+  logic signed [11:0] quad_re [4];
+  logic signed [11:0] quad_im [4];
+  logic signed [11:0] octet_re [2];
+  logic signed [11:0] octet_im [2];
+  logic signed [11:0] sum_re;
+  logic signed [11:0] sum_im;
+
   always_comb begin
-    value_re = '0;
-    value_im = '0;
-    mid_index = 4'd0;
-    mid_bit = 1'b0;
-    rotation = 2'd0;
-    negative = 1'b0;
-    if (chip >= 11'sd0 && chip < 11'sd352) begin
-      if (pilots_enable) begin
-        rotation = position[1:0];
-        negative = scramble[position];
-        value_re = 12'(sum_re);
-        value_im = 12'(sum_im);
-      end
-    end else if (!request.field && chip >= 11'sd352 && chip < 11'sd367) begin
-      mid_index = 4'(chip - 11'sd352);
-      mid_bit = midamble_head[mid_index];
-      rotation = mid_index[1:0];
-      negative = mid_bit;
-      value_re = 12'(P_MID);
-    end else if (request.field && chip >= -11'sd15 && chip < 11'sd0) begin
-      mid_index = 4'(chip + 11'sd15);
-      mid_bit = midamble_tail[mid_index];
-      rotation = mid_index[1:0] + 2'd1;
-      negative = mid_bit;
-      value_re = 12'(P_MID);
+    for (int i = 0; i < 8; i++) begin
+      pair_re[i] = term_re[2 * i] + term_re[2 * i + 1];
+      pair_im[i] = term_im[2 * i] + term_im[2 * i + 1];
     end
+    for (int i = 0; i < 4; i++) begin
+      quad_re[i] = pair_re[2 * i] + pair_re[2 * i + 1];
+      quad_im[i] = pair_im[2 * i] + pair_im[2 * i + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      octet_re[i] = quad_re[2 * i] + quad_re[2 * i + 1];
+      octet_im[i] = quad_im[2 * i] + quad_im[2 * i + 1];
+    end
+    sum_re = octet_re[0] + octet_re[1];
+    sum_im = octet_im[0] + octet_im[1];
   end
+
+  // Rotate and sign one midamble chip
+  function automatic logic [23:0] midamble_chip(input logic [1:0] rotation, input logic negative);
+    logic signed [11:0] value;
+    value = negative ? -12'(P_MID) : 12'(P_MID);
+    case (rotation)
+      2'd0: return {12'd0, value};
+      2'd1: return {value, 12'd0};
+      2'd2: return {12'd0, -value};
+      default: return {-value, 12'd0};
+    endcase
+  endfunction
+
+  // Use the pilots inside the field, the midamble around it
+  logic [3:0]  head_index;
+  logic [3:0]  tail_index;
+
+  assign head_index = 4'(chip - 11'sd352);
+  assign tail_index = 4'(chip + 11'sd15);
 
   always_ff @(posedge clk) begin
-    logic signed [11:0] rotated_re;
-    logic signed [11:0] rotated_im;
-    case (rotation)
-      2'd0: begin
-        rotated_re = value_re;
-        rotated_im = value_im;
-      end
-      2'd1: begin
-        rotated_re = -value_im;
-        rotated_im = value_re;
-      end
-      2'd2: begin
-        rotated_re = -value_re;
-        rotated_im = -value_im;
-      end
-      default: begin
-        rotated_re = value_im;
-        rotated_im = -value_re;
-      end
-    endcase
-    if (negative) begin
-      rotated_re = -rotated_re;
-      rotated_im = -rotated_im;
+    if (chip >= 11'sd0 && chip < 11'sd352) begin
+      pilot_chip <= pilots_enable ? {sum_im, sum_re} : 24'd0;
+    end else if (!request.field && chip >= 11'sd352 && chip < 11'sd367) begin
+      pilot_chip <= midamble_chip(head_index[1:0], midamble_head[head_index]);
+    end else if (request.field && chip >= -11'sd15 && chip < 11'sd0) begin
+      pilot_chip <= midamble_chip(tail_index[1:0] + 2'd1, midamble_tail[tail_index]);
+    end else begin
+      pilot_chip <= 24'd0;
     end
-    pilot_chip <= {rotated_im, rotated_re};
   end
 
 endmodule

@@ -43,8 +43,8 @@ module jd_response
 );
 
   localparam int A_WIDTH = 32;
-  localparam int T_WIDTH = 36;
   localparam int R_WIDTH = 40;
+  localparam int Y_WIDTH = 21;
   localparam logic [8:0] D_BASE = 9'd48;
   localparam logic [8:0] B_BASE = 9'd128;
 
@@ -79,343 +79,311 @@ module jd_response
     return q[1:0] + {negative, 1'b0};
   endfunction
 
-  // Correlation sequencing: stage one of column p runs beside stage two of column p - 1
+  // Correlation sequencing
+  // One count runs the whole job. Stage one of column p runs in period p, and
+  // its transform and rounded results follow a fixed number of cycles later.
+  localparam logic [9:0] LAST_COUNT = 10'd533;
+
   logic        running;
+  logic [9:0]  count;
   logic [5:0]  period;
   logic [3:0]  step;
   logic [4:0]  column;
   logic        column_r1;
-  logic [3:0]  column_code;
   logic        stage1_active;
-  logic        stage2_active;
-  logic        capture_column;
 
+  assign period = count[9:4];
+  assign step = count[3:0];
   assign column = period[4:0];
   assign column_r1 = column[4];
-  assign column_code = column[3:0];
   assign stage1_active = running && (period <= 6'd31);
-  assign stage2_active = running && (period >= 6'd1) && (period <= 6'd32);
-  assign capture_column = running && (step == 4'd0) && (period >= 6'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      period <= 6'd0;
-      step <= 4'd0;
+      count <= 10'd0;
     end else if (!running) begin
       if (correlation_start) begin
         running <= 1'b1;
-        period <= 6'd0;
-        step <= 4'd0;
+        count <= 10'd0;
       end
-    end else if (period == 6'd33) begin
+    end else if (count == LAST_COUNT) begin
       running <= 1'b0;
     end else begin
-      step <= step + 4'd1;
-      if (step == 4'd15) begin
-        period <= period + 6'd1;
-      end
+      count <= count + 10'd1;
     end
   end
 
-  // Sliding autocorrelation window of stage one
+  // Sliding autocorrelation window
+  // At step q of column p, entry s holds a[q - s] (conjugated where q < s) for
+  // R0 and a[16 + q - s] (zero where s <= q) for R1. The conjugation is kept as
+  // a flag and applied as a sign in the terms.
   logic signed [A_WIDTH-1:0] window_re [16];
   logic signed [A_WIDTH-1:0] window_im [16];
-  logic signed [A_WIDTH-1:0] feed_re;
-  logic signed [A_WIDTH-1:0] feed_im;
-  logic [3:0]  feed_index;
+  logic [15:0] window_conjugate;
   logic        load_window;
+  logic        next_r1;
 
-  assign load_window = stage1_active && (step == 4'd15);
-
-  // Feed conj(a[step + 1]) for R0 and a[15 - step] for R1
-  always_comb begin
-    feed_index = column_r1 ? (4'd15 - step) : (step + 4'd1);
-    feed_re = auto_re[feed_index];
-    feed_im = column_r1 ? auto_im[feed_index] : -auto_im[feed_index];
-    if (!column_r1 && step == 4'd15) begin
-      feed_re = '0;
-      feed_im = '0;
-    end
-  end
-
-  // Load the window for the next column: a[q] for R0, zero for R1
-  logic next_r1;
-
-  assign next_r1 = (column == 5'd15) || column_r1;
+  assign load_window = (!running && correlation_start) || (stage1_active && (step == 4'd15));
+  assign next_r1 = running && ((column == 5'd15) || column_r1);
 
   always_ff @(posedge clk) begin
-    if ((!running && correlation_start) || load_window) begin
-      for (int q = 0; q < 16; q++) begin
-        window_re[q] <= (running && next_r1) ? '0 : auto_re[q];
-        window_im[q] <= (running && next_r1) ? '0 : auto_im[q];
+    if (load_window) begin
+      window_re[0] <= next_r1 ? '0 : auto_re[0];
+      window_im[0] <= next_r1 ? '0 : auto_im[0];
+      window_conjugate[0] <= 1'b0;
+      for (int s = 1; s < 16; s++) begin
+        window_re[s] <= next_r1 ? auto_re[16 - s] : auto_re[s];
+        window_im[s] <= next_r1 ? auto_im[16 - s] : auto_im[s];
+        window_conjugate[s] <= !next_r1;
       end
     end else if (stage1_active) begin
-      window_re[0] <= feed_re;
-      window_im[0] <= feed_im;
-      for (int q = 1; q < 16; q++) begin
-        window_re[q] <= window_re[q - 1];
-        window_im[q] <= window_im[q - 1];
+      window_re[0] <= column_r1 ? '0 : auto_re[4'(step + 4'd1)];
+      window_im[0] <= column_r1 ? '0 : auto_im[4'(step + 4'd1)];
+      window_conjugate[0] <= 1'b0;
+      for (int s = 1; s < 16; s++) begin
+        window_re[s] <= window_re[s - 1];
+        window_im[s] <= window_im[s - 1];
+        window_conjugate[s] <= window_conjugate[s - 1];
       end
     end
   end
 
-  // Stage one: T[q] = sum over q' of b_k'[q'] a[q - q'] (or a[16 + q - q'])
-  logic signed [T_WIDTH-1:0] stage_re [16];
-  logic signed [T_WIDTH-1:0] stage_im [16];
-  logic [1:0]  stage1_rotation;
+  // Register the code rotations of the next cycle's column
+  logic [9:0]  next_count;
+  logic [1:0]  code_rotations [16];
 
-  assign stage1_rotation = code_rotation(column_code, step, scramble);
-
-  // Despread results wait in the stage one registers
-  logic        hold_write;
-  logic [3:0]  hold_code;
-  logic [15:0] hold_re [16];
-  logic [15:0] hold_im [16];
-  logic        capture_symbol;
-  logic        capture_field;
+  assign next_count = running ? (count + 10'd1) : 10'd0;
 
   always_ff @(posedge clk) begin
-    if (stage1_active) begin
-      for (int q = 0; q < 16; q++) begin
-        stage_re[q] <= ((step == 4'd0) ? '0 : stage_re[q]) + T_WIDTH'(rotate_re(window_re[q], window_im[q], stage1_rotation));
-        stage_im[q] <= ((step == 4'd0) ? '0 : stage_im[q]) + T_WIDTH'(rotate_im(window_re[q], window_im[q], stage1_rotation));
-      end
+    for (int s = 0; s < 16; s++) begin
+      code_rotations[s] <= code_rotation(next_count[7:4], 4'(s), scramble);
     end
   end
 
-  // Hand T to stage two: T[0] is used at once, T[1..15] shift out of the transfer registers
-  logic signed [T_WIDTH-1:0] transfer_re [15];
-  logic signed [T_WIDTH-1:0] transfer_im [15];
+  // Stage one terms: u[q] = v[q] j^-q sum over s of b_p[s] a[q - s]
+  // The rotation of u[q] and the code rotation of each term combine into one
+  // rotation per term, a swap and two sign flips. A negation is an inversion
+  // here, and the count of inversions is added once as the carry.
+  localparam int U_WIDTH = 37;
 
-  always_ff @(posedge clk) begin
-    if (stage2_active) begin
-      for (int q = 0; q < 15; q++) begin
-        if (step == 4'd0) begin
-          transfer_re[q] <= stage_re[q + 1];
-          transfer_im[q] <= stage_im[q + 1];
-        end else if (q < 14) begin
-          transfer_re[q] <= transfer_re[q + 1];
-          transfer_im[q] <= transfer_im[q + 1];
-        end
-      end
-    end
-  end
+  logic [1:0]  step_rotation;
+  logic signed [U_WIDTH-1:0] term_re [16];
+  logic signed [U_WIDTH-1:0] term_im [16];
+  logic [15:0] invert_re;
+  logic [15:0] invert_im;
 
-  function automatic logic signed [R_WIDTH-1:0] rotate_re(input logic signed [R_WIDTH-1:0] re,
-                                                          input logic signed [R_WIDTH-1:0] im,
-                                                          input logic [1:0] rotation);
-    case (rotation)
-      2'd0: return re;
-      2'd1: return -im;
-      2'd2: return -re;
-      default: return im;
-    endcase
-  endfunction
-
-  function automatic logic signed [R_WIDTH-1:0] rotate_im(input logic signed [R_WIDTH-1:0] re,
-                                                          input logic signed [R_WIDTH-1:0] im,
-                                                          input logic [1:0] rotation);
-    case (rotation)
-      2'd0: return im;
-      2'd1: return re;
-      2'd2: return -im;
-      default: return -re;
-    endcase
-  endfunction
-
-  // Stage two: R[k] = sum over q of conj(b_k[q]) T[q], also the despreader
-  logic signed [R_WIDTH-1:0] sum_re [16];
-  logic signed [R_WIDTH-1:0] sum_im [16];
-  logic signed [R_WIDTH-1:0] input_re;
-  logic signed [R_WIDTH-1:0] input_im;
-  logic [3:0]  input_step;
-  logic        input_valid;
-  logic [3:0]  chip_count;
+  assign step_rotation = code_rotation(4'd0, step, scramble);
 
   always_comb begin
-    if (stage2_active) begin
-      input_re = (step == 4'd0) ? R_WIDTH'(stage_re[0]) : R_WIDTH'(transfer_re[0]);
-      input_im = (step == 4'd0) ? R_WIDTH'(stage_im[0]) : R_WIDTH'(transfer_im[0]);
-      input_step = step;
-      input_valid = 1'b1;
-    end else begin
-      input_re = R_WIDTH'($signed(chip_value[15:0]));
-      input_im = R_WIDTH'($signed(chip_value[31:16]));
-      input_step = chip_count;
-      input_valid = chip_valid;
+    for (int s = 0; s < 16; s++) begin
+      logic [1:0] rotation;
+      logic       swap;
+      rotation = code_rotations[s] - step_rotation;
+      swap = rotation[0];
+      invert_re[s] = (rotation[1] ^ rotation[0]) ^ (swap & window_conjugate[s]);
+      invert_im[s] = rotation[1] ^ (!swap & window_conjugate[s]);
+      term_re[s] = (swap ? U_WIDTH'(window_im[s]) : U_WIDTH'(window_re[s])) ^ {U_WIDTH{invert_re[s]}};
+      term_im[s] = (swap ? U_WIDTH'(window_re[s]) : U_WIDTH'(window_im[s])) ^ {U_WIDTH{invert_im[s]}};
     end
   end
+
+  // Add the terms in a tree, registered after the groups of four
+  logic signed [U_WIDTH-1:0] quad_re [4];
+  logic signed [U_WIDTH-1:0] quad_im [4];
+  logic [4:0]  carry_re;
+  logic [4:0]  carry_im;
+  logic signed [R_WIDTH-1:0] transform_re;
+  logic signed [R_WIDTH-1:0] transform_im;
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
-      for (int k = 0; k < 16; k++) begin
-        sum_re[k] <= ((input_step == 4'd0) ? '0 : sum_re[k]) + rotate_re(input_re, input_im, 2'd0 - code_rotation(4'(k), input_step, scramble));
-        sum_im[k] <= ((input_step == 4'd0) ? '0 : sum_im[k]) + rotate_im(input_re, input_im, 2'd0 - code_rotation(4'(k), input_step, scramble));
-      end
+    for (int i = 0; i < 4; i++) begin
+      quad_re[i] <= (term_re[4 * i] + term_re[4 * i + 1]) + (term_re[4 * i + 2] + term_re[4 * i + 3]);
+      quad_im[i] <= (term_im[4 * i] + term_im[4 * i + 1]) + (term_im[4 * i + 2] + term_im[4 * i + 3]);
     end
+    carry_re <= 5'($countones(invert_re));
+    carry_im <= 5'($countones(invert_im));
   end
 
-  // Count despread chips of a symbol
-  logic [8:0]  symbol_word;
-  logic        symbol_pair;
+  logic signed [U_WIDTH-1:0] total_re;
+  logic signed [U_WIDTH-1:0] total_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chip_count <= 4'd0;
-      capture_symbol <= 1'b0;
-    end else begin
-      capture_symbol <= chip_valid & (chip_count == 4'd15);
-      if (chip_valid) begin
-        chip_count <= chip_count + 4'd1;
-      end
-    end
-  end
+  assign total_re = (quad_re[0] + quad_re[1]) + (quad_re[2] + quad_re[3]) + U_WIDTH'(carry_re);
+  assign total_im = (quad_im[0] + quad_im[1]) + (quad_im[2] + quad_im[3]) + U_WIDTH'(carry_im);
 
   always_ff @(posedge clk) begin
-    if (chip_valid && chip_count == 4'd15) begin
-      capture_field <= chip_field;
-      symbol_word <= chip_word;
-      symbol_pair <= chip_pair;
-    end
+    transform_re <= R_WIDTH'(total_re);
+    transform_im <= R_WIDTH'(total_im);
   end
 
-  // Round the symbol and keep it until both fields are there
-  logic [15:0] despread_re [16];
-  logic [15:0] despread_im [16];
+  // Stage two: R[k] = sum over q of w_k[q] u[q], a serial Walsh-Hadamard transform
+  // Four delay-feedback butterflies (delays 8, 4, 2, 1), each with an output
+  // register, turn one input a cycle into one result a cycle in code order.
+  // Element q of column p enters at count 16 p + q + 2, so a butterfly with
+  // input latency L sees element (count - 2 - L) mod 16, and R[k] of column p
+  // leaves the last register at count 16 p + k + 21.
+  logic signed [R_WIDTH-1:0] delay8_re [8];
+  logic signed [R_WIDTH-1:0] delay8_im [8];
+  logic signed [R_WIDTH-1:0] delay4_re [4];
+  logic signed [R_WIDTH-1:0] delay4_im [4];
+  logic signed [R_WIDTH-1:0] delay2_re [2];
+  logic signed [R_WIDTH-1:0] delay2_im [2];
+  logic signed [R_WIDTH-1:0] delay1_re;
+  logic signed [R_WIDTH-1:0] delay1_im;
+  logic signed [R_WIDTH-1:0] butterfly8_re;
+  logic signed [R_WIDTH-1:0] butterfly8_im;
+  logic signed [R_WIDTH-1:0] butterfly4_re;
+  logic signed [R_WIDTH-1:0] butterfly4_im;
+  logic signed [R_WIDTH-1:0] butterfly2_re;
+  logic signed [R_WIDTH-1:0] butterfly2_im;
+  logic signed [R_WIDTH-1:0] butterfly1_re;
+  logic signed [R_WIDTH-1:0] butterfly1_im;
+  logic [3:0]  element8;
+  logic [3:0]  element4;
+  logic [3:0]  element2;
+  logic [3:0]  element1;
 
-  for (genvar k = 0; k < 16; k++) begin : g_despread
-    jd_saturate_shift u_re (
-      .value  (sum_re[k] + (R_WIDTH'(1) <<< (S_Y - 1))),
-      .shift  (4'(S_Y)),
-      .result (despread_re[k])
-    );
-
-    jd_saturate_shift u_im (
-      .value  (sum_im[k] + (R_WIDTH'(1) <<< (S_Y - 1))),
-      .shift  (4'(S_Y)),
-      .result (despread_im[k])
-    );
-  end
-
-  logic [15:0] field1_re [16];
-  logic [15:0] field1_im [16];
-  logic [15:0] field2_re [16];
-  logic [15:0] field2_im [16];
-  logic [8:0]  hold_word;
+  assign element8 = step - 4'd2;
+  assign element4 = step - 4'd11;
+  assign element2 = step;
+  assign element1 = step - 4'd3;
 
   always_ff @(posedge clk) begin
-    if (capture_symbol) begin
-      for (int k = 0; k < 16; k++) begin
-        if (!capture_field || !symbol_pair) begin
-          field1_re[k] <= code_mask[k] ? despread_re[k] : 16'd0;
-          field1_im[k] <= code_mask[k] ? despread_im[k] : 16'd0;
-        end
-        if (capture_field || !symbol_pair) begin
-          field2_re[k] <= code_mask[k] ? despread_re[k] : 16'd0;
-          field2_im[k] <= code_mask[k] ? despread_im[k] : 16'd0;
-        end
-      end
-      hold_word <= symbol_word;
-    end
-  end
-
-  // Write one word per code after the symbol is complete
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_write <= 1'b0;
-      hold_code <= 4'd0;
-    end else if (capture_symbol && (capture_field || !symbol_pair)) begin
-      hold_write <= 1'b1;
-      hold_code <= 4'd0;
-    end else if (hold_write && write_ready) begin
-      hold_code <= hold_code + 4'd1;
-      if (hold_code == 4'd15) begin
-        hold_write <= 1'b0;
-      end
-    end
-  end
-
-  assign despread_busy = hold_write | capture_symbol | (chip_count != 4'd0);
-
-  // Correlation results: q16(R, S_R), noise on the diagonal, inactive codes masked
-  logic        result_valid;
-  logic [2:0]  result_pair;
-  logic [4:0]  result_column;
-  logic [15:0] result_re [2];
-  logic [15:0] result_im [2];
-  logic [15:0] rounded_re [16];
-  logic [15:0] rounded_im [16];
-
-  for (genvar k = 0; k < 16; k++) begin : g_round
-    jd_saturate_shift u_re (
-      .value  (sum_re[k] + (R_WIDTH'(1) <<< (S_R - 1))),
-      .shift  (4'(S_R)),
-      .result (rounded_re[k])
-    );
-
-    jd_saturate_shift u_im (
-      .value  (sum_im[k] + (R_WIDTH'(1) <<< (S_R - 1))),
-      .shift  (4'(S_R)),
-      .result (rounded_im[k])
-    );
-  end
-
-  // Keep the rounded column and walk its eight row pairs
-  logic        drain_active;
-  logic [2:0]  drain_pair;
-  logic [4:0]  drain_column;
-  logic [15:0] column_re [16];
-  logic [15:0] column_im [16];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_active <= 1'b0;
-      drain_pair <= 3'd0;
-    end else if (capture_column) begin
-      drain_active <= 1'b1;
-      drain_pair <= 3'd0;
-    end else if (drain_active) begin
-      drain_pair <= drain_pair + 3'd1;
-      if (drain_pair == 3'd7) begin
-        drain_active <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_column) begin
-      drain_column <= 5'(period - 6'd2);
-      column_re <= rounded_re;
-      column_im <= rounded_im;
-    end
-  end
-
-  // Post-process one row pair
-  logic        drain_keep;
-  logic [3:0]  drain_code;
-  logic [15:0] entry_re [2];
-  logic [15:0] entry_im [2];
-
-  always_comb begin
-    drain_code = drain_column[3:0];
-    for (int half = 0; half < 2; half++) begin
-      logic [3:0] row;
-      logic signed [17:0] with_noise;
-      row = {drain_pair, 1'b0} + 4'(half);
-      with_noise = 18'($signed(column_re[row])) + ((!drain_column[4] && row == drain_code) ? 18'($signed({2'b0, noise})) : 18'sd0);
-      if (with_noise > 18'sd32767) begin
-        entry_re[half] = 16'h7fff;
+    if (running) begin
+      if (element8[3]) begin
+        butterfly8_re <= delay8_re[7] + transform_re;
+        butterfly8_im <= delay8_im[7] + transform_im;
+        delay8_re[0] <= delay8_re[7] - transform_re;
+        delay8_im[0] <= delay8_im[7] - transform_im;
       end else begin
-        entry_re[half] = with_noise[15:0];
+        butterfly8_re <= delay8_re[7];
+        butterfly8_im <= delay8_im[7];
+        delay8_re[0] <= transform_re;
+        delay8_im[0] <= transform_im;
       end
-      entry_im[half] = column_im[row];
-      if (!code_mask[row] || !code_mask[drain_code]) begin
-        entry_re[half] = (!drain_column[4] && row == drain_code) ? 16'(D_ONE) : 16'd0;
-        entry_im[half] = 16'd0;
+      for (int i = 1; i < 8; i++) begin
+        delay8_re[i] <= delay8_re[i - 1];
+        delay8_im[i] <= delay8_im[i - 1];
+      end
+
+      if (element4[2]) begin
+        butterfly4_re <= delay4_re[3] + butterfly8_re;
+        butterfly4_im <= delay4_im[3] + butterfly8_im;
+        delay4_re[0] <= delay4_re[3] - butterfly8_re;
+        delay4_im[0] <= delay4_im[3] - butterfly8_im;
+      end else begin
+        butterfly4_re <= delay4_re[3];
+        butterfly4_im <= delay4_im[3];
+        delay4_re[0] <= butterfly8_re;
+        delay4_im[0] <= butterfly8_im;
+      end
+      for (int i = 1; i < 4; i++) begin
+        delay4_re[i] <= delay4_re[i - 1];
+        delay4_im[i] <= delay4_im[i - 1];
+      end
+
+      if (element2[1]) begin
+        butterfly2_re <= delay2_re[1] + butterfly4_re;
+        butterfly2_im <= delay2_im[1] + butterfly4_im;
+        delay2_re[0] <= delay2_re[1] - butterfly4_re;
+        delay2_im[0] <= delay2_im[1] - butterfly4_im;
+      end else begin
+        butterfly2_re <= delay2_re[1];
+        butterfly2_im <= delay2_im[1];
+        delay2_re[0] <= butterfly4_re;
+        delay2_im[0] <= butterfly4_im;
+      end
+      delay2_re[1] <= delay2_re[0];
+      delay2_im[1] <= delay2_im[0];
+
+      if (element1[0]) begin
+        butterfly1_re <= delay1_re + butterfly2_re;
+        butterfly1_im <= delay1_im + butterfly2_im;
+        delay1_re <= delay1_re - butterfly2_re;
+        delay1_im <= delay1_im - butterfly2_im;
+      end else begin
+        butterfly1_re <= delay1_re;
+        butterfly1_im <= delay1_im;
+        delay1_re <= butterfly2_re;
+        delay1_im <= butterfly2_im;
       end
     end
-    drain_keep = drain_column[4] || ({drain_pair, 1'b0} >= {drain_code[3:1], 1'b0});
+  end
+
+  // Round one result a cycle: q16(R, S_R)
+  logic signed [R_WIDTH-1:0] round_sum_re;
+  logic signed [R_WIDTH-1:0] round_sum_im;
+  logic signed [15:0] rounded_re;
+  logic signed [15:0] rounded_im;
+
+  assign round_sum_re = (butterfly1_re + (R_WIDTH'(1) <<< (S_R - 1))) >>> S_R;
+  assign round_sum_im = (butterfly1_im + (R_WIDTH'(1) <<< (S_R - 1))) >>> S_R;
+
+  always_ff @(posedge clk) begin
+    rounded_re <= saturate16(round_sum_re);
+    rounded_im <= saturate16(round_sum_im);
+  end
+
+  function automatic logic [15:0] saturate16(input logic signed [R_WIDTH-1:0] value);
+    if (value > R_WIDTH'(32767)) begin
+      return 16'h7fff;
+    end else if (value < -R_WIDTH'(32768)) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // Track the rounded result: column and row of element count - 22
+  logic [9:0]  rounded_position;
+  logic        rounded_valid;
+  logic [4:0]  rounded_column;
+  logic [3:0]  rounded_row;
+
+  assign rounded_position = count - 10'd22;
+  assign rounded_valid = running && (count >= 10'd22);
+  assign rounded_column = rounded_position[8:4];
+  assign rounded_row = rounded_position[3:0];
+
+  // Add the noise on the diagonal and mask inactive codes
+  logic        entry_valid;
+  logic [4:0]  entry_column;
+  logic [3:0]  entry_row;
+  logic [15:0] entry_re;
+  logic [15:0] entry_im;
+  logic [15:0] even_re;
+  logic [15:0] even_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= rounded_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [17:0] with_noise;
+    logic        diagonal;
+    diagonal = !rounded_column[4] && (rounded_row == rounded_column[3:0]);
+    with_noise = 18'($signed(rounded_re)) + (diagonal ? 18'($signed({2'b0, noise})) : 18'sd0);
+    entry_column <= rounded_column;
+    entry_row <= rounded_row;
+    if (!code_mask[rounded_row] || !code_mask[rounded_column[3:0]]) begin
+      entry_re <= diagonal ? 16'(D_ONE) : 16'd0;
+      entry_im <= 16'd0;
+    end else begin
+      entry_re <= (with_noise > 18'sd32767) ? 16'h7fff : with_noise[15:0];
+      entry_im <= rounded_im;
+    end
+  end
+
+  // Pair rows 2i and 2i + 1 into one word
+  always_ff @(posedge clk) begin
+    if (entry_valid && !entry_row[0]) begin
+      even_re <= entry_re;
+      even_im <= entry_im;
+    end
   end
 
   // Word offsets of the lower diagonal-block columns
@@ -430,20 +398,177 @@ module jd_response
     return offset;
   endfunction
 
+  logic        result_valid;
+  logic [2:0]  result_pair;
+  logic [8:0]  result_address;
+
+  assign result_pair = entry_row[3:1];
+  assign result_valid = entry_valid && entry_row[0] && (entry_column[4] || (entry_row[3:1] >= entry_column[3:1]));
+
+  always_comb begin
+    if (entry_column[4]) begin
+      result_address = B_BASE + {2'd0, entry_column[3:0], 3'd0} + 9'(result_pair);
+    end else begin
+      result_address = D_BASE + d_column_offset(entry_column[3:0]) + 9'(result_pair) - 9'(entry_column[3:1]);
+    end
+  end
+
+  assign correlation_busy = running | entry_valid;
+
+  // Despreader input
+  // The chips are taken straight from the result writer, because a register
+  // here moves the solution writes by a cycle against the segment tap update.
+  logic        despread_valid;
+  logic [31:0] despread_value;
+  logic        despread_field;
+  logic        despread_pair;
+  logic [8:0]  despread_word;
+
+  assign despread_valid = chip_valid;
+  assign despread_value = chip_value;
+  assign despread_field = chip_field;
+  assign despread_pair = chip_pair;
+  assign despread_word = chip_word;
+
+  // Despread one chip into every code: y[k] = sum over q of conj(b_k[q]) u[q]
+  // Sixteen 16-bit chips sum to at most 2^19 in magnitude, so 21 bits hold y exactly.
+  logic [3:0]  chip_count;
+  logic signed [Y_WIDTH-1:0] sum_re [16];
+  logic signed [Y_WIDTH-1:0] sum_im [16];
+  logic signed [Y_WIDTH-1:0] chip_re;
+  logic signed [Y_WIDTH-1:0] chip_im;
+
+  assign chip_re = Y_WIDTH'($signed(despread_value[15:0]));
+  assign chip_im = Y_WIDTH'($signed(despread_value[31:16]));
+
+  always_ff @(posedge clk) begin
+    if (despread_valid) begin
+      for (int k = 0; k < 16; k++) begin
+        logic [1:0] rotation;
+        logic signed [Y_WIDTH-1:0] addend_re;
+        logic signed [Y_WIDTH-1:0] addend_im;
+        logic negate_re;
+        logic negate_im;
+        rotation = 2'd0 - code_rotation(4'(k), chip_count, scramble);
+        addend_re = rotation[0] ? chip_im : chip_re;
+        addend_im = rotation[0] ? chip_re : chip_im;
+        negate_re = rotation[1] ^ rotation[0];
+        negate_im = rotation[1];
+        sum_re[k] <= ((chip_count == 4'd0) ? '0 : sum_re[k]) + (addend_re ^ {Y_WIDTH{negate_re}}) + Y_WIDTH'(negate_re);
+        sum_im[k] <= ((chip_count == 4'd0) ? '0 : sum_im[k]) + (addend_im ^ {Y_WIDTH{negate_im}}) + Y_WIDTH'(negate_im);
+      end
+    end
+  end
+
+  // Count despread chips of a symbol
+  logic        capture_symbol;
+  logic        capture_field;
+  logic [8:0]  symbol_word;
+  logic        symbol_pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      chip_count <= 4'd0;
+      capture_symbol <= 1'b0;
     end else begin
-      result_valid <= drain_active & drain_keep;
+      capture_symbol <= despread_valid & (chip_count == 4'd15);
+      if (despread_valid) begin
+        chip_count <= chip_count + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    result_pair <= drain_pair;
-    result_column <= drain_column;
-    result_re <= entry_re;
-    result_im <= entry_im;
+    if (despread_valid && chip_count == 4'd15) begin
+      capture_field <= despread_field;
+      symbol_word <= despread_word;
+      symbol_pair <= despread_pair;
+    end
   end
+
+  // Keep the symbol until both fields are there, then shift it out a code a cycle
+  logic signed [Y_WIDTH-1:0] field1_re [16];
+  logic signed [Y_WIDTH-1:0] field1_im [16];
+  logic signed [Y_WIDTH-1:0] field2_re [16];
+  logic signed [Y_WIDTH-1:0] field2_im [16];
+  logic [8:0]  hold_word;
+  logic        hold_write;
+  logic [3:0]  hold_code;
+  logic        hold_advance;
+
+  assign hold_advance = hold_write && write_ready;
+
+  logic        load_field1;
+  logic        load_field2;
+
+  assign load_field1 = capture_symbol && (!capture_field || !symbol_pair);
+  assign load_field2 = capture_symbol && (capture_field || !symbol_pair);
+
+  always_ff @(posedge clk) begin
+    if (load_field1) begin
+      field1_re <= sum_re;
+      field1_im <= sum_im;
+    end else if (hold_advance) begin
+      for (int k = 0; k < 15; k++) begin
+        field1_re[k] <= field1_re[k + 1];
+        field1_im[k] <= field1_im[k + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_field2) begin
+      field2_re <= sum_re;
+      field2_im <= sum_im;
+    end else if (hold_advance) begin
+      for (int k = 0; k < 15; k++) begin
+        field2_re[k] <= field2_re[k + 1];
+        field2_im[k] <= field2_im[k + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_symbol) begin
+      hold_word <= symbol_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_write <= 1'b0;
+      hold_code <= 4'd0;
+    end else if (capture_symbol && (capture_field || !symbol_pair)) begin
+      hold_write <= 1'b1;
+      hold_code <= 4'd0;
+    end else if (hold_advance) begin
+      hold_code <= hold_code + 4'd1;
+      if (hold_code == 4'd15) begin
+        hold_write <= 1'b0;
+      end
+    end
+  end
+
+  assign despread_busy = hold_write | capture_symbol | (chip_count != 4'd0);
+
+  // Round the code at the head: q16(y, S_Y), zero for an inactive code
+  function automatic logic [15:0] despread_round(input logic signed [Y_WIDTH-1:0] value, input logic active);
+    logic signed [Y_WIDTH:0] shifted;
+    shifted = ((Y_WIDTH + 1)'(value) + (Y_WIDTH + 1)'(1 << (S_Y - 1))) >>> S_Y;
+    if (!active) begin
+      return 16'd0;
+    end else if (shifted > (Y_WIDTH + 1)'(32767)) begin
+      return 16'h7fff;
+    end else if (shifted < -(Y_WIDTH + 1)'(32768)) begin
+      return 16'h8000;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
+  logic        code_active;
+
+  assign code_active = code_mask[hold_code];
 
   // Write port
   always_comb begin
@@ -451,19 +576,14 @@ module jd_response
       write_valid = 1'b1;
       write_solution = 1'b1;
       write_address = hold_word + 9'(hold_code);
-      write_data = {field2_im[hold_code], field2_re[hold_code], field1_im[hold_code], field1_re[hold_code]};
+      write_data = {despread_round(field2_im[0], code_active), despread_round(field2_re[0], code_active),
+                    despread_round(field1_im[0], code_active), despread_round(field1_re[0], code_active)};
     end else begin
       write_valid = result_valid;
       write_solution = 1'b0;
-      if (result_column[4]) begin
-        write_address = B_BASE + {2'd0, result_column[3:0], 3'd0} + 9'(result_pair);
-      end else begin
-        write_address = D_BASE + d_column_offset(result_column[3:0]) + 9'(result_pair) - 9'(result_column[3:1]);
-      end
-      write_data = {result_im[1], result_re[1], result_im[0], result_re[0]};
+      write_address = result_address;
+      write_data = {entry_im, entry_re, even_im, even_re};
     end
   end
-
-  assign correlation_busy = running | drain_active | result_valid;
 
 endmodule

@@ -153,7 +153,7 @@ module jd_result_writer
   // A new result must never meet an unwritten one
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      (solved_valid[l] && solved_tag[l].destination != DEST_RESPONSE && solved_tag[l].destination != DEST_NONE) |-> (!pending[l] || taking[l]));
+      !(solved_valid[l] && solved_tag[l].destination != DEST_RESPONSE && solved_tag[l].destination != DEST_NONE && pending[l] && !taking[l]));
   end
 
 endmodule

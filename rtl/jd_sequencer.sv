@@ -100,7 +100,12 @@ module jd_sequencer
   output logic         pilots_enable_port,
   output logic         pilots_write,
   output logic [7:0]   pilots_address,
-  output logic [63:0]  pilots_write_data
+  output logic [63:0]  pilots_write_data,
+
+  // unit clock enables
+  output logic         response_active,
+  output logic         pivot_active,
+  output logic         pilot_active
 );
 
   localparam int STAGE_LANES = LANE_COUNT - 1;
@@ -123,7 +128,8 @@ module jd_sequencer
     SEGMENT_HANDOFF,
     FINAL_WAIT,
     RELEASE,
-    FINISH
+    FINISH,
+    LAST_COPY
   } step_t;
 
   typedef enum logic [1:0] {
@@ -236,7 +242,7 @@ module jd_sequencer
       FIRST_FACTOR: begin
         factor_first_block = 1'b1;
         factor_target_first = 1'b1;
-        factor_duplicate = !second_pass;
+        factor_duplicate = !second_pass || last_duplicate;
         factor_target_macro = second_pass & segment_macro;
       end
       ITERATION: begin
@@ -244,6 +250,7 @@ module jd_sequencer
           factor_source_first = 1'b1;
           factor_source_macro = segment_macro;
           factor_target_macro = segment_macro;
+          factor_duplicate = last_duplicate;
         end else begin
           factor_source_first = (iteration == 3'd1);
           factor_source_macro = ~iteration[0] & (iteration != 3'd1);
@@ -262,6 +269,19 @@ module jd_sequencer
   end
 
   assign factor_step = (step == FIRST_FACTOR) || (step == ITERATION) || (step == SEGMENT_LEAST_SQUARES_FACTOR);
+
+  // When stage B is already idle as the last segment's factor starts, write it into both macros
+  logic         last_duplicate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_duplicate <= 1'b0;
+    end else if (step == IDLE) begin
+      last_duplicate <= 1'b0;
+    end else if (step_start && step == FIRST_FACTOR && second_pass && segment == 3'd7 && solve_state == B_IDLE) begin
+      last_duplicate <= 1'b1;
+    end
+  end
 
   // Stage A jobs on lanes 1 and up
   logic         factor_done;
@@ -402,6 +422,7 @@ module jd_sequencer
     .start          (step_start & (step == SEGMENT_LEAST_SQUARES_SOLVE) & !floored),
     .pair           (1'b0),
     .macro          (segment_macro),
+    .first_macro    (segment_macro),
     .blocks         (5'd1),
     .base           (9'd496),
     .done           (solve_ls_done),
@@ -434,8 +455,9 @@ module jd_sequencer
     .clk            (clk),
     .rst_n          (rst_n),
     .start          ((step_start & (step == SUBSTITUTION)) | solve_start),
-    .pair           (!second_pass),
+    .pair           (!second_pass || last_pair),
     .macro          (second_pass ? solve_macro : kept_macro),
+    .first_macro    (second_pass ? solve_macro : 1'b0),
     .blocks         (second_pass ? solve_length : 5'd22),
     .base           (second_pass ? solve_buffer : 9'd0),
     .done           (substitution_done),
@@ -451,7 +473,11 @@ module jd_sequencer
     .mfsol_address  (substitution_mfsol_address)
   );
 
-  assign pair_mode = (step == SUBSTITUTION) && !second_pass;
+  // The last segment has no stage A beside it, so it is solved on both buses from a copy of its factor
+  logic         last_pair;
+
+  assign last_pair = second_pass && (solve_segment == 3'd7) && (solve_state == B_SUBSTITUTION);
+  assign pair_mode = ((step == SUBSTITUTION) && !second_pass) || last_pair;
   assign despread_pair = !second_pass;
   assign pilots_enable = second_pass;
   assign slicing = (step == SUBSTITUTION) && !second_pass && substitution_backward;
@@ -490,7 +516,7 @@ module jd_sequencer
   end
 
   always_comb begin
-    if (step == SUBSTITUTION && !second_pass) begin
+    if ((step == SUBSTITUTION && !second_pass) || last_pair) begin
       issue_op = substitution_op;
       issue_valid = substitution_valid;
     end else begin
@@ -515,7 +541,18 @@ module jd_sequencer
   assign writer_mfsol = writer_valid && (writer_destination == DEST_MFSOL);
   assign response_write_ready = !(b_mfsol || writer_mfsol);
   assign response_mfsol = response_write_valid && response_write_solution && response_write_ready;
-  assign a_mfsol = solve_ls_mfsol_read || (step == SEGMENT_TAPS && counter[1:0] == 2'd0);
+  // Tap update: reads of tap l in even cycles, writes of tap l five cycles later in odd cycles
+  logic         update_read;
+  logic         update_write;
+  logic [3:0]   update_read_tap;
+  logic [3:0]   update_write_tap;
+
+  assign update_read = (step == SEGMENT_TAPS) && !counter[0] && (counter < 9'd32);
+  assign update_write = (step == SEGMENT_TAPS) && counter[0] && (counter >= 9'd5) && (counter <= 9'd35);
+  assign update_read_tap = counter[4:1];
+  assign update_write_tap = 4'((counter - 9'd5) >> 1);
+
+  assign a_mfsol = solve_ls_mfsol_read || update_read;
   assign output_read_grant = !(b_mfsol || writer_mfsol || response_mfsol || a_mfsol);
 
   // Other memories taken by writes this cycle
@@ -526,7 +563,7 @@ module jd_sequencer
   logic [8:0]   copy_address;
   logic         tap_update_write;
 
-  assign tap_update_write = (step == SEGMENT_TAPS) && (counter[1:0] == 2'd3);
+  assign tap_update_write = update_write;
 
   always_comb begin
     writer_factor[0] = writer_valid && (writer_destination == DEST_FACTOR) && writer_select[0];
@@ -543,7 +580,7 @@ module jd_sequencer
   always_comb begin
     want_factor[0] = factor_read[0] | solve_ls_factor_read[0];
     want_factor[1] = factor_read[1] | solve_ls_factor_read[1];
-    want_taps = filter_taps_read | least_squares_taps_read | (step == SEGMENT_TAPS && counter[1:0] == 2'd0) | (step == SEGMENT_WINDOW && counter < 9'd16);
+    want_taps = filter_taps_read | least_squares_taps_read | update_read | (step == SEGMENT_WINDOW && counter < 9'd16);
     want_pilots = factor_pilots_read | (step == SEGMENT_WINDOW && counter < 9'd8);
     stall_a = (want_factor[0] & (writer_factor[0] | substitution_factor_read[0] | copy_write))
             | (want_factor[1] & (writer_factor[1] | substitution_factor_read[1] | copy_write))
@@ -576,7 +613,7 @@ module jd_sequencer
       mfsol_write_data = response_write_data;
     end else if (a_mfsol && !stall_a) begin
       mfsol_enable = 1'b1;
-      mfsol_address = (step == SEGMENT_TAPS) ? (9'd496 + 9'(counter[5:2])) : solve_ls_mfsol_address;
+      mfsol_address = (step == SEGMENT_TAPS) ? (9'd496 + 9'(update_read_tap)) : solve_ls_mfsol_address;
     end else if (output_read && output_read_grant) begin
       mfsol_enable = 1'b1;
       mfsol_address = output_read_address;
@@ -591,11 +628,11 @@ module jd_sequencer
         factor_enable[m] = 1'b1;
         factor_write[m] = 1'b1;
         factor_address[m] = writer_address;
-      end else if (copy_write && m != int'(kept_macro)) begin
+      end else if (copy_write && m != int'(copy_source)) begin
         factor_enable[m] = 1'b1;
         factor_write[m] = 1'b1;
         factor_address[m] = copy_address;
-        factor_write_data[m] = kept_macro ? factor1_read_data : factor0_read_data;
+        factor_write_data[m] = copy_source ? factor1_read_data : factor0_read_data;
       end else if (substitution_factor_read[m]) begin
         factor_enable[m] = 1'b1;
         factor_address[m] = substitution_factor_address[m];
@@ -604,9 +641,9 @@ module jd_sequencer
         factor_address[m] = factor_read[m] ? factor_read_address : solve_ls_factor_address[m];
       end
     end
-    if (step == COPY && counter < 9'd376) begin
-      factor_enable[kept_macro] = 1'b1;
-      factor_address[kept_macro] = counter;
+    if (copying) begin
+      factor_enable[copy_source] = 1'b1;
+      factor_address[copy_source] = copy_counter;
     end
 
     taps_enable = 1'b0;
@@ -625,12 +662,12 @@ module jd_sequencer
     end else if (tap_update_write) begin
       taps_enable = 1'b1;
       taps_write = 1'b1;
-      taps_address = 8'd16 + {1'b0, segment, 4'd0} + 8'(counter[5:2]);
+      taps_address = 8'd16 + {1'b0, segment, 4'd0} + 8'(update_write_tap);
       taps_write_data = tap_value;
     end else if (want_taps && !stall_a) begin
       taps_enable = 1'b1;
       if (step == SEGMENT_TAPS) begin
-        taps_address = 8'(counter[5:2]);
+        taps_address = 8'(update_read_tap);
       end else if (step == SEGMENT_WINDOW) begin
         taps_address = 8'(counter[3:0]);
       end else if (step == SEGMENT_LEAST_SQUARES) begin
@@ -675,13 +712,43 @@ module jd_sequencer
   logic signed [17:0] sum_re;
   logic signed [17:0] sum_im;
 
+  // Capture each tap and its change as they return, since stage B reads the same memory; two
+  // slots by tap parity, so that a held read of the next tap never overwrites one still to be written
+  logic [3:0]   update_pipe;
+  logic [3:0]   update_parity;
+  logic [31:0]  update_tap [2];
+  logic [31:0]  update_delta [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pipe <= 4'd0;
+    end else begin
+      update_pipe <= {update_pipe[2:0], update_read && !stall_a};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_parity <= {update_parity[2:0], update_read_tap[0]};
+    if (update_pipe[3]) begin
+      update_tap[update_parity[3]] <= taps_read_data;
+      update_delta[update_parity[3]] <= mfsol_read_data[31:0];
+    end
+  end
+
+  // Use the captured copy, since stage B reads the solution memory in between
+  logic [31:0]  tap_now;
+  logic [31:0]  delta_now;
+
+  assign tap_now = update_tap[update_write_tap[0]];
+  assign delta_now = update_delta[update_write_tap[0]];
+
   always_comb begin
-    sum_re = 18'($signed(taps_read_data[15:0])) + ((18'($signed(mfsol_read_data[15:0])) + DELTA_ROUND) >>> S_DT);
-    sum_im = 18'($signed(taps_read_data[31:16])) + ((18'($signed(mfsol_read_data[31:16])) + DELTA_ROUND) >>> S_DT);
+    sum_re = 18'($signed(tap_now[15:0])) + ((18'($signed(delta_now[15:0])) + DELTA_ROUND) >>> S_DT);
+    sum_im = 18'($signed(tap_now[31:16])) + ((18'($signed(delta_now[31:16])) + DELTA_ROUND) >>> S_DT);
     segment_tap[15:0] = (sum_re > 18'sd32767) ? 16'h7fff : (sum_re < -18'sd32768) ? 16'h8000 : sum_re[15:0];
     segment_tap[31:16] = (sum_im > 18'sd32767) ? 16'h7fff : (sum_im < -18'sd32768) ? 16'h8000 : sum_im[15:0];
     if (floored) begin
-      segment_tap = taps_read_data;
+      segment_tap = tap_now;
     end
   end
 
@@ -693,12 +760,12 @@ module jd_sequencer
     if (step == LOAD_TAPS) begin
       tap_write = 1'b1;
     end else if (step == SEGMENT_WINDOW) begin
-      tap_write = (counter >= 9'd3) && (counter < 9'd19);
-      tap_index = 4'(counter - 9'd3);
+      tap_write = (counter >= 9'd4) && (counter < 9'd20);
+      tap_index = 4'(counter - 9'd4);
       tap_value = taps_read_data;
     end else if (step == SEGMENT_TAPS) begin
       tap_write = tap_update_write;
-      tap_index = counter[5:2];
+      tap_index = update_write_tap;
       tap_value = segment_tap;
     end
   end
@@ -707,35 +774,72 @@ module jd_sequencer
   assign correlation_start = step_start & (step == CORRELATION);
 
   // Pilot words of the symbols around the segment into the remodulator
-  assign window_write = (step == SEGMENT_WINDOW) && (counter >= 9'd3) && (counter < 9'd11);
-  assign window_slot = 3'(counter - 9'd3);
+  assign window_write = (step == SEGMENT_WINDOW) && (counter >= 9'd4) && (counter < 9'd12);
+  assign window_slot = 3'(counter - 9'd4);
 
   // Copy the kept pass-1 row into the other factor macro for the two-bus substitution
-  logic [2:0]   copy_valid;
-  logic [8:0]   copy_pipe [3];
+  logic [3:0]   copy_valid;
+  logic [8:0]   copy_pipe [4];
+
+  logic         copying;
+  logic [8:0]   copy_counter;
+  logic [8:0]   copy_end;
+  logic         copy_source;
+
+  // Copy beside the pass-1 matched filter, which uses neither factor macro, or before the last segment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copying <= 1'b0;
+      copy_counter <= 9'd0;
+      copy_end <= 9'd0;
+      copy_source <= 1'b0;
+    end else if (step_start && ((step == FILTER && !second_pass) || step == LAST_COPY)) begin
+      copying <= 1'b1;
+      copy_counter <= 9'd0;
+      copy_end <= (step == LAST_COPY) ? 9'd503 : 9'd375;
+      copy_source <= (step == LAST_COPY) ? 1'b1 : kept_macro;
+    end else if (copying) begin
+      copy_counter <= copy_counter + 9'd1;
+      if (copy_counter == copy_end) begin
+        copying <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_valid <= 3'd0;
+      copy_valid <= 4'd0;
     end else begin
-      copy_valid <= {copy_valid[1:0], (step == COPY) && (counter < 9'd376)};
+      copy_valid <= {copy_valid[2:0], copying};
     end
   end
 
   always_ff @(posedge clk) begin
-    copy_pipe[0] <= counter;
+    copy_pipe[0] <= copy_counter;
     copy_pipe[1] <= copy_pipe[0];
     copy_pipe[2] <= copy_pipe[1];
+    copy_pipe[3] <= copy_pipe[2];
   end
 
-  assign copy_write = copy_valid[2];
-  assign copy_address = copy_pipe[2];
+  assign copy_write = copy_valid[3];
+  assign copy_address = copy_pipe[3];
 
   // Step completion
   logic         step_done;
+  logic         filter_done_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_done_seen <= 1'b0;
+    end else if (step_start) begin
+      filter_done_seen <= 1'b0;
+    end else if (filter_done) begin
+      filter_done_seen <= 1'b1;
+    end
+  end
   logic         counter_hold;
 
-  assign counter_hold = (step == SEGMENT_TAPS) && (counter[1:0] == 2'd0) && stall_a;
+  assign counter_hold = update_read && stall_a;
 
   always_comb begin
     case (step)
@@ -743,15 +847,15 @@ module jd_sequencer
       AUTOCORRELATION: step_done = autocorrelation_done;
       CORRELATION: step_done = !step_start && !correlation_busy && !writer_valid;
       FIRST_FACTOR, ITERATION, SEGMENT_LEAST_SQUARES_FACTOR: step_done = factor_done;
-      COPY: step_done = (counter == 9'd380);
-      FILTER: step_done = filter_done;
+      FILTER: step_done = filter_done_seen && !copying && (copy_valid == 4'd0);
       SUBSTITUTION: step_done = substitution_done;
-      SEGMENT_WINDOW: step_done = (counter == 9'd20);
+      SEGMENT_WINDOW: step_done = (counter == 9'd21);
       SEGMENT_LEAST_SQUARES: step_done = least_squares_done;
       SEGMENT_LEAST_SQUARES_SOLVE: step_done = floored ? !step_start : solve_ls_done;
-      SEGMENT_TAPS: step_done = (counter == 9'd63);
+      SEGMENT_TAPS: step_done = (counter == 9'd36);
       SEGMENT_HANDOFF: step_done = (solve_state == B_IDLE);
       FINAL_WAIT: step_done = (solve_state == B_IDLE);
+      LAST_COPY: step_done = !step_start && !copying && (copy_valid == 4'd0);
       RELEASE: step_done = 1'b1;
       FINISH: step_done = !output_busy;
       default: step_done = 1'b0;
@@ -769,11 +873,14 @@ module jd_sequencer
           next_step = FILTER;
         end else if (iteration != 3'(P1_STEPS)) begin
           next_step = ITERATION;
+        end else begin
+          next_step = FILTER;
         end
       end
       FILTER: next_step = second_pass ? SEGMENT_HANDOFF : SUBSTITUTION;
       SEGMENT_TAPS: next_step = AUTOCORRELATION;
-      SEGMENT_HANDOFF: next_step = (segment == 3'd7) ? FINAL_WAIT : SEGMENT_WINDOW;
+      SEGMENT_HANDOFF: next_step = (segment != 3'd7) ? SEGMENT_WINDOW : (last_duplicate ? FINAL_WAIT : LAST_COPY);
+      LAST_COPY: next_step = FINAL_WAIT;
       FINISH: next_step = IDLE;
       default: begin
       end
@@ -821,7 +928,7 @@ module jd_sequencer
   end
 
   // Stage B: solve a finished segment, then send its symbols
-  assign solve_start = (step == SEGMENT_HANDOFF) && step_done;
+  assign solve_start = ((step == SEGMENT_HANDOFF) && (segment != 3'd7 || last_duplicate) && step_done) || ((step == LAST_COPY) && step_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,6 +970,13 @@ module jd_sequencer
   assign output_base = solve_buffer;
   assign output_first_index = 6'(segment_first(solve_segment)) + (solve_segment[2] ? 6'd22 : 6'd0);
   assign output_symbol_count = 3'(solve_length);
+
+  // Units with work in the current step
+  assign response_active = (step == LOAD_TAPS) || (step == AUTOCORRELATION) || (step == CORRELATION) || (step == FILTER)
+                           || (step == SEGMENT_WINDOW) || (step == SEGMENT_TAPS) || correlation_busy || despread_busy;
+  assign pivot_active = factor_step || pivot_busy;
+  assign pilot_active = (step == SUBSTITUTION) || (step == FILTER) || (step == SEGMENT_WINDOW)
+                        || (step == SEGMENT_LEAST_SQUARES) || slicer_write_valid;
 
   assign release_request = (step == RELEASE);
   assign release_request_pair = bank_pair;

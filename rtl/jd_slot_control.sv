@@ -46,7 +46,8 @@ module jd_slot_control (
   logic [94:0] queue [2];
   logic [1:0]  count;
   logic        head;
-  logic [2:0]  taps_to_discard;
+  logic [3:0]  owed_count;
+  logic [7:0]  owed_use;
   logic        push;
   logic        pop;
   logic        flush;
@@ -59,7 +60,7 @@ module jd_slot_control (
   assign slot_unassigned = event_valid && !event_dropped && enable && !descriptor_pending;
 
   // Start a slot when its taps are in and the previous output has drained
-  assign slot_start = enable && (count != 2'd0) && tap_set_valid && (taps_to_discard == 3'd0) && !processing && !output_busy;
+  assign slot_start = enable && (count != 2'd0) && tap_set_valid && (owed_count != 4'd0) && owed_use[0] && !processing && !output_busy;
   assign pop = slot_start;
   assign flush = !enable && (count != 2'd0) && !processing;
   assign slot_descriptor = queue[head];
@@ -84,20 +85,43 @@ module jd_slot_control (
     end
   end
 
-  // Discard one tap set for each dropped slot that took a descriptor, and all while disabled
-  assign discard_taps = tap_set_valid && ((taps_to_discard != 3'd0) || !enable);
+  // Tap sets arrive in slot order, so each goes to the oldest event still owed one: an assigned
+  // slot uses it, a dropped slot whose descriptor was taken discards it
+  logic        owe_use;
+  logic        owe_discard;
+  logic        owed_pop;
+
+  assign owe_use = push;
+  assign owe_discard = event_valid && event_dropped && descriptor_pending;
+  assign discard_taps = tap_set_valid && (!enable || ((owed_count != 4'd0) && !owed_use[0]));
   assign tap_set_take = discard_taps || taps_consumed;
+  assign owed_pop = tap_set_take && (owed_count != 4'd0);
+
+  logic [7:0]  owed_shifted;
+  logic [3:0]  owed_remaining;
+  logic [7:0]  owed_next;
+
+  always_comb begin
+    owed_shifted = owed_pop ? {1'b0, owed_use[7:1]} : owed_use;
+    owed_remaining = owed_pop ? owed_count - 4'd1 : owed_count;
+    owed_next = owed_shifted;
+    if (owe_use || owe_discard) begin
+      owed_next[owed_remaining[2:0]] = owe_use;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taps_to_discard <= 3'd0;
+      owed_count <= 4'd0;
+      owed_use <= 8'd0;
     end else begin
-      taps_to_discard <= taps_to_discard
-                         + 3'(event_valid && event_dropped && descriptor_pending)
-                         + 3'(flush)
-                         - 3'(discard_taps && (taps_to_discard != 3'd0));
+      owed_use <= owed_next;
+      owed_count <= owed_remaining + 4'(owe_use || owe_discard);
     end
   end
+
+  // At most eight tap sets can be owed
+  assert property (@(posedge clk) disable iff (!rst_n) !((owe_use || owe_discard) && owed_remaining == 4'd8));
 
   // Processing runs from the start to the end of pass 2
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,3 +40,5 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 
 [power]
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

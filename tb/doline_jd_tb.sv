@@ -22,6 +22,9 @@ module doline_jd_tb;
   localparam real RESET_MINIMUM_NS = 261.0;
   localparam real COMMIT_MARGIN_NS = 1000.0;
 
+  // Watchdog allowance per processed slot, well above the 78,000-cycle latency limit
+  localparam real SLOT_BUDGET_NS = 1000000.0;
+
   // register map
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
@@ -36,15 +39,16 @@ module doline_jd_tb;
   localparam logic [7:0] ADDRESS_SLOTS_UNASSIGNED = 8'h12;
 
   // status bits
-  localparam int DESC_PENDING = 0;
-  localparam int BUSY = 1;
-  localparam int ENABLED = 2;
-  localparam int OVERRUN = 8;
-  localparam int TAP_ERROR = 9;
-  localparam int FRAME_ERROR = 10;
-  localparam int RESET_SEEN = 11;
-  localparam int COMMIT_REJECTED = 12;
-  localparam logic [31:0] STATUS_STICKY = 32'h0000_1F00;
+  localparam logic [31:0] DESC_PENDING = 32'h0000_0001;
+  localparam logic [31:0] BUSY = 32'h0000_0002;
+  localparam logic [31:0] ENABLED = 32'h0000_0004;
+  localparam logic [31:0] OVERRUN = 32'h0000_0100;
+  localparam logic [31:0] TAP_ERROR = 32'h0000_0200;
+  localparam logic [31:0] FRAME_ERROR = 32'h0000_0400;
+  localparam logic [31:0] RESET_SEEN = 32'h0000_0800;
+  localparam logic [31:0] COMMIT_REJECTED = 32'h0000_1000;
+  localparam logic [31:0] STATUS_STICKY = OVERRUN | TAP_ERROR | FRAME_ERROR | RESET_SEEN | COMMIT_REJECTED;
+  localparam logic [31:0] STATUS_QUIET = DESC_PENDING | BUSY | STATUS_STICKY;
 
   // reset kinds
   localparam int RESET_CORE = 1;
@@ -56,7 +60,9 @@ module doline_jd_tb;
   localparam int CASE_FULL16 = 0;
   localparam int CASE_QPSK4 = 1;
   localparam int CASE_IDLE_MIX = 2;
-  localparam int CASE_COUNT = 3;
+  localparam int CASE_MIDAMBLE_EDGE = 3;
+  localparam int CASE_LS_SINGULAR = 4;
+  localparam int CASE_COUNT = 5;
   localparam int SLOT_LIMIT = 24;
   localparam int SEQUENCE_LIMIT = 512;
 
@@ -146,6 +152,7 @@ module doline_jd_tb;
   string test_name = "workload";
   int seed = 1;
   int error_count = 0;
+  int symbols_checked = 0;
   bit bench_started = 1'b0;
   longint core_cycle = 0;
 
@@ -159,8 +166,8 @@ module doline_jd_tb;
   endtask
 
   task automatic finish_bench(input bit completed);
+    note($sformatf("%s: %0d core cycles, %0d symbols checked", test_name, core_cycle, symbols_checked));
     if (completed && error_count == 0) begin
-      note($sformatf("%s: done, %0d core cycles simulated", test_name, core_cycle));
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors%s", test_name, error_count, completed ? "" : ", run stopped");
@@ -243,15 +250,24 @@ module doline_jd_tb;
   int slot_expect_base [SLOT_LIMIT];
   int case_first_slot [CASE_COUNT];
   int case_slot_count [CASE_COUNT];
-  bit case_loaded [CASE_COUNT];
+  bit case_loaded [CASE_COUNT] = '{default: 1'b0};
   int slots_loaded = 0;
   int symbols_loaded = 0;
 
+  // The final revision has its own expected symbols for the same slots.
+`ifdef JD_FINAL_REVISION
+  localparam string CASE_PREFIX = "final_";
+`else
+  localparam string CASE_PREFIX = "";
+`endif
+
   function automatic string case_name(input int case_id);
     case (case_id)
-      CASE_FULL16: return "full16";
-      CASE_QPSK4: return "qpsk4";
-      default: return "idle_mix";
+      CASE_FULL16: return {CASE_PREFIX, "full16"};
+      CASE_QPSK4: return {CASE_PREFIX, "qpsk4"};
+      CASE_IDLE_MIX: return {CASE_PREFIX, "idle_mix"};
+      CASE_MIDAMBLE_EDGE: return {CASE_PREFIX, "midamble_edge"};
+      default: return {CASE_PREFIX, "ls_singular"};
     endcase
   endfunction
 
@@ -362,9 +378,7 @@ module doline_jd_tb;
   int sequence_spacing [SEQUENCE_LIMIT];
   longint sequence_last_chip_cycle [SEQUENCE_LIMIT];
   real sequence_last_chip_time [SEQUENCE_LIMIT];
-  real sequence_start_time [SEQUENCE_LIMIT];
   longint sequence_taps_cycle [SEQUENCE_LIMIT];
-  bit sequence_taps_done [SEQUENCE_LIMIT];
   int sequence_symbols_left [SEQUENCE_LIMIT];
   int sequence_total = 0;
 
@@ -377,9 +391,7 @@ module doline_jd_tb;
     sequence_spacing[serial] = 1;
     sequence_last_chip_cycle[serial] = 0;
     sequence_last_chip_time[serial] = 0.0;
-    sequence_start_time[serial] = 0.0;
     sequence_taps_cycle[serial] = 0;
-    sequence_taps_done[serial] = 1'b0;
     sequence_symbols_left[serial] = 0;
     return serial;
   endfunction
@@ -389,7 +401,6 @@ module doline_jd_tb;
 
   logic [41:0] expected_symbols [$];
   int expected_sequences [$];
-  int symbols_checked = 0;
   int symbol_mismatches = 0;
   longint previous_done_cycle = 0;
   longint worst_slot_cycles = 0;
@@ -519,11 +530,23 @@ module doline_jd_tb;
     end
   end
 
+  int bus_edges_in_partner_reset = 0;
+  int bus_edges_after_partner_release = 3;
+
   always @(posedge bus_clk) begin
     if (!bus_rst_n) begin
       bus_edges_after_release = 0;
     end else if (bus_edges_after_release < 3) begin
       bus_edges_after_release++;
+    end
+    if (!core_rst_n || !fe_rst_n) begin
+      bus_edges_in_partner_reset++;
+      bus_edges_after_partner_release = 0;
+    end else begin
+      bus_edges_in_partner_reset = 0;
+      if (bus_edges_after_partner_release < 3) begin
+        bus_edges_after_partner_release++;
+      end
     end
     bus_req_at_edge = bus_req;
   end
@@ -549,6 +572,11 @@ module doline_jd_tb;
     if (bench_started) begin
       if ((!bus_rst_n || bus_edges_after_release < 2) && bus_ack) begin
         report_error("bus_ack high while the bus domain is in reset");
+      end
+
+      // A request sampled in the first two cycles of a core or front-end reset may still complete.
+      if ((bus_edges_in_partner_reset > 3 || bus_edges_after_partner_release < 2) && bus_ack) begin
+        report_error("bus_ack high during a core or front-end reset");
       end
       if (bus_ack && previous_bus_ack) begin
         report_error("bus_ack high for two cycles");
@@ -715,7 +743,6 @@ module doline_jd_tb;
     if ($realtime != feeder_edge_time) begin
       feeder_edge();
     end
-    sequence_start_time[serial] = $realtime;
     for (int n = 0; n < CHIPS_PER_SLOT; n++) begin
       chip = chip_memory[slot * CHIPS_PER_SLOT + n];
       smp_valid = 1'b1;
@@ -823,7 +850,6 @@ module doline_jd_tb;
     tap_re = 16'(random_word());
     tap_im = 16'(random_word());
     sequence_taps_cycle[serial] = core_cycle;
-    sequence_taps_done[serial] = 1'b1;
     tap_locked = 1'b0;
   endtask
 
@@ -854,7 +880,7 @@ module doline_jd_tb;
     real remaining;
     logic [31:0] status;
     slot = sequence_slot[serial];
-    wait_register(ADDRESS_STATUS, 32'h1, 32'h0, 200000.0, $sformatf("slot %0d commit", serial));
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 200000.0, $sformatf("slot %0d commit", serial));
     write_descriptor(slot);
 
     // Place a late commit just over 1 us before the last chip.
@@ -874,7 +900,7 @@ module doline_jd_tb;
       report_error($sformatf("slot %0d: bench committed only %0.0f ns before the last chip", serial, remaining));
     end
     read_register(ADDRESS_STATUS, status);
-    if (status[COMMIT_REJECTED]) begin
+    if ((status & COMMIT_REJECTED) != 0) begin
       report_error($sformatf("slot %0d: commit rejected", serial));
     end
     note($sformatf("slot %0d: descriptor committed%s", serial, late ? " late" : ""));
@@ -959,7 +985,7 @@ module doline_jd_tb;
   task automatic restart_block();
     write_register(ADDRESS_STATUS, STATUS_STICKY);
     write_register(ADDRESS_CTRL, 32'h1);
-    wait_register(ADDRESS_STATUS, 32'h4, 32'h4, 5000.0, "ENABLED after CTRL.ENABLE");
+    wait_register(ADDRESS_STATUS, ENABLED, ENABLED, 5000.0, "ENABLED after CTRL.ENABLE");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1085,7 +1111,7 @@ module doline_jd_tb;
     int sequences [SLOT_LIMIT];
     load_case(CASE_FULL16);
     slots = case_slot_count[CASE_FULL16];
-    start_watchdog((slots + 1.5) * 675000.0 + 100000.0);
+    start_watchdog(slots * 675000.0 + 2.0 * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_HIGH;
     measure_slots = 1'b1;
@@ -1094,11 +1120,14 @@ module doline_jd_tb;
       expect_slot(sequences[s]);
     end
     commit_descriptor(sequences[0], 1'b0);
-    note($sformatf("workload: %0d slots of 16 codes at the real slot period", slots));
+    note($sformatf("workload: %0d slots of 16 codes, all but the first at the real slot period", slots));
     fork
+
+      // Send the first slot at one chip per cycle to shorten the run. Every later slot
+      // arrives at the real period while the one before it is processed.
       begin
         for (int s = 0; s < slots; s++) begin
-          feed_slot(sequences[s], REAL_TIME_SPACING, 1'b0);
+          feed_slot(sequences[s], (s == 0) ? 1 : REAL_TIME_SPACING, 1'b0);
           note($sformatf("slot %0d: last chip at core cycle %0d", sequences[s], sequence_last_chip_cycle[sequences[s]]));
         end
       end
@@ -1117,7 +1146,7 @@ module doline_jd_tb;
     join
     wait_symbols(120000, "workload");
     check_counters(slots, 0, 0, "workload");
-    check_status_bits(32'h0000_1F03, 32'h0, "workload end");
+    check_status_bits(STATUS_QUIET, 32'h0, "workload end");
 
     // Figures for the throughput goals and the power window
     if (slots_measured != slots) begin
@@ -1138,7 +1167,7 @@ module doline_jd_tb;
     int sequences [SLOT_LIMIT];
     load_case(CASE_QPSK4);
     slots = case_slot_count[CASE_QPSK4];
-    start_watchdog(slots * 700000.0 + 200000.0);
+    start_watchdog((slots + 1) * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_HIGH;
     for (int s = 0; s < slots; s++) begin
@@ -1169,7 +1198,7 @@ module doline_jd_tb;
     join
     wait_symbols(160000, "qpsk4");
     check_counters(slots, 0, 0, "qpsk4");
-    check_status_bits(32'h0000_1F03, 32'h0, "qpsk4 end");
+    check_status_bits(STATUS_QUIET, 32'h0, "qpsk4 end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1181,7 +1210,7 @@ module doline_jd_tb;
     int third;
     load_case(CASE_FULL16);
     load_case(CASE_QPSK4);
-    start_watchdog(1800000.0);
+    start_watchdog(4.0 * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_HIGH;
     first = new_sequence(case_slot(CASE_FULL16, 0));
@@ -1225,7 +1254,7 @@ module doline_jd_tb;
     join
     wait_symbols(300000, "b2b");
     check_counters(3, 0, 0, "b2b");
-    check_status_bits(32'h0000_1F03, 32'h0, "b2b end");
+    check_status_bits(STATUS_QUIET, 32'h0, "b2b end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1236,7 +1265,7 @@ module doline_jd_tb;
     int second;
     load_case(CASE_FULL16);
     load_case(CASE_QPSK4);
-    start_watchdog(2200000.0);
+    start_watchdog(3.5 * SLOT_BUDGET_NS);
     restart_block();
     first = new_sequence(case_slot(CASE_FULL16, case_slot_count[CASE_FULL16] - 1));
     second = new_sequence(case_slot(CASE_QPSK4, case_slot_count[CASE_QPSK4] - 1));
@@ -1278,7 +1307,7 @@ module doline_jd_tb;
     join
     wait_symbols(300000, "backpressure");
     check_counters(2, 0, 0, "backpressure");
-    check_status_bits(32'h0000_1F03, 32'h0, "backpressure end");
+    check_status_bits(STATUS_QUIET, 32'h0, "backpressure end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1290,7 +1319,7 @@ module doline_jd_tb;
     int checked;
     load_case(CASE_FULL16);
     load_case(CASE_QPSK4);
-    start_watchdog(1800000.0);
+    start_watchdog(3.0 * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_HIGH;
     first = new_sequence(case_slot(CASE_FULL16, 0));
@@ -1321,7 +1350,7 @@ module doline_jd_tb;
     send_taps(second);
     wait_symbols(300000, "late_taps");
     check_counters(2, 0, 0, "late_taps");
-    check_status_bits(32'h0000_1F03, 32'h0, "late_taps end");
+    check_status_bits(STATUS_QUIET, 32'h0, "late_taps end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1338,7 +1367,7 @@ module doline_jd_tb;
     int candidates [3];
     load_case(CASE_FULL16);
     load_case(CASE_QPSK4);
-    start_watchdog(2400000.0);
+    start_watchdog(5.0 * SLOT_BUDGET_NS);
     restart_block();
     start_tap_server();
     ready_mode = READY_LOW;
@@ -1395,7 +1424,7 @@ module doline_jd_tb;
     wait_tap_queue("overrun");
     wait_symbols(400000, "overrun");
     check_counters(kept, 1, 0, "overrun");
-    check_status_bits(32'h0000_1F01, 32'h0000_0100, "overrun end");
+    check_status_bits(STATUS_QUIET & ~BUSY, OVERRUN, "overrun end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1408,7 +1437,7 @@ module doline_jd_tb;
     int sequences [SLOT_LIMIT];
     load_case(CASE_IDLE_MIX);
     slots = case_slot_count[CASE_IDLE_MIX];
-    start_watchdog(slots * 60000.0 + 1800000.0);
+    start_watchdog(slots * 60000.0 + 3.0 * SLOT_BUDGET_NS);
     restart_block();
     start_tap_server();
     ready_mode = READY_HIGH;
@@ -1436,7 +1465,29 @@ module doline_jd_tb;
     wait_tap_queue("unassigned");
     wait_symbols(300000, "unassigned");
     check_counters(assigned, 0, unassigned, "unassigned");
-    check_status_bits(32'h0000_1F03, 32'h0, "unassigned end");
+    check_status_bits(STATUS_QUIET, 32'h0, "unassigned end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // channel edge cases
+
+  task automatic run_edges();
+    int first;
+    int second;
+    load_case(CASE_MIDAMBLE_EDGE);
+    load_case(CASE_LS_SINGULAR);
+    start_watchdog(3.0 * SLOT_BUDGET_NS);
+    restart_block();
+    ready_mode = READY_HIGH;
+    first = new_sequence(case_slot(CASE_MIDAMBLE_EDGE, 0));
+    second = new_sequence(case_slot(CASE_LS_SINGULAR, 0));
+    note("edges: strong midamble at the field edges, then a singular least-squares segment");
+    run_slot(first, 1, 1'b1);
+    #(2000.0);
+    run_slot(second, 1, 1'b1);
+    wait_symbols(300000, "edges");
+    check_counters(2, 0, 0, "edges");
+    check_status_bits(STATUS_QUIET, 32'h0, "edges end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1457,14 +1508,14 @@ module doline_jd_tb;
       begin
         #(300000.0);
         read_register(ADDRESS_STATUS, status);
-        if (status[BUSY]) begin
+        if ((status & BUSY) != 0) begin
           report_error("idle: STATUS.BUSY set with no slot assigned");
         end
       end
     join
     check_counters(0, 0, 1, "idle");
     print_figure("idle_end_ns", longint'($realtime));
-    check_status_bits(32'h0000_1F03, 32'h0, "idle end");
+    check_status_bits(STATUS_QUIET, 32'h0, "idle end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1477,14 +1528,14 @@ module doline_jd_tb;
     string what;
     what = $sformatf("after reset %0d", kind);
     check_register(ADDRESS_CTRL, 32'h0, what);
-    wait_register(ADDRESS_STATUS, 32'h5, 32'h0, 5000.0, {what, ": DESC_PENDING and ENABLED"});
+    wait_register(ADDRESS_STATUS, DESC_PENDING | ENABLED, 32'h0, 5000.0, {what, ": DESC_PENDING and ENABLED"});
     if (kind & RESET_BUS) begin
       check_register(ADDRESS_SLOTS_DONE, 32'h0, what);
       check_register(ADDRESS_SLOTS_DROPPED, 32'h0, what);
       check_register(ADDRESS_SLOTS_UNASSIGNED, 32'h0, what);
     end else begin
       read_register(ADDRESS_STATUS, status);
-      if (!status[RESET_SEEN]) begin
+      if ((status & RESET_SEEN) == 0) begin
         report_error({what, ": STATUS.RESET_SEEN not set"});
       end
       check_counters(done, dropped, unassigned, what);
@@ -1506,7 +1557,7 @@ module doline_jd_tb;
     int done;
     real delay;
     load_case(CASE_QPSK4);
-    start_watchdog(5000000.0);
+    start_watchdog(6.0 * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_RANDOM;
     ready_low_percent = 20;
@@ -1545,7 +1596,7 @@ module doline_jd_tb;
       wait_symbols(300000, "resets");
       done++;
       check_counters(done, 0, 0, "resets next slot");
-      check_status_bits(32'h0000_1F07, 32'h4, "resets next slot");
+      check_status_bits(STATUS_QUIET | ENABLED, ENABLED, "resets next slot");
     end
   endtask
 
@@ -1563,7 +1614,7 @@ module doline_jd_tb;
     read_register(ADDRESS_SLOTS_DROPPED, base);
     feed_marks(3, 4);
     wait_register(ADDRESS_SLOTS_DROPPED, 32'hFFFF_FFFF, base + 2, 3000.0, {what, ": partial slots dropped"});
-    wait_register(ADDRESS_STATUS, 32'h1, 32'h0, 3000.0, {what, ": DESC_PENDING"});
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 3000.0, {what, ": DESC_PENDING"});
     core_drive_point();
     core_sample_point();
     if (!tap_ready) begin
@@ -1581,7 +1632,7 @@ module doline_jd_tb;
     logic [31:0] dropped;
     logic [31:0] unassigned;
     load_case(CASE_QPSK4);
-    start_watchdog(5000000.0);
+    start_watchdog(4.0 * SLOT_BUDGET_NS);
     restart_block();
     ready_mode = READY_HIGH;
     kinds[0] = RESET_FE;
@@ -1646,7 +1697,7 @@ module doline_jd_tb;
         send_taps(final_slot);
       end
     join
-    wait_register(ADDRESS_STATUS, 32'h1, 32'h0, 5000.0, "final slot descriptor taken");
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 5000.0, "final slot descriptor taken");
     #(2000.0);
     spare = new_sequence(case_slot(CASE_QPSK4, 1));
     feed_slot(spare, 1, 1'b0);
@@ -1669,7 +1720,7 @@ module doline_jd_tb;
     int transitions;
     load_case(CASE_FULL16);
     load_case(CASE_QPSK4);
-    start_watchdog(2400000.0);
+    start_watchdog(4.0 * SLOT_BUDGET_NS);
     ready_mode = READY_HIGH;
 
     // Check reset values.
@@ -1712,7 +1763,7 @@ module doline_jd_tb;
     write_register(ADDRESS_SLOTS_DONE, random_word());
     write_register(ADDRESS_SLOTS_DROPPED, random_word());
     write_register(ADDRESS_SLOTS_UNASSIGNED, random_word());
-    write_register(ADDRESS_STATUS, 32'h0000_00FF);
+    write_register(ADDRESS_STATUS, DESC_PENDING | BUSY | ENABLED);
     for (int u = 0; u < 10; u++) begin
       check_register(unlisted[u], 32'h0, "unlisted address after write");
     end
@@ -1741,15 +1792,15 @@ module doline_jd_tb;
     slot_b = new_sequence(case_slot(CASE_FULL16, 1));
     write_descriptor(sequence_slot[slot_a]);
     write_register(ADDRESS_COMMIT, random_word());
-    check_status_bits(32'h0000_1001, 32'h0000_0001, "first commit");
+    check_status_bits(COMMIT_REJECTED | DESC_PENDING, DESC_PENDING, "first commit");
     write_descriptor(sequence_slot[slot_b]);
     for (int a = 4; a <= 7; a++) begin
       check_register(8'(a), descriptor_shadow[a], "descriptor write while pending");
     end
     write_register(ADDRESS_COMMIT, 32'h0);
-    check_status_bits(32'h0000_1001, 32'h0000_1001, "commit while pending");
-    write_register(ADDRESS_STATUS, 32'h0000_1000);
-    check_status_bits(32'h0000_1001, 32'h0000_0001, "COMMIT_REJECTED cleared");
+    check_status_bits(COMMIT_REJECTED | DESC_PENDING, COMMIT_REJECTED | DESC_PENDING, "commit while pending");
+    write_register(ADDRESS_STATUS, COMMIT_REJECTED);
+    check_status_bits(COMMIT_REJECTED | DESC_PENDING, DESC_PENDING, "COMMIT_REJECTED cleared");
 
     // The pending descriptor must be the first one.
     expect_slot(slot_a);
@@ -1772,10 +1823,10 @@ module doline_jd_tb;
       feed_slot(slot_b, 1, 1'b0);
       send_taps(slot_b);
     join
-    wait_register(ADDRESS_STATUS, 32'h1, 32'h0, 5000.0, "descriptor discarded while disabled");
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 5000.0, "descriptor discarded while disabled");
     wait_symbols(300000, "regs disable");
     wait_cycles(3000);
-    wait_register(ADDRESS_STATUS, 32'h4, 32'h0, 5000.0, "ENABLED after disable");
+    wait_register(ADDRESS_STATUS, ENABLED, 32'h0, 5000.0, "ENABLED after disable");
     check_counters(1, 0, 0, "regs disable");
 
     // Restart and check pairing with a fresh slot.
@@ -1804,11 +1855,11 @@ module doline_jd_tb;
     note("regs: write 1 to clear TAP_ERROR around its setting");
     for (int d = 0; d < 24; d++) begin
       write_register(ADDRESS_STATUS, STATUS_STICKY);
-      check_status_bits(32'h0000_0200, 32'h0, "TAP_ERROR cleared");
+      check_status_bits(TAP_ERROR, 32'h0, "TAP_ERROR cleared");
       fork
         begin
           #(d * bus_period);
-          write_register(ADDRESS_STATUS, 32'h0000_0200);
+          write_register(ADDRESS_STATUS, TAP_ERROR);
         end
         begin
           #(6.0 * bus_period);
@@ -1817,7 +1868,7 @@ module doline_jd_tb;
       join
       #(2000.0);
       read_register(ADDRESS_STATUS, value);
-      set_after[d] = value[TAP_ERROR];
+      set_after[d] = int'((value & TAP_ERROR) != 0);
     end
     transitions = 0;
     for (int d = 1; d < 24; d++) begin
@@ -1835,13 +1886,13 @@ module doline_jd_tb;
     slot_b = new_sequence(case_slot(CASE_QPSK4, 0));
     feed_slot(slot_b, 1, 1'b1);
     check_counters(2, 42, 0, "framing");
-    wait_register(ADDRESS_STATUS, 32'h0000_0400, 32'h0000_0400, 3000.0, "FRAME_ERROR");
+    wait_register(ADDRESS_STATUS, FRAME_ERROR, FRAME_ERROR, 3000.0, "FRAME_ERROR");
 
     // A clear of one bit leaves the others.
     send_single_tap(4'd7, 200, "tap with a wrong index");
-    wait_register(ADDRESS_STATUS, 32'h0000_0200, 32'h0000_0200, 3000.0, "TAP_ERROR set");
-    write_register(ADDRESS_STATUS, 32'h0000_0400);
-    check_status_bits(32'h0000_0600, 32'h0000_0200, "clear of FRAME_ERROR only");
+    wait_register(ADDRESS_STATUS, TAP_ERROR, TAP_ERROR, 3000.0, "TAP_ERROR set");
+    write_register(ADDRESS_STATUS, FRAME_ERROR);
+    check_status_bits(TAP_ERROR | FRAME_ERROR, TAP_ERROR, "clear of FRAME_ERROR only");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1874,6 +1925,7 @@ module doline_jd_tb;
       "resets_sweep": run_resets_sweep();
       "regs": run_registers();
       "idle": run_idle();
+      "edges": run_edges();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         finish_bench(1'b0);

@@ -1,6 +1,8 @@
 // Core bench against the reference model
 
-module core_tb;
+module core_tb #(
+  parameter int LANE_COUNT = jd_pkg::LANES
+);
 
   import jd_pkg::*;
 
@@ -54,7 +56,7 @@ module core_tb;
   logic [8:0]   burst_read_address;
   logic [127:0] burst_read_data;
   logic         sym_valid;
-  logic         sym_ready = 1'b1;
+  logic         sym_ready;
   logic [15:0]  sym_re;
   logic [15:0]  sym_im;
   logic [3:0]   sym_code;
@@ -64,7 +66,9 @@ module core_tb;
   logic         slot_unassigned;
   logic         busy;
 
-  jd_core dut (
+  jd_core #(
+    .LANE_COUNT (LANE_COUNT)
+  ) dut (
     .clk                        (clk),
     .rst_n                      (rst_n),
     .scan_en                    (1'b0),
@@ -205,10 +209,12 @@ module core_tb;
     int scale;
     int re;
     int im;
-    if (!descriptor_code_mask[k]) begin
+    logic [31:0] masks;
+    masks = desc[6 * slot_number + 1];
+    if (!masks[k]) begin
       return 32'd0;
     end
-    scale = descriptor_modulation_mask[k] ? P_16 : P_QPSK;
+    scale = masks[16 + k] ? P_16 : P_QPSK;
     re = scale * (level[0] ? 3 : 1) * (level[1] ? -1 : 1);
     im = scale * (level[2] ? 3 : 1) * (level[3] ? -1 : 1);
     return {16'(im), 16'(re)};
@@ -267,7 +273,31 @@ module core_tb;
     cycle <= cycle + 1;
   end
 
+  int slots;
+  int slots_done = 0;
+  bit checking = 1'b1;
+  int tap_sets_sent = 0;
+
+  // Descriptor and taps of slot p of the run
+  task automatic present_slot(int p);
+    int s = slot_number + p;
+    {descriptor_modulation_mask, descriptor_code_mask} = desc[6 * s + 1];
+    descriptor_scramble = desc[6 * s + 2][15:0];
+    descriptor_noise = desc[6 * s + 3][15:0];
+    descriptor_midamble_head = desc[6 * s + 4][14:0];
+    descriptor_midamble_tail = desc[6 * s + 4][30:16];
+  endtask
+
+  task automatic present_taps(int p);
+    int s = slot_number + p;
+    for (int l = 0; l < 16; l++) begin
+      tap_set_re[16 * l +: 16] = taps[16 * s + l][15:0];
+      tap_set_im[16 * l +: 16] = taps[16 * s + l][31:16];
+    end
+  endtask
+
   initial begin
+    if (!$value$plusargs("slots=%d", slots)) slots = 1;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/full16";
     if (!$value$plusargs("dump=%s", dump_dir)) dump_dir = "build/model/full16/slot0";
     if (!$value$plusargs("slot=%d", slot_number)) slot_number = 0;
@@ -276,19 +306,13 @@ module core_tb;
     $readmemh({case_dir, "/desc.hex"}, desc);
     $display("core_tb: case %s slot %0d, dumps %s", case_dir, slot_number, dump_dir);
 
-    // Load the slot into bank pair 0
-    for (int n = 0; n < 864; n++) begin
-      burst[n % 2][n / 2] = {8'd0, chips[864 * slot_number + n]};
+    // Load slot p of the run into bank pair p
+    for (int p = 0; p < slots; p++) begin
+      for (int n = 0; n < 864; n++) begin
+        burst[2 * p + n % 2][n / 2] = {8'd0, chips[864 * (slot_number + p) + n]};
+      end
     end
-    for (int l = 0; l < 16; l++) begin
-      tap_set_re[16 * l +: 16] = taps[16 * slot_number + l][15:0];
-      tap_set_im[16 * l +: 16] = taps[16 * slot_number + l][31:16];
-    end
-    {descriptor_modulation_mask, descriptor_code_mask} = desc[6 * slot_number + 1];
-    descriptor_scramble = desc[6 * slot_number + 2][15:0];
-    descriptor_noise = desc[6 * slot_number + 3][15:0];
-    descriptor_midamble_head = desc[6 * slot_number + 4][14:0];
-    descriptor_midamble_tail = desc[6 * slot_number + 4][30:16];
+    present_taps(0);
 
     $readmemh({case_dir, "/expect.hex"}, expected);
     for (int p = 0; p < slot_number; p++) begin
@@ -301,25 +325,56 @@ module core_tb;
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
-    // Descriptor, slot event and taps
-    descriptor_pending = 1'b1;
-    event_valid = 1'b1;
-    @(negedge clk);
-    event_valid = 1'b0;
-    descriptor_pending = 1'b0;
+    // Descriptor and slot event of each slot, then the first tap set
+    for (int p = 0; p < slots; p++) begin
+      present_slot(p);
+      descriptor_pending = 1'b1;
+      event_valid = 1'b1;
+      event_pair = 1'(p);
+      @(negedge clk);
+      event_valid = 1'b0;
+      descriptor_pending = 1'b0;
+      repeat (3) @(negedge clk);
+    end
     tap_set_valid = 1'b1;
     slot_start_cycle = cycle;
   end
 
-  always @(negedge clk) begin
-    if (tap_set_take) begin
-      tap_set_valid <= 1'b0;
+  // Next tap set once the core has taken one, changed only after the taking edge
+  always @(posedge clk) begin
+    if (rst_n && tap_set_take) begin
+      @(negedge clk);
+      tap_sets_sent++;
+      if (tap_sets_sent < slots) begin
+        present_taps(tap_sets_sent);
+      end else begin
+        tap_set_valid = 1'b0;
+      end
     end
+  end
+
+  // Release of each bank pair
+  always @(posedge clk) begin
+    if (rst_n && release_valid) begin
+      $display("[%0d] release of bank pair %0d", cycle, release_pair);
+    end
+  end
+
+
+  // Optional back-pressure on the symbol port: ready low in a given percentage of cycles
+  int backpressure = 0;
+
+  initial begin
+    if (!$value$plusargs("backpressure=%d", backpressure)) backpressure = 0;
+  end
+
+  always @(negedge clk) begin
+    sym_ready <= ($urandom_range(99) >= backpressure);
   end
 
   // Step checks
   always @(posedge clk) begin
-    if (rst_n && dut.u_sequencer.step_done) begin
+    if (rst_n && checking && dut.u_sequencer.step_done) begin
       automatic int second = dut.u_sequencer.second_pass;
       automatic int segment = dut.u_sequencer.segment;
       automatic int macro = dut.u_sequencer.segment_macro;
@@ -391,13 +446,13 @@ module core_tb;
         end
       endcase
     end
-    if (rst_n && dut.u_sequencer.second_pass && int'(dut.u_sequencer.solve_state) == 1 && dut.u_sequencer.substitution_done) begin
+    if (rst_n && checking && dut.u_sequencer.second_pass && int'(dut.u_sequencer.solve_state) == 1 && dut.u_sequencer.substitution_done) begin
       automatic int solved = dut.u_sequencer.solve_segment;
       repeat (4) @(posedge clk);
       check_segment_solution($sformatf("s%0d_d", solved), 16 * ((solved % 4 == 1 || solved % 4 == 2) ? 5 : 6), 256 * (solved % 2));
       report($sformatf("s%0d substitution", solved));
     end
-    if (rst_n && int'(dut.u_sequencer.step) == STEP_SUBSTITUTION && !dut.u_sequencer.second_pass && dut.u_sequencer.substitution_backward && !backward_seen) begin
+    if (rst_n && checking && int'(dut.u_sequencer.step) == STEP_SUBSTITUTION && !dut.u_sequencer.second_pass && dut.u_sequencer.substitution_backward && !backward_seen) begin
       backward_seen = 1'b1;
       repeat (20) @(posedge clk);
       check_solution("z");
@@ -430,51 +485,20 @@ module core_tb;
 
   always @(posedge clk) begin
     if (rst_n && slot_done) begin
+      slots_done++;
+      checking = 1'b0;
+      $display("core_tb: slot %0d done: pass 1 took %0d cycles, the slot %0d cycles from the first start, %0d symbols so far",
+               slots_done - 1, pass1_cycles, cycle - slot_start_cycle, symbols_seen);
+    end
+    if (rst_n && slots_done == slots) begin
       repeat (10) @(posedge clk);
-      $display("core_tb: pass 1 took %0d cycles, the slot %0d cycles, %0d symbols", pass1_cycles, cycle - slot_start_cycle, symbols_seen);
       $display("core_tb: %s, %0d checks, %0d errors", (errors == 0) ? "PASS" : "FAIL", checks, errors);
       $finish;
     end
   end
 
-  // Trace of the factor job
-  bit trace;
-  int last_state = -1;
-
-  initial trace = $test$plusargs("trace");
-
-  always @(posedge clk) begin
-    if (trace && int'(dut.u_sequencer.u_factor.state) != last_state) begin
-      last_state = int'(dut.u_sequencer.u_factor.state);
-      $display("[%0d] factor state %0d group %0d column %0d term %0d since %0d stall %0d", cycle, last_state,
-               dut.u_sequencer.u_factor.group, dut.u_sequencer.u_factor.column, dut.u_sequencer.u_factor.term,
-               dut.u_sequencer.u_factor.since_final, dut.u_sequencer.stall_a);
-    end
-  end
-
-  // Trace of lane results
-  always @(posedge clk) begin
-    if ($test$plusargs("results")) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (dut.solved_valid[l] && (cycle < 1400 || (cycle > 1600 && cycle < 1650))) begin
-          $display("[%0d] lane %0d result %h tag %0d/%0d/%0d", cycle, l, dut.solved_value[l],
-                   dut.solved_tag[l].destination, dut.solved_tag[l].select, dut.solved_tag[l].address);
-        end
-        if (l == 0 && dut.factor_enable[0] && dut.factor_write[0] && (cycle < 1400 || dut.factor_address[0] == 387)) begin
-          $display("[%0d] factor0 write %0d %h", cycle, dut.factor_address[0], dut.factor_write_data[0]);
-        end
-        if (dut.u_mac_array.delay_valid[2][l] && dut.u_mac_array.delay_op[2][l].preload_write && cycle < 1400) begin
-          $display("[%0d] lane %0d preload %h half %0d", cycle, l, dut.u_mac_array.broadcast_raw, dut.u_mac_array.delay_op[2][l].preload_half);
-        end
-      end
-    end
-  end
-
   initial begin
     #20ms;
-    $display("core_tb: factor issue %0d stall %0d writer %0d pending %b dest %0d l_terms %0d term %0d",
-             dut.u_sequencer.u_factor.issue, dut.u_sequencer.stall_a, dut.writer_valid, dut.u_writer.pending,
-             dut.writer_destination, dut.u_sequencer.u_factor.l_terms, dut.u_sequencer.u_factor.term);
     $display("core_tb: FAIL, time-out at step %0d", dut.u_sequencer.step);
     $finish;
   end
