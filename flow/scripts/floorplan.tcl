@@ -1,0 +1,238 @@
+# Doline-JD floorplan
+
+source $::env(FLOW_SETTINGS)
+set build $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Technology and cells
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach name $::env(SRAM_NAMES) {
+  read_lef $sram_dir/lef/$name.lef
+}
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+
+# Netlist
+read_verilog $::env(SYNTH_NETLIST)
+link_design doline_jd
+
+# Give every tied pin a tie cell of its own
+# This must come before the buffer removal, which would otherwise leave one
+# tie cell driving every flop that has no reset.
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# Leave the new tie cells to global placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# Remove the buffers that ABC inserted, repair places its own later
+set abc_buffers {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"] {
+  lappend abc_buffers [get_full_name $cell]
+}
+puts "floorplan: removing [llength $abc_buffers] synthesis buffers"
+if {[llength $abc_buffers] > 0} {
+  remove_buffers {*}$abc_buffers
+}
+
+# Outline
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Macros by master
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+set burst [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set factor [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+set taps [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set mfsol [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set pilots [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+puts "floorplan: burst buffers $burst"
+puts "floorplan: factor $factor, taps $taps, matched filter $mfsol, pilots $pilots"
+if {[llength $burst] != 4 || [llength $factor] != 2 || [llength $taps] != 1 || [llength $mfsol] != 1 || [llength $pilots] != 1} {
+  error "floorplan: expected 4 burst, 2 factor, 1 taps, 1 matched-filter and 1 pilots macro"
+}
+
+lassign [macro_size RM_IHPSG13_2P_512x32_c2_bm_bist] burst_width burst_height
+lassign [macro_size RM_IHPSG13_1P_512x32_c2_bm_bist] factor_width factor_height
+lassign [macro_size RM_IHPSG13_1P_256x32_c2_bm_bist] taps_width taps_height
+lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] mfsol_width mfsol_height
+lassign [macro_size RM_IHPSG13_1P_256x64_c2_bm_bist] pilots_width pilots_height
+
+# Place a macro by the lower-left corner of its placed outline
+proc place_sram {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * 200) * $dbu / 200}] [expr {round($y * 200) * $dbu / 200}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orientation]
+}
+
+# Burst buffers in the west, two pairs each facing a shared channel
+# R0 has the pins on the south edge, MX on the north edge.
+set south_pair_channel [expr {$core_y0 + $burst_height}]
+set north_pair_channel [expr {$core_y1 - $burst_height - $burst_channel}]
+place_sram [lindex $burst 0] $core_x0 $core_y0 MX
+place_sram [lindex $burst 1] $core_x0 [expr {$south_pair_channel + $burst_channel}] R0
+place_sram [lindex $burst 2] $core_x0 [expr {$north_pair_channel - $burst_height}] MX
+place_sram [lindex $burst 3] $core_x0 [expr {$core_y1 - $burst_height}] R0
+
+# Factor macros next to the burst column, on the north and south edges
+# The channel beside the burst column gets the minimum width, and the rest
+# of the north row goes to the gap that takes the bus pins.
+set north_free [expr {$core_x1 - $core_x0 - $burst_width - $factor_width - $mfsol_width}]
+set bus_gap [expr {$north_free - $min_channel}]
+if {$bus_gap < $min_channel} {
+  error [format "floorplan: bus pin gap %.1f um is under the %.1f um minimum channel" $bus_gap $min_channel]
+}
+set factor_x [expr {$core_x0 + $burst_width + $min_channel}]
+place_sram [lindex $factor 0] $factor_x [expr {$core_y1 - $factor_height}] R0
+place_sram [lindex $factor 1] $factor_x $core_y0 MX
+
+# Taps macro beside the south factor macro
+set taps_x [expr {$factor_x + $factor_width + $min_channel}]
+place_sram [lindex $taps 0] $taps_x $core_y0 MX
+
+# Matched-filter macro in the north-east corner
+set mfsol_x [expr {$core_x1 - $mfsol_width}]
+place_sram [lindex $mfsol 0] $mfsol_x [expr {$core_y1 - $mfsol_height}] R0
+
+# Pilots macro upright on the east edge, pins facing west
+# R270 turns the south pin edge to the west.
+set pilots_x [expr {$core_x1 - $pilots_height}]
+place_sram [lindex $pilots 0] $pilots_x $core_y0 R270
+
+# Keep-out rows around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Routing-only channels beside macro side edges
+# Rows are removed from channels narrower than a burst channel, because the
+# TopMetal1 straps need not cross their short rails.
+proc remove_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set wide_channel [expr {round($burst_channel * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    set b [$second getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set low [expr {max([$a yMin], [$b yMin]) - $halo}]
+    set high [expr {min([$a yMax], [$b yMax]) + $halo}]
+    if {$gap > 0 && $gap < $wide_channel && $high > $low} {
+      remove_rows [$a xMax] $low [$b xMin] $high
+      puts [format "floorplan: routing channel between %s and %s, %.1f um wide" [$first getName] [$second getName] [expr {$gap / double($dbu)}]]
+    }
+  }
+}
+
+# Pins by edge, each through the free span that faces its logic
+proc box_um {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set west_low [lindex [box_um [lindex $burst 1]] 3]
+set west_high [lindex [box_um [lindex $burst 2]] 1]
+set north_low [lindex [box_um [lindex $factor 0]] 2]
+set north_high [lindex [box_um [lindex $mfsol 0]] 0]
+set east_low [lindex [box_um [lindex $pilots 0]] 3]
+set east_high [lindex [box_um [lindex $mfsol 0]] 1]
+set south_low [lindex [box_um [lindex $taps 0]] 2]
+set south_high [lindex [box_um [lindex $pilots 0]] 0]
+
+set west_pins [get_ports {fe_clk fe_rst_n smp_* tap_*}]
+set north_pins [get_ports {core_clk core_rst_n bus_clk bus_rst_n bus_*}]
+set east_pins [get_ports {sym_*}]
+set south_pins [get_ports {scan_*}]
+set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+
+# Utilization on the free core area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core area %.0f um2, utilization %.1f%%" $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+
+write_db $build/2_floorplan.odb
