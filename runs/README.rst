@@ -31,3 +31,13 @@ the fix.
      - -
      - -
      - 2,351,980
+   * - ``r02_trial_placement``
+     - working tree of 01:06
+     - detailed placement
+     - 185,185
+     - -11.787
+     - -45,639
+     - -0.263 (ideal clocks)
+     - -
+     - -
+     - 2,971,222 (scan-replaced)
