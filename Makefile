@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/doline_jd.toml
 THREADS ?= 8
 
-.PHONY: help test ci model cases bench signoff-ci signoff signoff-early views clean
+.PHONY: help test ci model cases bench signoff-ci signoff
 
 help:
 	@echo "make test       CI: lock, design and bench sign-off checks, flow to global placement, early checks"
@@ -27,6 +27,7 @@ bench:
 	scripts/run_bench.sh
 
 include model/Makefile.inc
+include scripts/own/own.mk
 
 # continuous integration
 test: ci
@@ -37,3 +38,9 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
 
 include flow/flow.mk
+
+# Full sign-off from a clean checkout
+signoff: place
+	@test -f build/flow/final.odb -a -f build/flow/final.gds || { echo "signoff: no routed database or GDS; the clock-tree and routing stages are not written yet"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
+	$(MAKE) own-checks

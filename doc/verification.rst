@@ -286,6 +286,102 @@ model's from the first symbol on. The block discards the tap set held in the
 tap register for the dropped slot, but that set belongs to the waiting slot,
 which is then detected with the dropped slot's taps.
 
+Own sign-off checks
+-------------------
+
+Six scripts under ``scripts/own`` cover the targets that the ``signoff``
+command does not measure. You run all of them with ``make own-checks``, or one
+with its own target. Each prints its progress, ends with a PASS or FAIL line
+and exits non-zero on a failure. A missing database, netlist, GDS, tool or
+report line is a failure. ``make own-cases`` runs every check on a bad input
+from ``tests/cases/own`` and passes only if each check fails there with the
+expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Input
+     - Fails when
+   * - ``own-scan``
+     - Scan shift simulation in Verilator, ``scan_en`` and ``scan_mode`` at 1, all clocks at 25 MHz
+     - Netlist written from ``OWN_DB``, or ``OWN_SCAN_NETLIST``
+     - A chain is missing, broken, forked or mixes clocks, a flop is on no chain, or a random pattern does not come out of a chain exactly its length later
+   * - ``own-four-state``
+     - Four-state simulation of the RTL in Icarus with the kit's SRAM and clock gate models
+     - ``design.json``
+     - ``tap_ready``, ``sym_valid``, ``bus_ack`` or ``scan_out`` is X or Z at any sample after the first reset has been held for 261 ns
+   * - ``own-utilization``
+     - Standard-cell area of the scan-replaced netlist over the core area less the macro area
+     - ``OWN_UTIL_DB`` (the database after scan replacement)
+     - The figure is more than the tolerance from the target (base 50 +- 2 %, final 54 +- 1 %)
+   * - ``own-clock-slew``
+     - Slew at every pin of every clock net, in each mode at the slow, typical and fast corner
+     - ``OWN_DB`` with parasitics
+     - A pin exceeds the SDC's ``set_max_transition -clock_path`` limit, or its Liberty ``max_transition`` where the SDC sets none
+   * - ``own-topmetal2``
+     - TopMetal2 shapes and the kit's TM2.bR spacing
+     - ``OWN_GDS``
+     - Any TopMetal2 shape exists, or two TopMetal2 lines are closer than 5 um where one is wider than 5 um and they run side by side for over 50 um
+   * - ``own-idle-power``
+     - Standard-cell power of the bench's idle run over that of its workload run, at the typical corner
+     - ``OWN_DB``, its netlist and parasitics
+     - The ratio is over 15 %, or less than 95 % of the pins have activity
+
+The scan check finds each chain by tracing from ``scan_in`` through the scan
+data input and output of each flop, and through buffers and inverters, to
+``scan_out``. It finds each flop's clock by tracing its clock pin back through
+the tree and the clock gates to a port. Chains 0 to 5 must be on ``core_clk``,
+chain 6 on ``fe_clk`` and chain 7 on ``bus_clk``. The cells are simulated from
+models that Yosys derives from the kit's Liberty, because Verilator does not
+run the kit's sequential primitives. The two clock gates have models of their
+own in ``scripts/own/clock_gate_models.v``, since Liberty gives them no
+function.
+
+The four-state check applies all resets together from power-on, then each
+reset alone, then all together again. Each reset is held for 261 ns and
+followed by 20 us of idle inputs and one read of ``ID``. Yosys elaborates the
+RTL into plain Verilog first, because Icarus 13 does not parse all of it.
+
+The power check takes the windows from the bench on the RTL (``FIGURE
+load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``). It
+then runs the same bench on the netlist inside ``scripts/own/power_top.sv``,
+which writes the activity of the block in that window as SAIF. OpenROAD reads
+the activity with the database and its parasitics, and the macros are left
+out of both figures. Set ``FLOW_VARIANT=final`` for the final revision, which
+sets the bench's ``JD_FINAL_REVISION`` define and the final utilization target.
+
+The bad inputs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected result
+   * - ``scan_mixed_clock.tcl``
+     - Chain 7 is hung behind chain 6
+     - Chain 6 mixes clocks, chain 7 is broken
+   * - ``scan_stuck_enable.tcl``
+     - The scan enable of one flop in chain 2 is tied low
+     - Chain 2 fails the shift simulation only
+   * - ``four_state_tap_reset_open.ys``
+     - The reset of the tap input is disconnected
+     - ``tap_ready`` is unknown after reset
+   * - ``utilization_wide_core.tcl``
+     - The core is a fifth wider
+     - Utilization outside its target
+   * - ``clock_slew_tight.sdc``
+     - The SDC limits clock-path slew to 50 ps
+     - Clock pins over the SDC limit
+   * - ``topmetal2_layout.py``
+     - Three pairs of TopMetal2 lines, one of them 3 um apart over 80 um beside a 10 um line
+     - TopMetal2 present, one TM2.bR violation, and a layout with TopMetal1 only passes
+   * - ``idle_power_scan_en.svh``
+     - ``scan_en`` is held high in the idle run, so that every clock gate is open
+     - Ratio over 15 %
+
 Limits
 ------
 

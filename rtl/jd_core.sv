@@ -113,42 +113,42 @@ module jd_core
 
   jd_clock_gate u_sequencer_gate (
     .clk         (clk),
-    .enable      (processing_enable),
+    .enable      (processing_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
 
   jd_clock_gate u_array_gate (
     .clk         (clk),
-    .enable      (processing_enable),
+    .enable      (processing_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (array_clk)
   );
 
   jd_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (processing & response_active),
+    .enable      (processing & response_active | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   jd_clock_gate u_pivot_gate (
     .clk         (clk),
-    .enable      (processing & pivot_active),
+    .enable      (processing & pivot_active | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pivot_clk)
   );
 
   jd_clock_gate u_slicer_gate (
     .clk         (clk),
-    .enable      (processing & pilot_active),
+    .enable      (processing & pilot_active | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (slicer_clk)
   );
 
   jd_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_busy | output_start),
+    .enable      (output_busy | output_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -155,7 +155,7 @@ module jd_core_port (
 
   jd_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (commit),
+    .enable      (commit | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)
   );

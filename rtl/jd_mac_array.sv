@@ -27,7 +27,7 @@ module jd_mac_array
   input  logic [23:0]            pilot_chip,
   output broadcast_t             remod_broadcast,
 
-  // pivots
+  // pivots, read on ports 0 and 1 only
   output logic [5:0]             pivot_index [LANE_COUNT],
   input  logic [15:0]            pivot_value [LANE_COUNT],
 
@@ -162,6 +162,41 @@ module jd_mac_array
   // Lanes
   logic [LANE_COUNT-1:0] solved_to_regfile;
   logic [4:0]            solved_address [LANE_COUNT];
+  logic [LANE_COUNT-1:0] pivot_request;
+  logic [5:0]            lane_pivot_index [LANE_COUNT];
+  logic [15:0]           lane_pivot_value [LANE_COUNT];
+  logic [5:0]            shared_pivot_index;
+
+  // Lane 0 reads port 0; the other lanes share port 1, as every lane that finishes a
+  // scaled result alongside another one uses the same pivot
+  always_comb begin
+    shared_pivot_index = lane_pivot_index[1];
+    for (int l = LANE_COUNT - 1; l >= 1; l--) begin
+      if (pivot_request[l]) begin
+        shared_pivot_index = lane_pivot_index[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      pivot_index[l] = 6'd0;
+    end
+    pivot_index[0] = lane_pivot_index[0];
+    pivot_index[1] = shared_pivot_index;
+  end
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_pivot
+    if (lane == 0) begin : g_own
+      assign lane_pivot_value[lane] = pivot_value[0];
+    end else begin : g_shared
+      assign lane_pivot_value[lane] = pivot_value[1];
+
+      // Check that the sharing lanes agree on the pivot
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(pivot_request[lane] && lane_pivot_index[lane] != shared_pivot_index));
+    end
+  end
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
     logic [79:0] partner_accumulator;
@@ -198,8 +233,9 @@ module jd_mac_array
       .pilot_chip          (pilot_chip_q),
       .factor0_data        (factor0_q),
       .factor1_data        (factor1_q),
-      .pivot_index         (pivot_index[lane]),
-      .pivot_value         (pivot_value[lane]),
+      .pivot_request       (pivot_request[lane]),
+      .pivot_index         (lane_pivot_index[lane]),
+      .pivot_value         (lane_pivot_value[lane]),
       .partner_accumulator (partner_accumulator),
       .external_write      (external_write),
       .external_address    (external_address),

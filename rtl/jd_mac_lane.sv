@@ -18,6 +18,7 @@ module jd_mac_lane
   input  logic [31:0] factor1_data,
 
   // pivot of the operation at the accumulate stage
+  output logic        pivot_request,
   output logic [5:0]  pivot_index,
   input  logic [15:0] pivot_value,
 
@@ -231,8 +232,6 @@ module jd_mac_lane
   logic signed [39:0] term_re;
   logic signed [39:0] term_im;
   logic [3:0]  round_shift;
-  logic signed [39:0] shifted_re;
-  logic signed [39:0] shifted_im;
   logic signed [15:0] rounded_re;
   logic signed [15:0] rounded_im;
 
@@ -272,6 +271,9 @@ module jd_mac_lane
     .result (rounded_im)
   );
 
+  // Ask for the pivot of a result that the scale stage multiplies
+  assign pivot_request = p_valid & p_op.last & (p_op.tag.destination != DEST_PIVOT)
+    & ((p_op.mode == MODE_FACTOR) | (p_op.mode == MODE_FORWARD) | (p_op.mode == MODE_BACK));
   assign pivot_index = p_op.pivot_index;
   assign chain_update = p_valid & p_op.chain;
 
@@ -317,11 +319,13 @@ module jd_mac_lane
   lane_op_t    f2_op;
   logic signed [15:0] f2_re;
   logic signed [15:0] f2_im;
-  logic signed [39:0] scaled_re;
-  logic signed [39:0] scaled_im;
+  logic signed [33:0] scaled_re;
+  logic signed [33:0] scaled_im;
+  logic signed [33:0] scale_round;
+  logic signed [33:0] shifted_re;
+  logic signed [33:0] shifted_im;
   logic signed [15:0] final_re;
   logic signed [15:0] final_im;
-  logic [3:0]  scale_shift;
   logic        scaled_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,39 +342,57 @@ module jd_mac_lane
     f2_im <= f1_im;
   end
 
+  // Only three modes scale, each by a constant shift
   always_comb begin
     case (f2_op.mode)
-      MODE_FACTOR: scale_shift = 4'(SP_F);
-      MODE_FORWARD: scale_shift = 4'(SP_Z);
-      MODE_BACK: scale_shift = 4'(SP_D);
-      default: scale_shift = 4'd0;
+      MODE_FORWARD: scale_round = 34'sd1 <<< (SP_Z - 1);
+      MODE_BACK: scale_round = 34'sd1 <<< (SP_D - 1);
+      default: scale_round = 34'sd1 <<< (SP_F - 1);
     endcase
-    scaled_mode = (scale_shift != 4'd0);
+    scaled_mode = (f2_op.mode == MODE_FACTOR) | (f2_op.mode == MODE_FORWARD) | (f2_op.mode == MODE_BACK);
   end
 
   // Add the rounding constant with the partial products
   always_comb begin
-    scaled_re = (40'(scale_re_high) <<< 8) + 40'(scale_re_low) + (40'sd1 <<< (scale_shift - 4'd1));
-    scaled_im = (40'(scale_im_high) <<< 8) + 40'(scale_im_low) + (40'sd1 <<< (scale_shift - 4'd1));
+    scaled_re = (34'(scale_re_high) <<< 8) + 34'(scale_re_low) + scale_round;
+    scaled_im = (34'(scale_im_high) <<< 8) + 34'(scale_im_low) + scale_round;
   end
 
-  jd_saturate_shift u_scale_re (
-    .value  (scaled_re),
-    .shift  (scale_shift),
-    .result (final_re)
-  );
-
-  jd_saturate_shift u_scale_im (
-    .value  (scaled_im),
-    .shift  (scale_shift),
-    .result (final_im)
-  );
+  // Shift by the constant of the mode, then saturate once
+  always_comb begin
+    case (f2_op.mode)
+      MODE_FORWARD: begin
+        shifted_re = scaled_re >>> SP_Z;
+        shifted_im = scaled_im >>> SP_Z;
+      end
+      MODE_BACK: begin
+        shifted_re = scaled_re >>> SP_D;
+        shifted_im = scaled_im >>> SP_D;
+      end
+      default: begin
+        shifted_re = scaled_re >>> SP_F;
+        shifted_im = scaled_im >>> SP_F;
+      end
+    endcase
+    final_re = saturate16(shifted_re);
+    final_im = saturate16(shifted_im);
+  end
 
   assign solved_valid = f2_valid;
   assign solved_to_regfile = f2_valid & f2_op.to_regfile;
   assign solved_address = f2_op.write_address;
   assign solved_value = scaled_mode ? {final_im, final_re} : {f2_im, f2_re};
   assign solved_tag = f2_op.tag;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [33:0] value);
+    if (value > 34'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -34'sd32768) begin
+      return -16'sd32768;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
 
   // Register file writes: solved value, partner value, then loads
   always_ff @(posedge clk) begin

@@ -115,7 +115,7 @@ module jd_regs (
 
   jd_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (sample),
+    .enable      (sample | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -152,28 +152,28 @@ module jd_regs (
 
   jd_clock_gate u_codes_gate (
     .clk         (clk),
-    .enable      (write_codes),
+    .enable      (write_codes | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (codes_clk)
   );
 
   jd_clock_gate u_scramble_gate (
     .clk         (clk),
-    .enable      (write_scramble),
+    .enable      (write_scramble | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (scramble_clk)
   );
 
   jd_clock_gate u_noise_gate (
     .clk         (clk),
-    .enable      (write_noise),
+    .enable      (write_noise | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (noise_clk)
   );
 
   jd_clock_gate u_midamble_gate (
     .clk         (clk),
-    .enable      (write_midamble),
+    .enable      (write_midamble | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (midamble_clk)
   );
@@ -245,7 +245,7 @@ module jd_regs (
   // Committed copy, held for the core domain
   jd_clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (commit_accept),
+    .enable      (commit_accept | !pairing_rst_n),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
@@ -302,7 +302,7 @@ module jd_regs (
 
   jd_clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (update),
+    .enable      (update | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );

@@ -82,7 +82,7 @@ module jd_response
   // Correlation sequencing
   // One count runs the whole job. Stage one of column p runs in period p, and
   // its transform and rounded results follow a fixed number of cycles later.
-  localparam logic [9:0] LAST_COUNT = 10'd533;
+  localparam logic [9:0] LAST_COUNT = 10'd535;
 
   logic        running;
   logic [9:0]  count;
@@ -149,79 +149,95 @@ module jd_response
     end
   end
 
-  // Register the code rotations of the next cycle's column
+  // Register the term rotations of the next cycle
+  // The rotation of u[q] and the code rotation of a term combine into one
+  // rotation, decoded a cycle early so that no count logic feeds the adders.
   logic [9:0]  next_count;
-  logic [1:0]  code_rotations [16];
+  logic [1:0]  term_rotations [16];
 
   assign next_count = running ? (count + 10'd1) : 10'd0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
-      code_rotations[s] <= code_rotation(next_count[7:4], 4'(s), scramble);
+      term_rotations[s] <= code_rotation(next_count[7:4], 4'(s), scramble) - code_rotation(4'd0, next_count[3:0], scramble);
     end
   end
 
   // Stage one terms: u[q] = v[q] j^-q sum over s of b_p[s] a[q - s]
-  // The rotation of u[q] and the code rotation of each term combine into one
-  // rotation per term, a swap and two sign flips. A negation is an inversion
-  // here, and the count of inversions is added once as the carry.
-  localparam int U_WIDTH = 37;
-
-  logic [1:0]  step_rotation;
-  logic signed [U_WIDTH-1:0] term_re [16];
-  logic signed [U_WIDTH-1:0] term_im [16];
+  // Each term is a swap and two sign flips. A negation is an inversion here,
+  // which keeps a term in A_WIDTH bits, and the count of inversions is added
+  // once as the carry.
+  logic signed [A_WIDTH-1:0] term_re [16];
+  logic signed [A_WIDTH-1:0] term_im [16];
   logic [15:0] invert_re;
   logic [15:0] invert_im;
 
-  assign step_rotation = code_rotation(4'd0, step, scramble);
-
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic [1:0] rotation;
-      logic       swap;
-      rotation = code_rotations[s] - step_rotation;
-      swap = rotation[0];
-      invert_re[s] = (rotation[1] ^ rotation[0]) ^ (swap & window_conjugate[s]);
-      invert_im[s] = rotation[1] ^ (!swap & window_conjugate[s]);
-      term_re[s] = (swap ? U_WIDTH'(window_im[s]) : U_WIDTH'(window_re[s])) ^ {U_WIDTH{invert_re[s]}};
-      term_im[s] = (swap ? U_WIDTH'(window_re[s]) : U_WIDTH'(window_im[s])) ^ {U_WIDTH{invert_im[s]}};
+      logic swap;
+      swap = term_rotations[s][0];
+      invert_re[s] = (term_rotations[s][1] ^ term_rotations[s][0]) ^ (swap & window_conjugate[s]);
+      invert_im[s] = term_rotations[s][1] ^ (!swap & window_conjugate[s]);
+      term_re[s] = (swap ? window_im[s] : window_re[s]) ^ {A_WIDTH{invert_re[s]}};
+      term_im[s] = (swap ? window_re[s] : window_im[s]) ^ {A_WIDTH{invert_im[s]}};
     end
   end
 
-  // Add the terms in a tree, registered after the groups of four
-  logic signed [U_WIDTH-1:0] quad_re [4];
-  logic signed [U_WIDTH-1:0] quad_im [4];
-  logic [4:0]  carry_re;
-  logic [4:0]  carry_im;
+  // Stage one adder tree
+  // One addition a cycle, and each level grows by one bit, so every sum is exact.
+  logic signed [A_WIDTH:0]   pair_re [8];
+  logic signed [A_WIDTH:0]   pair_im [8];
+  logic signed [A_WIDTH+1:0] quad_re [4];
+  logic signed [A_WIDTH+1:0] quad_im [4];
+  logic signed [A_WIDTH+2:0] half_re [2];
+  logic signed [A_WIDTH+2:0] half_im [2];
+  logic [4:0]  carry_re [3];
+  logic [4:0]  carry_im [3];
   logic signed [R_WIDTH-1:0] transform_re;
   logic signed [R_WIDTH-1:0] transform_im;
 
+  // Add the terms in pairs
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      quad_re[i] <= (term_re[4 * i] + term_re[4 * i + 1]) + (term_re[4 * i + 2] + term_re[4 * i + 3]);
-      quad_im[i] <= (term_im[4 * i] + term_im[4 * i + 1]) + (term_im[4 * i + 2] + term_im[4 * i + 3]);
+    for (int i = 0; i < 8; i++) begin
+      pair_re[i] <= (A_WIDTH + 1)'(term_re[2 * i]) + (A_WIDTH + 1)'(term_re[2 * i + 1]);
+      pair_im[i] <= (A_WIDTH + 1)'(term_im[2 * i]) + (A_WIDTH + 1)'(term_im[2 * i + 1]);
     end
-    carry_re <= 5'($countones(invert_re));
-    carry_im <= 5'($countones(invert_im));
+    carry_re[0] <= 5'($countones(invert_re));
+    carry_im[0] <= 5'($countones(invert_im));
   end
 
-  logic signed [U_WIDTH-1:0] total_re;
-  logic signed [U_WIDTH-1:0] total_im;
-
-  assign total_re = (quad_re[0] + quad_re[1]) + (quad_re[2] + quad_re[3]) + U_WIDTH'(carry_re);
-  assign total_im = (quad_im[0] + quad_im[1]) + (quad_im[2] + quad_im[3]) + U_WIDTH'(carry_im);
-
+  // Add the pairs in fours
   always_ff @(posedge clk) begin
-    transform_re <= R_WIDTH'(total_re);
-    transform_im <= R_WIDTH'(total_im);
+    for (int i = 0; i < 4; i++) begin
+      quad_re[i] <= (A_WIDTH + 2)'(pair_re[2 * i]) + (A_WIDTH + 2)'(pair_re[2 * i + 1]);
+      quad_im[i] <= (A_WIDTH + 2)'(pair_im[2 * i]) + (A_WIDTH + 2)'(pair_im[2 * i + 1]);
+    end
+    carry_re[1] <= carry_re[0];
+    carry_im[1] <= carry_im[0];
+  end
+
+  // Add the fours in halves
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      half_re[i] <= (A_WIDTH + 3)'(quad_re[2 * i]) + (A_WIDTH + 3)'(quad_re[2 * i + 1]);
+      half_im[i] <= (A_WIDTH + 3)'(quad_im[2 * i]) + (A_WIDTH + 3)'(quad_im[2 * i + 1]);
+    end
+    carry_re[2] <= carry_re[1];
+    carry_im[2] <= carry_im[1];
+  end
+
+  // Add the halves and the inversion carry
+  always_ff @(posedge clk) begin
+    transform_re <= R_WIDTH'(half_re[0]) + R_WIDTH'(half_re[1]) + R_WIDTH'(carry_re[2]);
+    transform_im <= R_WIDTH'(half_im[0]) + R_WIDTH'(half_im[1]) + R_WIDTH'(carry_im[2]);
   end
 
   // Stage two: R[k] = sum over q of w_k[q] u[q], a serial Walsh-Hadamard transform
   // Four delay-feedback butterflies (delays 8, 4, 2, 1), each with an output
   // register, turn one input a cycle into one result a cycle in code order.
-  // Element q of column p enters at count 16 p + q + 2, so a butterfly with
-  // input latency L sees element (count - 2 - L) mod 16, and R[k] of column p
-  // leaves the last register at count 16 p + k + 21.
+  // Element q of column p enters at count 16 p + q + 4, so a butterfly with
+  // input latency L sees element (count - 4 - L) mod 16, and R[k] of column p
+  // leaves the last register at count 16 p + k + 23.
   logic signed [R_WIDTH-1:0] delay8_re [8];
   logic signed [R_WIDTH-1:0] delay8_im [8];
   logic signed [R_WIDTH-1:0] delay4_re [4];
@@ -243,10 +259,10 @@ module jd_response
   logic [3:0]  element2;
   logic [3:0]  element1;
 
-  assign element8 = step - 4'd2;
-  assign element4 = step - 4'd11;
-  assign element2 = step;
-  assign element1 = step - 4'd3;
+  assign element8 = step - 4'd4;
+  assign element4 = step - 4'd13;
+  assign element2 = step - 4'd2;
+  assign element1 = step - 4'd5;
 
   always_ff @(posedge clk) begin
     if (running) begin
@@ -334,14 +350,14 @@ module jd_response
     end
   endfunction
 
-  // Track the rounded result: column and row of element count - 22
+  // Track the rounded result: column and row of element count - 24
   logic [9:0]  rounded_position;
   logic        rounded_valid;
   logic [4:0]  rounded_column;
   logic [3:0]  rounded_row;
 
-  assign rounded_position = count - 10'd22;
-  assign rounded_valid = running && (count >= 10'd22);
+  assign rounded_position = count - 10'd24;
+  assign rounded_valid = running && (count >= 10'd24);
   assign rounded_column = rounded_position[8:4];
   assign rounded_row = rounded_position[3:0];
 
@@ -415,47 +431,124 @@ module jd_response
 
   assign correlation_busy = running | entry_valid;
 
-  // Despreader input
-  // The chips are taken straight from the result writer, because a register
-  // here moves the solution writes by a cycle against the segment tap update.
+  // Register the chips from the result writer
   logic        despread_valid;
   logic [31:0] despread_value;
   logic        despread_field;
   logic        despread_pair;
   logic [8:0]  despread_word;
 
-  assign despread_valid = chip_valid;
-  assign despread_value = chip_value;
-  assign despread_field = chip_field;
-  assign despread_pair = chip_pair;
-  assign despread_word = chip_word;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      despread_valid <= 1'b0;
+    end else begin
+      despread_valid <= chip_valid;
+    end
+  end
 
-  // Despread one chip into every code: y[k] = sum over q of conj(b_k[q]) u[q]
-  // Sixteen 16-bit chips sum to at most 2^19 in magnitude, so 21 bits hold y exactly.
+  always_ff @(posedge clk) begin
+    if (chip_valid) begin
+      despread_value <= chip_value;
+      despread_field <= chip_field;
+      despread_pair <= chip_pair;
+      despread_word <= chip_word;
+    end
+  end
+
+  // Despreader: y[k] = sum over q of conj(b_k[q]) u[q]
+  // With k = 4 k1 + k0 and q = 4 q1 + q0 the code sign splits into
+  // (-1)^(k0 q0) (-1)^(k1 q1). Four inner sums take a group of four chips, and
+  // four outer steps add the group into the codes. The outer steps of one group
+  // end before the next group can, since a chip takes at least a cycle.
+  localparam int I_WIDTH = 18;
+
+  // Rotate the chip by j^-q and the scrambling sign
   logic [3:0]  chip_count;
-  logic signed [Y_WIDTH-1:0] sum_re [16];
-  logic signed [Y_WIDTH-1:0] sum_im [16];
-  logic signed [Y_WIDTH-1:0] chip_re;
-  logic signed [Y_WIDTH-1:0] chip_im;
+  logic [1:0]  chip_rotation;
+  logic signed [I_WIDTH-1:0] chip_re;
+  logic signed [I_WIDTH-1:0] chip_im;
+  logic signed [I_WIDTH-1:0] addend_re;
+  logic signed [I_WIDTH-1:0] addend_im;
+  logic        negate_re;
+  logic        negate_im;
 
-  assign chip_re = Y_WIDTH'($signed(despread_value[15:0]));
-  assign chip_im = Y_WIDTH'($signed(despread_value[31:16]));
+  assign chip_re = I_WIDTH'($signed(despread_value[15:0]));
+  assign chip_im = I_WIDTH'($signed(despread_value[31:16]));
+  assign chip_rotation = 2'd0 - code_rotation(4'd0, chip_count, scramble);
+  assign addend_re = chip_rotation[0] ? chip_im : chip_re;
+  assign addend_im = chip_rotation[0] ? chip_re : chip_im;
+  assign negate_re = chip_rotation[1] ^ chip_rotation[0];
+  assign negate_im = chip_rotation[1];
+
+  // Add the chip into the inner sums, the last of a group into the group
+  logic signed [I_WIDTH-1:0] inner_re [4];
+  logic signed [I_WIDTH-1:0] inner_im [4];
+  logic signed [I_WIDTH-1:0] group_re [4];
+  logic signed [I_WIDTH-1:0] group_im [4];
+  logic [1:0]  group_index;
 
   always_ff @(posedge clk) begin
     if (despread_valid) begin
-      for (int k = 0; k < 16; k++) begin
-        logic [1:0] rotation;
-        logic signed [Y_WIDTH-1:0] addend_re;
-        logic signed [Y_WIDTH-1:0] addend_im;
-        logic negate_re;
-        logic negate_im;
-        rotation = 2'd0 - code_rotation(4'(k), chip_count, scramble);
-        addend_re = rotation[0] ? chip_im : chip_re;
-        addend_im = rotation[0] ? chip_re : chip_im;
-        negate_re = rotation[1] ^ rotation[0];
-        negate_im = rotation[1];
-        sum_re[k] <= ((chip_count == 4'd0) ? '0 : sum_re[k]) + (addend_re ^ {Y_WIDTH{negate_re}}) + Y_WIDTH'(negate_re);
-        sum_im[k] <= ((chip_count == 4'd0) ? '0 : sum_im[k]) + (addend_im ^ {Y_WIDTH{negate_im}}) + Y_WIDTH'(negate_im);
+      for (int k0 = 0; k0 < 4; k0++) begin
+        logic flip;
+        logic signed [I_WIDTH-1:0] inner_next_re;
+        logic signed [I_WIDTH-1:0] inner_next_im;
+        flip = ^(2'(k0) & chip_count[1:0]);
+        inner_next_re = ((chip_count[1:0] == 2'd0) ? '0 : inner_re[k0]) + (addend_re ^ {I_WIDTH{negate_re ^ flip}}) + I_WIDTH'(negate_re ^ flip);
+        inner_next_im = ((chip_count[1:0] == 2'd0) ? '0 : inner_im[k0]) + (addend_im ^ {I_WIDTH{negate_im ^ flip}}) + I_WIDTH'(negate_im ^ flip);
+        if (chip_count[1:0] == 2'd3) begin
+          group_re[k0] <= inner_next_re;
+          group_im[k0] <= inner_next_im;
+        end else begin
+          inner_re[k0] <= inner_next_re;
+          inner_im[k0] <= inner_next_im;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (despread_valid && chip_count[1:0] == 2'd3) begin
+      group_index <= chip_count[3:2];
+    end
+  end
+
+  // Sequence the outer steps, one row k1 of the codes a cycle
+  logic        outer_active;
+  logic [1:0]  outer_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outer_active <= 1'b0;
+      outer_row <= 2'd0;
+    end else if (despread_valid && chip_count[1:0] == 2'd3) begin
+      outer_active <= 1'b1;
+      outer_row <= 2'd0;
+    end else if (outer_active) begin
+      outer_row <= outer_row + 2'd1;
+      if (outer_row == 2'd3) begin
+        outer_active <= 1'b0;
+      end
+    end
+  end
+
+  // Add the group into row outer_row: y[4 k1 + k0] += (-1)^(k1 q1) group[k0]
+  // Sixteen 16-bit chips sum to at most 2^19 in magnitude, so 21 bits hold y exactly.
+  logic signed [Y_WIDTH-1:0] sum_re [16];
+  logic signed [Y_WIDTH-1:0] sum_im [16];
+  logic        outer_flip;
+
+  assign outer_flip = ^(outer_row & group_index);
+
+  always_ff @(posedge clk) begin
+    if (outer_active) begin
+      for (int k0 = 0; k0 < 4; k0++) begin
+        logic signed [Y_WIDTH-1:0] row_re;
+        logic signed [Y_WIDTH-1:0] row_im;
+        row_re = (group_index == 2'd0) ? '0 : sum_re[4 * outer_row + 4'(k0)];
+        row_im = (group_index == 2'd0) ? '0 : sum_im[4 * outer_row + 4'(k0)];
+        sum_re[4 * outer_row + 4'(k0)] <= row_re + (Y_WIDTH'(group_re[k0]) ^ {Y_WIDTH{outer_flip}}) + Y_WIDTH'(outer_flip);
+        sum_im[4 * outer_row + 4'(k0)] <= row_im + (Y_WIDTH'(group_im[k0]) ^ {Y_WIDTH{outer_flip}}) + Y_WIDTH'(outer_flip);
       end
     end
   end
@@ -471,7 +564,7 @@ module jd_response
       chip_count <= 4'd0;
       capture_symbol <= 1'b0;
     end else begin
-      capture_symbol <= despread_valid & (chip_count == 4'd15);
+      capture_symbol <= outer_active && (outer_row == 2'd3) && (group_index == 2'd3);
       if (despread_valid) begin
         chip_count <= chip_count + 4'd1;
       end
@@ -549,7 +642,7 @@ module jd_response
     end
   end
 
-  assign despread_busy = hold_write | capture_symbol | (chip_count != 4'd0);
+  assign despread_busy = hold_write | capture_symbol | despread_valid | outer_active | (chip_count != 4'd0);
 
   // Round the code at the head: q16(y, S_Y), zero for an inactive code
   function automatic logic [15:0] despread_round(input logic signed [Y_WIDTH-1:0] value, input logic active);

@@ -82,7 +82,7 @@ module jd_tap_input (
 
     jd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid & (stage_index == 4'(l))),
+      .enable      (stage_valid & (stage_index == 4'(l)) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );

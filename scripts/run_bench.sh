@@ -27,7 +27,7 @@ done
 
 # Build once
 echo "bench: building $top"
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --assert -DFUNCTIONAL --x-initial unique --x-assign unique \
   --top-module "$top" --Mdir "$build/obj" -o "$top" $rtl $bench "${kit[@]}" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "bench: build failed"; exit 1; }
 
@@ -37,7 +37,7 @@ for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   echo "bench: run $name"
   start=$(date +%s)
-  if ! "$build/obj/$top" $args +period_ns=$period > "$build/$name.log" 2>&1; then
+  if ! "$build/obj/$top" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} $args +period_ns=$period > "$build/$name.log" 2>&1; then
     echo "bench: $name crashed or exited non-zero"
   fi
   seconds=$(( $(date +%s) - start ))

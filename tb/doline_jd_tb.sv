@@ -70,9 +70,9 @@ module doline_jd_tb;
   logic core_clk = 1'b0;
   logic fe_clk = 1'b0;
   logic bus_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fe_rst_n = 1'b0;
-  logic bus_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fe_rst_n = 1'b1;
+  logic bus_rst_n = 1'b1;
   real core_period = 8.33333;
   real fe_period = 32.55208;
   real bus_period = 16.27604;
@@ -963,7 +963,9 @@ module doline_jd_tb;
     end
   endtask
 
+  // Power-on reset falls after the first instant, so that asynchronous resets see an edge
   task automatic power_on_reset();
+    #(1.0 + random_fraction());
     core_rst_n = 1'b0;
     fe_rst_n = 1'b0;
     bus_rst_n = 1'b0;
