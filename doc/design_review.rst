@@ -63,7 +63,9 @@ test or run that covers it.
    * - 7
      - Four lanes take 73,000 to 75,000 cycles a slot, against 63,000.
      - medium
-     - The lane count is 5 or 6.
+     - The lane count is 5 or 6. Five lanes are used, because six take more
+       cycles in the RTL's factor job (80,693 against 77,292 at commit
+       ``fea857a``) and more cells.
      - First synthesis cell count. Bench run ``workload``.
    * - 8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the
@@ -99,7 +101,7 @@ test or run that covers it.
      - The descriptor holds the 30 midamble edge chips. Both passes subtract
        their response, with the taps of the pass, before the matched filter.
        The least-squares step models them as known chips.
-     - Model case ``midamble_edge``. Bench run ``workload``.
+     - Model case ``midamble_edge``. Bench run ``edges``.
    * - 13
      - An unassigned slot waits for a descriptor and then takes the next slot's,
        so every later slot is detected with the wrong codes.
@@ -123,4 +125,5 @@ test or run that covers it.
      - The segment solves for the change from the midamble taps with diagonal
        loading from the noise variance, and keeps the midamble taps if a pivot
        falls below a floor.
-     - Model case ``ls_singular``.
+     - Model case ``ls_singular`` (the floor keeps the midamble taps in
+       field 1, segment 1). Bench run ``edges``.

@@ -1,9 +1,12 @@
 # Doline-JD flow settings
 
 # Outline
-# Trial outline, 3:2 with the long side east-west. It is fixed at RTL freeze
-# from the final revision's scan-replaced netlist at the target utilization.
-set die_height 1333.33
+# Sized for the final revision at 54%: base netlist of commit 6fc8d3e,
+# 2,281,817 um2 synthesized, times 1.184 for scan replacement and tie cells
+# (measured on the trial) and 1.08 for the soft pilots, over 0.54, plus the
+# 1,054,000 um2 of macros, at 3:2. It is an estimate until the final revision
+# is synthesized, and is fixed at RTL freeze.
+set die_height 2096.0
 set die_width [expr {1.5 * $die_height}]
 set core_margin 10.08
 set target_utilization 0.54
@@ -20,6 +23,7 @@ set max_routing_layer Metal5
 
 # Placement
 set place_density 0.60
+set setup_repair_limit 1.0
 
 # Scan chains per clock port
 set scan_chains {core_clk 6 fe_clk 1 bus_clk 1}

@@ -59,13 +59,11 @@ module jd_remod
 
   // Look up the signed pilot of each code on each output axis
   function automatic logic signed [11:0] pilot_value(input logic quadrature_amplitude, input logic outer, input logic negative);
-    logic signed [11:0] magnitude;
     if (quadrature_amplitude) begin
-      magnitude = outer ? 12'(3 * P_16) : 12'(P_16);
+      return negative ? (outer ? -12'(3 * P_16) : -12'(P_16)) : (outer ? 12'(3 * P_16) : 12'(P_16));
     end else begin
-      magnitude = outer ? 12'(3 * P_QPSK) : 12'(P_QPSK);
+      return negative ? (outer ? -12'(3 * P_QPSK) : -12'(P_QPSK)) : (outer ? 12'(3 * P_QPSK) : 12'(P_QPSK));
     end
-    return negative ? -magnitude : magnitude;
   endfunction
 
   logic signed [11:0] term_re [16];
@@ -119,13 +117,11 @@ module jd_remod
 
   // Rotate and sign one midamble chip
   function automatic logic [23:0] midamble_chip(input logic [1:0] rotation, input logic negative);
-    logic signed [11:0] value;
-    value = negative ? -12'(P_MID) : 12'(P_MID);
     case (rotation)
-      2'd0: return {12'd0, value};
-      2'd1: return {value, 12'd0};
-      2'd2: return {12'd0, -value};
-      default: return {-value, 12'd0};
+      2'd0: return {12'd0, negative ? -12'(P_MID) : 12'(P_MID)};
+      2'd1: return {negative ? -12'(P_MID) : 12'(P_MID), 12'd0};
+      2'd2: return {12'd0, negative ? 12'(P_MID) : -12'(P_MID)};
+      default: return {negative ? 12'(P_MID) : -12'(P_MID), 12'd0};
     endcase
   endfunction
 

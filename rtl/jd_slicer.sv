@@ -27,23 +27,36 @@ module jd_slicer
   assign code = solution_word[3:0];
 
   // Level bits {imaginary negative, imaginary large, real negative, real large}
-  function automatic logic [3:0] slice(input logic [31:0] value, input logic large_constellation);
-    logic signed [15:0] re;
-    logic signed [15:0] im;
-    logic signed [16:0] magnitude_re;
-    logic signed [16:0] magnitude_im;
-    re = value[15:0];
-    im = value[31:16];
-    magnitude_re = (re < 0) ? -17'(re) : 17'(re);
-    magnitude_im = (im < 0) ? -17'(im) : 17'(im);
-    return {im < 0, large_constellation && (magnitude_im >= 17'(THR_16)),
-            re < 0, large_constellation && (magnitude_re >= 17'(THR_16))};
-  endfunction
+  localparam logic signed [15:0] THRESHOLD = 16'(THR_16);
+  localparam logic signed [15:0] NEGATIVE_THRESHOLD = -16'(THR_16);
+
+  logic signed [15:0] field1_re;
+  logic signed [15:0] field1_im;
+  logic signed [15:0] field2_re;
+  logic signed [15:0] field2_im;
+  logic               large_constellation;
+  logic [3:0]         field1_level;
+  logic [3:0]         field2_level;
+
+  assign field1_re = solution_value[15:0];
+  assign field1_im = solution_value[31:16];
+  assign field2_re = solution_value[47:32];
+  assign field2_im = solution_value[63:48];
+  assign large_constellation = modulation_mask[code];
+
+  assign field1_level[3] = field1_im[15];
+  assign field1_level[2] = large_constellation & (field1_im[15] ? (field1_im <= NEGATIVE_THRESHOLD) : (field1_im >= THRESHOLD));
+  assign field1_level[1] = field1_re[15];
+  assign field1_level[0] = large_constellation & (field1_re[15] ? (field1_re <= NEGATIVE_THRESHOLD) : (field1_re >= THRESHOLD));
+  assign field2_level[3] = field2_im[15];
+  assign field2_level[2] = large_constellation & (field2_im[15] ? (field2_im <= NEGATIVE_THRESHOLD) : (field2_im >= THRESHOLD));
+  assign field2_level[1] = field2_re[15];
+  assign field2_level[0] = large_constellation & (field2_re[15] ? (field2_re <= NEGATIVE_THRESHOLD) : (field2_re >= THRESHOLD));
 
   always_ff @(posedge clk) begin
     if (solution_valid) begin
-      field1_word[4 * code +: 4] <= slice(solution_value[31:0], modulation_mask[code]);
-      field2_word[4 * code +: 4] <= slice(solution_value[63:32], modulation_mask[code]);
+      field1_word[4 * code +: 4] <= field1_level;
+      field2_word[4 * code +: 4] <= field2_level;
       symbol <= solution_word[8:4];
     end
   end

@@ -41,3 +41,13 @@ the fix.
      - -
      - -
      - 2,971,222 (scan-replaced)
+   * - ``r03_placement``
+     - ``6fc8d3e``
+     - detailed placement
+     - 155,472
+     - -4.254
+     - -6,760
+     - -0.255 (ideal clocks)
+     - -
+     - -
+     - 2,281,817 (synthesized), 51.0% utilization

@@ -10,9 +10,18 @@ estimate_parasitics -placement
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout
 repair_design
-repair_timing -setup -skip_last_gasp
+
+# Repair setup only where sizing and buffering can close it.
+# A path that misses by more than the limit below needs more pipeline stages in
+# the RTL, and repair on thousands of such endpoints runs for hours without end.
+set worst [worst_slack -max]
+if {$worst >= -$setup_repair_limit} {
+  repair_timing -setup -skip_last_gasp
+} else {
+  puts [format "resize: setup repair skipped, worst slack %.3f ns is beyond -%.2f ns" $worst $setup_repair_limit]
+}
 
 # Tie new cells to the supply nets
 global_connect
