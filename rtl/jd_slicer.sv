@@ -53,10 +53,16 @@ module jd_slicer
   assign field2_level[1] = field2_re[15];
   assign field2_level[0] = large_constellation & (field2_re[15] ? (field2_re <= NEGATIVE_THRESHOLD) : (field2_re >= THRESHOLD));
 
+  // Write the level bits with a constant part-select for each code, because
+  // Yosys read the variable part-select write wrongly and lost the level bits.
   always_ff @(posedge clk) begin
     if (solution_valid) begin
-      field1_word[4 * code +: 4] <= field1_level;
-      field2_word[4 * code +: 4] <= field2_level;
+      for (int k = 0; k < 16; k++) begin
+        if (code == 4'(k)) begin
+          field1_word[4 * k +: 4] <= field1_level;
+          field2_word[4 * k +: 4] <= field2_level;
+        end
+      end
       symbol <= solution_word[8:4];
     end
   end

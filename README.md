@@ -15,7 +15,7 @@ bit-accurate model in every bench run in Verilator, but the same RTL as Yosys
 reads it writes wrong pilots, the netlist is 2.5 times the locked cell ceiling,
 and placement misses 120 MHz by 4.25 ns. The clock-tree,
 routing and ECO stages, the final revision's RTL change under `eco/` and the
-hand-off views are not written yet. `signoff/pending` and `tb/pending` list
+hand-off views are not written yet. `signoff/pending` lists
 every open item with its figure.
 
 ## Targets and results
