@@ -51,3 +51,13 @@ the fix.
      - -
      - -
      - 2,281,817 (synthesized), 51.0% utilization
+   * - ``r04_ci``
+     - after ``ee0b590``
+     - detailed placement (CI)
+     - 155,054
+     - -4.685
+     - -6,420
+     - -0.258 (ideal clocks)
+     - -
+     - -
+     - 2,282,393 (synthesized)

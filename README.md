@@ -11,9 +11,8 @@ outline and one pinout.
 ![Placed trial of the base revision](runs/layout.png)
 
 **The design is not signed off.** The RTL is complete and matches the
-bit-accurate model in every bench run in Verilator, but the same RTL as Yosys
-reads it writes wrong pilots, the netlist is 2.5 times the locked cell ceiling,
-and placement misses 120 MHz by 4.25 ns. The clock-tree,
+bit-accurate model in every bench run, but the netlist is 2.5 times the locked
+cell ceiling and placement misses 120 MHz by 4.25 ns. The clock-tree,
 routing and ECO stages, the final revision's RTL change under `eco/` and the
 hand-off views are not written yet. `signoff/pending` lists
 every open item with its figure.
@@ -33,8 +32,10 @@ Figures come from commit `6fc8d3e` unless the run names another.
 | Hold, fast corner | slack at least 0 | -0.255 ns before the clock tree | `runs/r03_placement.rst` |
 | Utilization, plan's definition | 54% final, about 50% base | 51.0% (base, outline sized from an estimate of the final) | `runs/r03_placement.rst` |
 | Coverage, lines and branches | at least 90% | passes | `signoff --only coverage` at `6fc8d3e` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | all-module draw passes, control 11 of 20 (open) | `signoff --only mutants` at `009cb7d` |
 | Static IR drop | 3% per rail | not measured (no routed database) | |
 | Idle power / full load | at most 15% | not measured | |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in about 42 minutes | `runs/r04_ci.rst` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 3375/3376, 253 and 380 flops, shift simulation passes | `make own-scan` on run `r02` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
