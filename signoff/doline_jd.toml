@@ -3,10 +3,14 @@ include = "signoff/doline_jd.limits.toml"
 design = "design.json"
 patience = 4
 
+# flow build folder, -D flow=FOLDER judges a saved copy
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,6 +41,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after synthesis"
+
+# clock-domain crossings, as the specification's crossing table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.event_toggle", "u_core_port.release_toggle", "u_core_port.taken_toggle", "u_core_port.status_toggle", "u_regs.commit_toggle", "u_regs.enable"]
+reason = "slot event, bank release, descriptor-taken, status-update and commit toggles, and CTRL.ENABLE as a level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n", "bus_rst_n"]
+reason = "each reset port is asserted asynchronously and released through a two-flop synchronizer in its own domain and in both partner domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.event_dropped", "u_ingest.event_overrun", "u_ingest.event_framing", "u_ingest.event_pair"]
+to = ["u_core_port.event_*"]
+reason = "slot event flags are held in fe_clk from the event toggle until the next event, and the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.descriptor_*"]
+to = ["u_core_port.descriptor_*"]
+reason = "the descriptor is held in bus_clk after a commit until the core has taken it, and the core loads it on the synchronized commit toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_port.status_*"]
+to = ["u_regs.*"]
+reason = "status flags and counter increments are held in core_clk until the next update toggle, and the register bank takes them on the synchronized toggle"
 
 [power]
 workload = "test=workload"

@@ -79,7 +79,9 @@ if [ -n "${OWN_POWER_CASE:-}" ]; then
 fi
 say "building the bench on the netlist $netlist"
 start=$(date +%s)
-verilator "${flags[@]}" "${case_flags[@]}" --trace-saif --trace-underscore --top-module power_top --Mdir "$out/netlist" -o bench \
+# Verilator 5.046 stops with an internal error in V3Localize on this bench
+# with activity tracing, so that optimization is turned off for this build.
+verilator "${flags[@]}" "${case_flags[@]}" -fno-localize --trace-saif --trace-underscore --top-module power_top --Mdir "$out/netlist" -o bench \
   scripts/own/power_top.sv "${bench[@]}" "$netlist" "$out/cells.v" scripts/own/clock_gate_models.v "${srams[@]}" \
   > "$out/netlist_build.log" 2>&1 || fail "netlist bench build failed, see $out/netlist_build.log"
 say "built in $(( $(date +%s) - start )) s"
