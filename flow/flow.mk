@@ -63,7 +63,10 @@ $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_plac
 $(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_2_route,7_1_global_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,final,7_2_route,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,8_1_eco,7_2_route,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,8_2_eco_route,8_1_eco,flow/scripts/eco_route.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,8_3_eco_size,8_2_eco_route,flow/scripts/eco_size.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,final,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
 $(eval $(call content_stamp,views,final,flow/scripts/views.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
@@ -144,10 +147,22 @@ endef
 
 eco: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/7_2_route.odb
+$(FLOW_BUILD)/8_1_eco.odb: $(FLOW_STAMPS)/8_1_eco.sha256 | $(FLOW_BUILD)/7_2_route.odb
 	$(call extract,7_2_route,slow)
 	$(call extract,7_2_route,fast)
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_eco.log flow/scripts/eco.tcl
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_1_eco.log flow/scripts/eco.tcl
+
+# Route again, with antenna repair on the routed nets
+$(FLOW_BUILD)/8_2_eco_route.odb: $(FLOW_STAMPS)/8_2_eco_route.sha256 | $(FLOW_BUILD)/8_1_eco.odb
+	ECO_ROUTE_FROM=8_1_eco ECO_ROUTE_TO=8_2_eco_route $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_2_eco_route.log flow/scripts/eco_route.tcl
+
+# Size on extracted parasitics, then route once more
+$(FLOW_BUILD)/8_3_eco_size.odb: $(FLOW_STAMPS)/8_3_eco_size.sha256 | $(FLOW_BUILD)/8_2_eco_route.odb
+	$(call extract,8_2_eco_route,slow) & slow=$$!; $(call extract,8_2_eco_route,fast) && wait $$slow
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_3_eco_size.log flow/scripts/eco_size.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_3_eco_size.odb
+	ECO_ROUTE_FROM=8_3_eco_size ECO_ROUTE_TO=final $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_4_eco_route.log flow/scripts/eco_route.tcl
 	$(call extract,final,slow)
 	$(call extract,final,fast)
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/reports/final.rpt flow/scripts/final_report.tcl > /dev/null

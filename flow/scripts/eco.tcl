@@ -9,41 +9,147 @@ source $::env(FLOW_DIR)/scripts/timing_setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted parasitics of the routed design
+# Placement estimates cannot be mixed with them (EST-0104), so the nets that
+# the repair changes are judged without their new wires, and the margins
+# below allow for that.
 read_spef -corner slow $build/7_2_route_slow.spef
 read_spef -corner fast $build/7_2_route_fast.spef
 set stage 7_2_route
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
-# Record every cell with its master and place
+# Record every cell with its master
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# Repair
-# Buffer removal is skipped, because a removed buffer leaves a merged net
-# whose old wires no longer match its pins.
 remove_fillers
-repair_design
-repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
-# Repair setup up to a wider limit than at placement, because what is left
-# here is wire on a few groups of paths, not missing pipeline stages
-set eco_setup_limit 1.5
-set worst [worst_slack -max]
-if {$worst >= -$eco_setup_limit} {
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal
-} else {
-  puts [format "eco: setup repair skipped, worst slack %.3f ns is beyond -%.2f ns" $worst $eco_setup_limit]
+
+# Repair slew, capacitance, fanout and long wires with margin
+# Sign-off extracts the layout itself and read up to 465 fF on nets that this
+# round had left under the 300 fF limit, and 1.9 ns of slew at SRAM address
+# pins behind single-strength wire buffers (run r11). The repair therefore
+# keeps 30% of slew and 40% of capacitance in hand, and buffers any wire over
+# 800 um, since the worst setup paths were small cells driving across the die.
+repair_design -slew_margin 30 -cap_margin 40 -max_wire_length 800
+
+# Clock nets of every port, through buffers and clock gates
+set clock_nets {}
+foreach port {core_clk fe_clk bus_clk} {
+  foreach pin_name [clock_network_pins [[$block findBTerm $port] getNet]] {
+    if {[string match */X $pin_name] || [string match */GCLK $pin_name]} {
+      lappend clock_nets [[$block findITerm $pin_name] getNet]
+    }
+  }
 }
+puts "eco: [llength $clock_nets] clock nets"
+
+# Split clock nets over the fanout limit of 8
+# The tree builder left two bus_clk gate roots with 16 loads. Every group of
+# at most 8 loads, taken in order along the row, gets a buffer of the
+# driver's size, so that all loads keep one delay.
+set split 0
+foreach net $clock_nets {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set name "eco_clock_split_${split}"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "eco: [$net getName] with [llength $loads] loads split into $groups branches"
+}
+global_connect
+
+# Upsize leaf drivers with slow clock pins
+# The typical-corner limit of 150 ps at a register's clock pin reads about
+# 0.21 ns at the slow corner. Sign-off found two pins at 175 ps typical behind
+# a leaf buffer whose pins read 0.248 ns here, so every leaf driver whose
+# register pins read over 0.19 ns at the slow corner gets the next size up.
+set upsized 0
+foreach net $clock_nets {
+  set worst 0.0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= 0.19 || $driver eq ""} {
+    continue
+  }
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set bigger {}
+  if {[dict exists $sizes [[$driver getMaster] getName]]} {
+    set bigger [dict get $sizes [[$driver getMaster] getName]]
+  }
+  if {$bigger eq ""} {
+    puts [format "eco: %s reads %.3f ns at its registers and has no larger size" [$driver getName] $worst]
+    continue
+  }
+  replace_cell [$driver getName] $bigger
+  incr upsized
+}
+puts "eco: $upsized clock leaf drivers upsized"
+
+# Repair setup, then hold
+# What is left after the tree is wire on a few groups of paths across the die,
+# so setup is repaired with margin against the change from extracted to
+# estimated parasitics on the nets that the repair touches. Buffers may be
+# removed, since the next stage routes the whole design again.
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_fanout -max_capacitance -max_slew -violators > $build/reports/8_1_eco_electrical.rpt
 
 # Legalize only new and resized cells
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
   } elseif {![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
@@ -54,55 +160,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
-
-# Route the whole design again from fresh guides
-# An incremental route stopped with DRT-1231 (a pin without access point) on an
-# untouched cell beside a new buffer, and tearing the neighbours' nets left
-# nets without guides (DRT-0310). A full route took 32 minutes and converged.
-set torn 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr torn
-}
-puts "eco: wires removed from $torn nets"
-
-# Global route with the global-route stage's layers and adjustments
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 100 -verbose
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-global_connect
-
-# Fill the rows and route
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build/reports/8_eco_drc.rpt -save_guide_updates -verbose 1
-
-# Count what the router left
-set violations 0
-set report [open $build/reports/8_eco_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
-puts "eco: $violations violations left by the router"
-
-# Tie new cells to the supply nets
-global_connect
 check_placement -verbose
-check_antennas -report_file $build/reports/8_eco_antennas.rpt
-puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
+puts "eco: $changed new or resized cells"
 
-# Write the final database, DEF and netlist
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-puts "eco: final.odb, final.def and final.v written"
+write_db $build/8_1_eco.odb
+puts "eco: 8_1_eco.odb written"
