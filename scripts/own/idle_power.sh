@@ -67,6 +67,29 @@ fi
 echo "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v" > "$out/cells.ys"
 yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 || fail "yosys could not model the cells, see $out/cells.log"
 
+# Keep the bench's processes out of the activity tracing
+# Verilator 5.046 sets the trace activity flag of a process with delays at the
+# wrong place, and outside its function where the process starts with a delay,
+# as the bench's clock generators do. So the bench is traced only at the block's
+# instance, and the block's ports are kept as signals of their own.
+top=$(jq -r '.top' "$design")
+bench_file=${bench[0]}
+instance_first=$(grep -n "^\s*$top \+[a-z_]\+ *(" "$bench_file" | head -1 | cut -d: -f1)
+instance_last=$(awk -v first="$instance_first" 'NR > first && /^[ \t]*\);/ {print NR; exit}' "$bench_file")
+[ -n "$instance_first" ] && [ -n "$instance_last" ] || fail "no instance of $top found in $bench_file"
+instance=$(sed -n "${instance_first}p" "$bench_file" | awk '{print $2}')
+mapfile -t ports < <(sed -n "/^module $top /,/^ *wire /p" "$netlist" | grep -E '^ *(input|output|inout) ' | awk '{print $NF}' | tr -d ';')
+[ ${#ports[@]} -gt 0 ] || fail "no ports of $top found in $netlist"
+{
+  echo '`verilator_config'
+  echo "tracing_off -file \"$bench_file\" -lines 1-$(( instance_first - 1 ))"
+  echo "tracing_off -file \"$bench_file\" -lines $(( instance_last + 1 ))-$(( $(wc -l < "$bench_file") + 1 ))"
+  for port in "${ports[@]}"; do
+    echo "public_flat_rw -module \"$top\" -var \"$port\""
+  done
+} > "$out/power_trace.vlt"
+say "bench traced at lines $instance_first to $instance_last only, ${#ports[@]} ports of $top kept apart"
+
 # Build the bench on the netlist with the activity wrapper
 # Names that start with an underscore are traced too, since most nets of a
 # synthesized netlist have such names.
@@ -79,10 +102,8 @@ if [ -n "${OWN_POWER_CASE:-}" ]; then
 fi
 say "building the bench on the netlist $netlist"
 start=$(date +%s)
-# Verilator 5.046 stops with an internal error in V3Localize on this bench
-# with activity tracing, so that optimization is turned off for this build.
-verilator "${flags[@]}" "${case_flags[@]}" -fno-localize --trace-saif --trace-underscore --top-module power_top --Mdir "$out/netlist" -o bench \
-  scripts/own/power_top.sv "${bench[@]}" "$netlist" "$out/cells.v" scripts/own/clock_gate_models.v "${srams[@]}" \
+verilator "${flags[@]}" "${case_flags[@]}" --trace-saif --trace-underscore --top-module power_top --Mdir "$out/netlist" -o bench \
+  "$out/power_trace.vlt" scripts/own/power_top.sv "${bench[@]}" "$netlist" "$out/cells.v" scripts/own/clock_gate_models.v "${srams[@]}" \
   > "$out/netlist_build.log" 2>&1 || fail "netlist bench build failed, see $out/netlist_build.log"
 say "built in $(( $(date +%s) - start )) s"
 
@@ -101,16 +122,28 @@ for run in workload idle; do
   [ -f "$out/$run.saif" ] || fail "no activity written for $run, see $out/netlist_$run.log"
   say "simulated in $(( $(date +%s) - start )) s"
 
-  # Count the activity over the window only
-  python3 - "$out/$run.saif" "$first" "$last" <<'PYTHON' || fail "could not rescale $out/$run.saif"
+  # Count the activity over the window only, and check it on the clock ports
+  python3 - "$out/$run.saif" "$first" "$last" "$(jq -c '.clocks' "$design")" "$instance" <<'PYTHON' || fail "activity of $out/$run.saif not usable"
+import json
 import re
 import sys
-path, first, last = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+path, first, last, clocks, instance = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), json.loads(sys.argv[4]), sys.argv[5]
 text = open(path).read()
 scale = {"1fs": 1e-6, "1ps": 1e-3, "1ns": 1.0}[re.search(r"\(TIMESCALE (\S+)\)", text).group(1)]
 duration = int(round((last - first) / scale))
 text = re.sub(r"\(DURATION \d+\)", f"(DURATION {duration})", text, count=1)
 open(path, "w").write(text)
+
+# Compare each clock port's toggles with its period
+block = text.index(f"(INSTANCE {instance}\n")
+failed = False
+for clock in clocks:
+    expected = 2.0 * (last - first) / clock["period_ns"]
+    match = re.compile(r"\(%s \(T0 \d+\) \(T1 \d+\).*?\(TC (\d+)\)\)" % re.escape(clock["port"])).search(text, block)
+    toggles = int(match.group(1)) if match else 0
+    print(f"idle_power: {clock['port']} toggled {toggles} times in the window, {expected:.0f} expected")
+    failed |= abs(toggles - expected) > 0.01 * expected + 2
+sys.exit(1 if failed else 0)
 PYTHON
 done
 

@@ -92,6 +92,6 @@ own-cases-layout:
 # The power case needs a netlist on which the bench runs
 own-case-idle-power:
 	mkdir -p $(OWN_CASES)
-	! OWN_BUILD=$(OWN_CASES)/idle_power_over OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) OWN_DESIGN_JSON=$(OWN_DESIGN_JSON) \
+	! OWN_BUILD=$(OWN_CASES)/idle_power_over OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) OWN_DESIGN_JSON=$(OWN_DESIGN_JSON) \
 	  OWN_BENCH_DEFINES="$(OWN_BENCH_DEFINES)" OWN_POWER_CASE=tests/cases/own/idle_power_scan_en.svh scripts/own/idle_power.sh > $(OWN_CASES)/idle_power_over.log 2>&1
 	grep "idle-to-full ratio over the limit" $(OWN_CASES)/idle_power_over.log
