@@ -131,3 +131,21 @@ the fix.
      - 0
      - 0 (router)
      - 3,003,599 (final, without fill)
+   * - ``r12_eco_rounds``
+     - ``88c1cc2``, flow ``9728d82``
+     - GDS, views, whole sign-off run
+     - 146,139
+     - -2.318 (sign-off)
+     - -18.61 (sign-off)
+     - met (sign-off)
+     - 0
+     - pending (one deck running)
+     - 3,023,908 (final, without fill)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``88c1cc2`` (``rtl/`` and ``design.json``), the
+RTL of runs ``r06`` to ``r12``. A later change to it needs a reason from a
+report, a review or a failing test, written in its commit and in its run
+record.

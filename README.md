@@ -8,18 +8,16 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the base revision, run r11](runs/layout_routed.png)
+![Routed layout of the base revision, run r12](runs/layout_routed.png)
 
 **The design is not signed off.** The RTL matches the bit-accurate model in
-every bench run, and the placed trial of commit `88c1cc2` misses 120 MHz by
-only 0.166 ns at the slow corner (run `r06`). The first full pass of that
-netlist reached a routed database with no router violations, hold met at every
-corner and a GDS (runs `r07`, `r10`, `r11`), but setup misses by 1.578 ns at
-the slow corner, 32 nets break the antenna rule, the electrical limits fail at
-the burst buffers' pins, the crossings are not listed, and the netlist is 2.4
-times the locked cell ceiling. No whole `signoff run` has completed; run `r11`
-ran the checks in groups. `signoff/pending` lists every open item with its
-figure.
+every bench run and is frozen at commit `88c1cc2`. Its netlist is routed to a
+GDS with no router violations and no antenna violation, hold met at every
+corner, and the crossings listed (run `r12`). The first whole `signoff run`
+(run `r12`, flow of commit `9728d82`) had every check but DRC's last extra deck done when this was written, with no failure outside the pending list. Setup misses at the slow
+corner, mostly on the burst buffers' read data into the MAC array across the
+die and on a chain of repair buffers, and the netlist is 2.4 times the locked
+cell ceiling. `signoff/pending` lists every open item with its figure.
 
 What is open, and why:
 
@@ -28,13 +26,14 @@ What is open, and why:
   remaining large cuts change the jobs' cycle timing.
 - Throughput: 77,473 cycles a slot against the 63,000 goal, because the factor
   jobs wait on the pivot unit.
-- Back end: setup misses by 1.578 ns on a path across the die, antenna,
-  electrical limits, two clock-pin slews and crossings fail, and DRC, the
-  views and the own idle-power check had not finished when the figures here
-  were written (run `r11`).
+- Back end: setup misses by 2.318 ns at the slow corner (run `r12`). The worst
+  path runs through a chain of about 40 repair buffers that the global-route
+  stage left; the burst buffers' read data into the MAC array miss by about
+  1.4 ns across the die.
+  Ten pins miss their slew limit and 13 their capacitance limit, and three
+  register clock pins read up to 194 ps against 150 ps at the typical corner.
 - Final revision: its extra logic is 16.7%, not 8%, and the outline computed
   from its netlist is not applied yet.
-- RTL freeze is not declared, because the size is open.
 
 ## Targets and results
 
@@ -53,32 +52,45 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Setup, slow corner, global route | slack at least 0 | -1.175 ns (open) | `r07_clock_tree_global_route` |
 | Hold, both corners, after the clock tree | slack at least 0 | +0.082 ns slow, +0.030 ns fast | `r07_clock_tree_global_route` |
 | Global-route overflow | none | 0 | `r07_clock_tree_global_route` |
-| Setup, slow corner, sign-off on the final layout | slack at least 0 | -1.578 ns, 528 endpoints (open) | `r11_first_full_pass` |
-| Hold, sign-off on the final layout | slack at least 0 | met at every corner and mode | `r11_first_full_pass` |
-| Antenna | no net over the ratio | 32 nets on Metal4 (open) | `r11_first_full_pass` |
-| Electrical limits (slew, capacitance, fanout) | none over | 1 of 19 items pass (open) | `r11_first_full_pass` |
-| Crossings listed | every crossing | 497 unlisted (open) | `r11_first_full_pass` |
-| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, power | pass | pass | `r11_first_full_pass` |
-| Clock-pin slew at the typical corner | at most 150 ps | 2 of 21,967 pins over, worst 174.95 ps (open) | `r11_first_full_pass` |
-| Detailed-route violations | none | 0 after 7 iterations, 32 minutes | `r10_route` |
+| Setup, slow corner, sign-off on the final layout | slack at least 0 | -2.318 ns, 75 of 44,430 endpoints, -18.61 ns in all (open; run `r11` had -1.578 ns, 528 endpoints, -145.6 ns) | `r12_eco_rounds` |
+| Hold, sign-off on the final layout | slack at least 0 | met at every corner and mode | `r12_eco_rounds` |
+| Antenna | no net over the ratio | 0 nets (37 and 27 repaired on the routed wires) | `r12_eco_rounds` |
+| Electrical limits (slew, capacitance, fanout) | none over | 11 of 19 items pass; 10 slew and 13 capacitance misses at the slow corner, fanout passes (open) | `r12_eco_rounds` |
+| Crossings listed | every crossing | all 497 under five entries, pass | `r12_eco_rounds` |
+| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants | pass | pass | `r12_eco_rounds` |
+| Clock-pin slew at the typical corner | at most 150 ps | 3 of 21,967 pins over, worst 194.11 ps (open) | `r12_eco_rounds` |
+| Detailed-route violations | none | 0 after the last full route and its antenna round | `r12_eco_rounds` |
 | Utilization, plan's definition | 54% final, about 50% base | 49.8% (base) | `r06_trial_placement` |
 | Outline from the final netlist at 54%, 3:2 | base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), base 46.3% in it; not applied, the flow still uses 3,144 x 2,096 um | `r09_final_revision` |
 | Final revision, bench against the model | all pass | 12 of 12, latency 77,851 cycles | `r09_final_revision` |
 | Final revision, extra logic | about 8% | 16.7% of scan-replaced cell area (open) | `r09_final_revision` |
 | Coverage, lines and branches | at least 90% | 99.45% and 97.17% (both benches) | `r08_function_checks` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 (both benches; main bench alone 60% of control) | `r08_function_checks` |
-| Static IR drop | 3% per rail | 0.094%, fed over all TopMetal1 straps | `r11_first_full_pass` |
-| Gate-level simulation, synthesized and final netlists | every run passes | passes | `r11_first_full_pass` |
-| LVS, final GDS against the database; final netlist against the RTL | pass | both pass | `r11_first_full_pass` |
-| Power, workload, typical corner | reported | 136 mW | `r11_first_full_pass` |
-| Idle power / full load | at most 15% | not measured | |
+| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (0.094% in run `r11`) | `r12_eco_rounds` |
+| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r12_eco_rounds` |
+| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r12_eco_rounds` |
+| Power, workload, typical corner | reported | passes (136 mW in run `r11`) | `r12_eco_rounds` |
+| DRC, kit decks with the extra rules | no marker | all decks but one with no marker; the last extra deck had not ended when this was written | `r12_eco_rounds` |
+| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r12_eco_rounds` |
+| Idle power / full load, standard cells | at most 15% | 12.25% (idle 14.351 mW, full load 117.137 mW) on the routed netlist of run `r11`; not run on `r12` | `make own-idle-power` on `r11` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
-| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist | `make own-checks` in `r11_first_full_pass` |
+| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, utilization (49.78%), clock slew and TopMetal2 checks pass | own checks in `r12_eco_rounds` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
 error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
 0.4 dB of output SINR.
+
+## RTL freeze
+
+The RTL is frozen at commit `88c1cc2`: the files of `rtl/` and `design.json`
+that runs `r06` to `r12` implement. A later change to them needs a reason from
+a report, a review or a failing test, written in its commit and in the run
+record. Coverage and mutants run in CI (`make test`) from the freeze on. The
+freeze leaves two items open. The size is far over the ceiling, and the cuts
+that remain would change the RTL. The outline is not fixed yet: the flow still
+uses 3,144 x 2,096 um, while the final revision's netlist asks for 3,241.6 x
+2,167.8 um (run `r09`).
 
 ## Required tools
 
@@ -97,7 +109,7 @@ error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement, stitching, repair |
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
-| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route, the ECO round on extracted parasitics, the GDS, and the hand-off views |
+| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route); the GDS; the hand-off views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
 | `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks |
 
