@@ -139,8 +139,11 @@ the fix.
      - -18.61 (sign-off)
      - met (sign-off)
      - 0
-     - pending (one deck running)
+     - 0 (sign-off)
      - 3,023,908 (final, without fill)
+
+The figures of the whole run ``r12`` are in ``signoff.csv``, which
+``signoff run --record`` wrote.
 
 RTL freeze
 ----------

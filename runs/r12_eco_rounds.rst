@@ -151,8 +151,25 @@ of this run. Results as printed (times in seconds from its start)::
     PASS  mutants      2 of 2 items passed, 5680 s
     PASS  rtl          6 of 6 items passed, 5847 s
 
-DRC: the front-end, back-end, well and five of the six extra decks ended with
-no marker; the last extra deck was still running when this record was written.
+    FAIL  drc          3 of 4 items passed, 7407 s
+            fail pending/*: nothing fails under the pending row doline_jd:drc: remove the row
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_slot_cycles: 77473 (at most 63000)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL doline_jd (not signed off): 23 passed; failed: drc; open: size, slack, clocks,
+            electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC found no marker in any deck, extra rules included, in 7,407 s. The run
+fails only because the pending list it read at its start still held a row for
+DRC, written when no DRC run had ever finished; the row was removed during the
+run, and the check counts a row with nothing under it as a failure. Every
+other miss is on the list, so these results read SIGNOFF OPEN with the list
+as committed; no second whole run was made to show it. The figures are in
+``runs/signoff.csv`` (setup -2.318 ns, hold +0.024 ns, 136.3 mW, 3,023,910
+um2 of cells).
 
 Against run ``r11``: antenna, crossings, fanout and hold pass; setup misses
 at 75 endpoints instead of 528 and by 18.6 ns in all instead of 145.6, but

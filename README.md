@@ -14,7 +14,7 @@ outline and one pinout.
 every bench run and is frozen at commit `88c1cc2`. Its netlist is routed to a
 GDS with no router violations and no antenna violation, hold met at every
 corner, and the crossings listed (run `r12`). The first whole `signoff run`
-(run `r12`, flow of commit `9728d82`) had every check but DRC's last extra deck done when this was written, with no failure outside the pending list. Setup misses at the slow
+(run `r12`, flow of commit `9728d82`) ended SIGNOFF FAIL for one reason only: DRC passed with no marker in any deck, and the pending list that the run had read still held a row for it, which the check reports as a row to remove. The row is gone from `signoff/pending`; every other miss was on the list, so with today's list the same results would read SIGNOFF OPEN. No second whole run was made to show it. Setup misses at the slow
 corner, mostly on the burst buffers' read data into the MAC array across the
 die and on a chain of repair buffers, and the netlist is 2.4 times the locked
 cell ceiling. `signoff/pending` lists every open item with its figure.
@@ -69,8 +69,8 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (0.094% in run `r11`) | `r12_eco_rounds` |
 | Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r12_eco_rounds` |
 | LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r12_eco_rounds` |
-| Power, workload, typical corner | reported | passes (136 mW in run `r11`) | `r12_eco_rounds` |
-| DRC, kit decks with the extra rules | no marker | all decks but one with no marker; the last extra deck had not ended when this was written | `r12_eco_rounds` |
+| Power, workload, typical corner | reported | 136.3 mW | `r12_eco_rounds` (`runs/signoff.csv`) |
+| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (pass; the run's only failure was its stale pending row) | `r12_eco_rounds` |
 | Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r12_eco_rounds` |
 | Idle power / full load, standard cells | at most 15% | 12.25% (idle 14.351 mW, full load 117.137 mW) on the routed netlist of run `r11`; not run on `r12` | `make own-idle-power` on `r11` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
