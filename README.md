@@ -34,6 +34,8 @@ What is open, and why:
   register clock pins read up to 194 ps against 150 ps at the typical corner.
 - Final revision: its extra logic is 16.7%, not 8%, and the outline computed
   from its netlist is not applied yet.
+- Idle power: 12.25% of full load (limit 15%) on the routed netlist of run
+  `r11`; the check, about 80 minutes long, has not run on the `r12` netlist.
 
 ## Targets and results
 
