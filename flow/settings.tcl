@@ -1,16 +1,15 @@
 # Doline-JD flow settings
 
 # Outline
-# Sized for the final revision at 54%: base netlist of commit 6fc8d3e,
-# 2,281,817 um2 synthesized, times 1.184 for scan replacement and tie cells
-# (measured on the trial) and 1.08 for the soft pilots, over 0.54, plus the
-# 1,054,000 um2 of macros, at 3:2. It is an estimate until the final revision
-# is synthesized, and is fixed at RTL freeze.
-set die_height 2096.0
-set die_width [expr {1.5 * $die_height}]
+# Fixed at RTL freeze from the final revision's scan-replaced netlist
+# (3,166,378 um2 of cells and 1,054,812 um2 of macros) at 54%, with a core of
+# 3,221.4 x 2,147.6 um at 3:2 inside the 10.08 um margin.
+set die_width 3241.6
+set die_height 2167.8
 set core_margin 10.08
 set target_utilization 0.54
-set utilization_tolerance 0.05
+set utilization_tolerance 0.01
+set final_cell_area 3166378
 
 # Macros
 set macro_halo 10.0

@@ -259,7 +259,8 @@ repair_timing -hold -hold_margin 0.03
 # Repair setup at the slow corner only where sizing can close it
 set worst [worst_slack -max]
 if {$worst >= -$setup_repair_limit} {
-  repair_timing -setup -skip_last_gasp
+  source $::env(FLOW_DIR)/scripts/rebuffers.tcl
+  repair_setup cts placement
 } else {
   puts [format "cts: setup repair skipped, worst slack %.3f ns is beyond -%.2f ns" $worst $setup_repair_limit]
 }

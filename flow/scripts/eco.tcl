@@ -4,6 +4,7 @@ source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
 read_db $build/7_2_route.odb
 source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/timing_setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
@@ -20,30 +21,20 @@ read_spef -corner fast $build/7_2_route_fast.spef
 set stage 7_2_route
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
-# Record every cell with its master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters $block]
 remove_fillers
 
-# Repair slew, capacitance, fanout and long wires with margin
+# Repair slew, capacitance and fanout with margin
 # Sign-off extracts the layout itself and read up to 465 fF on nets that this
 # round had left under the 300 fF limit, and 1.9 ns of slew at SRAM address
-# pins behind single-strength wire buffers (run r11). The repair therefore
-# keeps 30% of slew and 40% of capacitance in hand, and buffers any wire over
-# 800 um, since the worst setup paths were small cells driving across the die.
-repair_design -slew_margin 30 -cap_margin 40 -max_wire_length 800
+# pins (run r11), so the repair keeps 30% of slew and 40% of capacitance in
+# hand. It buffers no wire for length alone: at 800 um such buffers came out
+# at the smallest size, judged without their new wires, and made the worst
+# setup path and most electrical misses of run r12.
+repair_design -slew_margin 30 -cap_margin 40
 
 # Clock nets of every port, through buffers and clock gates
-set clock_nets {}
-foreach port {core_clk fe_clk bus_clk} {
-  foreach pin_name [clock_network_pins [[$block findBTerm $port] getNet]] {
-    if {[string match */X $pin_name] || [string match */GCLK $pin_name]} {
-      lappend clock_nets [[$block findITerm $pin_name] getNet]
-    }
-  }
-}
+set clock_nets [clock_nets $block {*/X */GCLK}]
 puts "eco: [llength $clock_nets] clock nets"
 
 # Split clock nets over the fanout limit of 8
@@ -139,28 +130,17 @@ puts "eco: $upsized clock leaf drivers upsized"
 # estimated parasitics on the nets that the repair touches. Buffers may be
 # removed, since the next stage routes the whole design again.
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+source $::env(FLOW_DIR)/scripts/rebuffers.tcl
+if {[remove_rebuffer_chains eco] > 0} {
+  repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_fanout -max_capacitance -max_slew -violators > $build/reports/8_1_eco_electrical.rpt
 
 # Legalize only new and resized cells
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+set changed [legalize_changed $block $before]
 puts "eco: $changed new or resized cells"
 
 write_db $build/8_1_eco.odb

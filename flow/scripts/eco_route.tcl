@@ -5,6 +5,7 @@ set build $::env(FLOW_BUILD)
 set from $::env(ECO_ROUTE_FROM)
 set to $::env(ECO_ROUTE_TO)
 read_db $build/$from.odb
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -37,16 +38,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
 
-# Count what the router left
-set violations 0
-set report [open $build/reports/${to}_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
-puts "eco_route: $violations violations left by the router"
+puts "eco_route: [route_violations $build/reports/${to}_drc.rpt] violations left by the router"
 
 check_antennas -report_file $build/reports/${to}_routed_antennas.rpt
 puts "eco_route: [ant::antenna_violation_count] nets over the antenna ratio"
@@ -74,14 +66,8 @@ while {[ant::antenna_violation_count] > 0 && $round < 3} {
 
 # Count what the router left
 set violations 0
-if {[file exists $build/reports/${to}_antenna_drc.rpt]} {
-  set report [open $build/reports/${to}_antenna_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
+if {$round > 0} {
+  set violations [route_violations $build/reports/${to}_antenna_drc.rpt]
 }
 puts "eco_route: $round rounds, $violations router violations left"
 

@@ -4,6 +4,7 @@ source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
 read_db $build/8_2_eco_route.odb
 source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/timing_setup.tcl
 set_propagated_clock [all_clocks]
@@ -15,32 +16,23 @@ read_spef -corner fast $build/8_2_eco_route_fast.spef
 set stage 8_2_eco_route
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
-# Record every cell with its master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters $block]
 remove_fillers
 
-# Clock nets of every port, through buffers and clock gates
-set clock_nets [dict create]
-foreach port {core_clk fe_clk bus_clk} {
-  foreach pin_name [clock_network_pins [[$block findBTerm $port] getNet]] {
-    if {[string match */X $pin_name]} {
-      set net [[$block findITerm $pin_name] getNet]
-      dict set clock_nets [$net getName] $net
-    }
-  }
-}
+# Clock nets of every port, through buffers
+set clock_nets [clock_nets $block {*/X}]
 
 # Share slow leaf nets with a twin driver
 # Sign-off read 175 ps at two register clock pins at the typical corner against
 # 150 ps (run r11), behind leaf buffers that are already the largest size. A
 # twin of the leaf buffer on the same input takes the half of the registers
-# farther from it, which adds no level and so no skew. A twin is added only
-# where the parent net stays within the fanout limit of 8.
+# farther from it, which adds no level and so no skew. Where the leaf also
+# drives other clock buffers, as at u_core.u_pivot.floored (run r12), the twin
+# takes every register instead. A twin is added only where the parent net
+# stays within the fanout limit of 8.
 set twins 0
-dict for {name net} $clock_nets {
+foreach net $clock_nets {
+  set name [$net getName]
   set driver {}
   set loads {}
   set others 0
@@ -62,7 +54,7 @@ dict for {name net} $clock_nets {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $x $y $iterm]
   }
-  if {$worst <= 0.19 || $driver eq "" || [llength $loads] < 2 || $others > 0} {
+  if {$worst <= 0.19 || $driver eq "" || [llength $loads] == 0 || ($others == 0 && [llength $loads] < 2)} {
     continue
   }
   set parent [[$driver findITerm A] getNet]
@@ -75,7 +67,7 @@ dict for {name net} $clock_nets {
   foreach load $loads {
     lappend ranked [list [expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}] {*}$load]
   }
-  set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  set far [lrange [lsort -integer -index 0 $ranked] [expr {$others > 0 ? 0 : [llength $ranked] / 2}] end]
   set sum_x 0
   set sum_y 0
   foreach load $far {
@@ -120,22 +112,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Legalize only new and resized cells
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+set changed [legalize_changed $block $before]
 puts "eco_size: $changed new or resized cells"
 
 write_db $build/8_3_eco_size.odb

@@ -104,6 +104,25 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
   exit 1
 }
 
+# Repair on global-route parasitics
+# Placement estimates read setup 0.9 ns better than global route and 1.5 ns
+# better than extraction (run r12), and buffers that the routed rounds add are
+# judged without their new wires. Here every new net gets its route.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/scripts/rebuffers.tcl
+repair_setup global_route global_routing
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_1_congestion_repair_timing.rpt
+check_placement -verbose
+
 # Repair antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_antennas -report_file $build/reports/7_1_antennas.rpt

@@ -18,27 +18,8 @@ repair_design
 # the RTL, and repair on thousands of such endpoints runs for hours without end.
 set worst [worst_slack -max]
 if {$worst >= -$setup_repair_limit} {
-  repair_timing -setup -skip_last_gasp
-
-  # Remove chains of rebuffers. Repair strings them on side paths, all at one
-  # spot, and legalization then spreads them apart: one such chain of 30 cells
-  # went from +0.003 to -1.488 ns in detailed placement.
-  set chained {}
-  foreach inst [get_cells -quiet rebuffer*] {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
-      lappend chained [get_name $inst]
-    }
-  }
-  puts "resize: [llength $chained] chained rebuffers"
-
-  # Size and swap only after the chains are gone
-  if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -skip_last_gasp -skip_buffering
-  }
+  source $::env(FLOW_DIR)/scripts/rebuffers.tcl
+  repair_setup resize placement
 } else {
   puts [format "resize: setup repair skipped, worst slack %.3f ns is beyond -%.2f ns" $worst $setup_repair_limit]
 }
