@@ -208,6 +208,8 @@ test-flow-checks: $(FLOW_BUILD)/5_4_detail_place.odb
 	  openroad -threads 1 -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/case_wrong_targets.log scripts/check_floorplan.tcl > /dev/null
 	grep "FAIL maximum routing layer TopMetal1" $(FLOW_BUILD)/logs/case_wrong_targets.log
 	grep "FAIL core_clk has 5 chains" $(FLOW_BUILD)/logs/case_wrong_targets.log
+	grep "FAIL final revision at" $(FLOW_BUILD)/logs/case_wrong_targets.log
+	grep "FAIL this netlist at" $(FLOW_BUILD)/logs/case_wrong_targets.log
 	! CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/case_unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
 	grep "matches nothing" $(FLOW_BUILD)/logs/case_unmatched_port.log

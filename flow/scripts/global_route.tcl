@@ -115,8 +115,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+
+# Leave rebuffer chains to the routed round
+# With the global router's nets loaded, remove_buffers stopped with signal 11
+# in GlobalRouter::removeNet (run r13).
 source $::env(FLOW_DIR)/scripts/rebuffers.tcl
-repair_setup global_route global_routing
+puts "global_route: [llength [chained_rebuffers]] chained rebuffers left to the routed round"
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
