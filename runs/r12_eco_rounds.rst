@@ -197,6 +197,32 @@ confirmation run reached its PASS line, but the make and wrapper around it
 were stopped from outside (a ``pkill`` of the own-check wrapper meant for
 another job), so that run has no summary line.
 
+Second whole run
+----------------
+
+A second whole run on the same layout, with the pending list as committed
+(``signoff run signoff/doline_jd.toml -D flow=build/flow-r12 --out
+build/signoff-r12b -j 3``, on a saved copy of this run's folder, beside the
+flow stages of run ``r13``), took 9,630 s and ended::
+
+    PASS  drc          3 of 3 items passed, 8714 s
+            note: density was not checked
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN doline_jd (not signed off): 25 passed; open: size, slack, clocks, electrical, goals;
+            not applicable: frozen, rebuilt, levels, faults
+
+Every other check printed the figures of the first run (setup -2.3181 ns,
+the same 10 slew and 13 capacitance pins, 194.11 ps of clock slew), and the
+record check found the 22 figures of ``signoff.csv`` again.
+
+The idle-power check then ran on this layout (``make own-idle-power
+OWN_DB=build/flow-r12/final.odb``, three threads, about 80 minutes)::
+
+    idle_power: workload: standard cells 1.174175e-01 W, of which clock 4.011029e-02 W; macros 1.944850e-03 W left out
+    idle_power: idle: standard cells 1.441291e-02 W, of which clock 7.451573e-03 W; macros 5.623752e-06 W left out
+    idle_power: idle is 12.27% of full load, limit 15%
+    idle_power: PASS
+
 What is left
 ------------
 

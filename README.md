@@ -13,8 +13,7 @@ outline and one pinout.
 **The design is not signed off.** The RTL matches the bit-accurate model in
 every bench run and is frozen at commit `88c1cc2`. Its netlist is routed to a
 GDS with no router violations and no antenna violation, hold met at every
-corner, and the crossings listed (run `r12`). The first whole `signoff run`
-(run `r12`, flow of commit `9728d82`) ended SIGNOFF FAIL for one reason only: DRC passed with no marker in any deck, and the pending list that the run had read still held a row for it, which the check reports as a row to remove. The row is gone from `signoff/pending`; every other miss was on the list, so with today's list the same results would read SIGNOFF OPEN. No second whole run was made to show it. Setup misses at the slow
+corner, and the crossings listed (run `r12`). A second whole `signoff run` on that layout (run `r12`, flow of commit `9728d82`, RTL `88c1cc2`) ended SIGNOFF OPEN: 25 checks pass, DRC with no marker in any deck among them, and every miss is on the pending list. Setup misses at the slow
 corner, mostly on the burst buffers' read data into the MAC array across the
 die and on a chain of repair buffers, and the netlist is 2.4 times the locked
 cell ceiling. `signoff/pending` lists every open item with its figure.
@@ -34,8 +33,8 @@ What is open, and why:
   register clock pins read up to 194 ps against 150 ps at the typical corner.
 - Final revision: its extra logic is 16.7%, not 8%, and the outline computed
   from its netlist is not applied yet.
-- Idle power: 12.25% of full load (limit 15%) on the routed netlist of run
-  `r11`; the check, about 80 minutes long, has not run on the `r12` netlist.
+- Idle power: 12.27% of full load (limit 15%) on the routed netlist of run
+  `r12`.
 
 ## Targets and results
 
@@ -74,7 +73,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Power, workload, typical corner | reported | 136.3 mW | `r12_eco_rounds` (`runs/signoff.csv`) |
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (pass; the run's only failure was its stale pending row) | `r12_eco_rounds` |
 | Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r12_eco_rounds` |
-| Idle power / full load, standard cells | at most 15% | 12.25% (idle 14.351 mW, full load 117.137 mW) on the routed netlist of run `r11`; not run on `r12` | `make own-idle-power` on `r11` |
+| Idle power / full load, standard cells | at most 15% | 12.27% (idle 14.413 mW, full load 117.418 mW) on the routed netlist of run `r12` | `make own-idle-power` on `r12`, `r12_eco_rounds` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, utilization (49.78%), clock slew and TopMetal2 checks pass | own checks in `r12_eco_rounds` |
 
