@@ -31,8 +31,10 @@ What is open, and why:
   1.4 ns across the die.
   Ten pins miss their slew limit and 13 their capacitance limit, and three
   register clock pins read up to 194 ps against 150 ps at the typical corner.
-- Final revision: its extra logic is 16.7%, not 8%, and the outline computed
-  from its netlist is not applied yet.
+- Final revision: its extra logic is 16.7%, not 8%, so in the outline fixed
+  from its netlist at 54% the base fills 46.0%, not about 50%. The flow uses
+  that outline from commit `a2c3a2e` on; the layout figures of run `r12` come
+  from the earlier 3,144 x 2,096 um outline.
 - Idle power: 12.27% of full load (limit 15%) on the routed netlist of run
   `r12`.
 
@@ -62,7 +64,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Clock-pin slew at the typical corner | at most 150 ps | 3 of 21,967 pins over, worst 194.11 ps (open) | `r12_eco_rounds` |
 | Detailed-route violations | none | 0 after the last full route and its antenna round | `r12_eco_rounds` |
 | Utilization, plan's definition | 54% final, about 50% base | 49.8% (base) | `r06_trial_placement` |
-| Outline from the final netlist at 54%, 3:2 | base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), base 46.3% in it; not applied, the flow still uses 3,144 x 2,096 um | `r09_final_revision` |
+| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), final 54.1%, base 46.0% in it (base open); in `flow/settings.tcl` from `a2c3a2e` | `r09_final_revision`, `make final-outline` and `make check-floorplan` at `467915b` |
 | Final revision, bench against the model | all pass | 12 of 12, latency 77,851 cycles | `r09_final_revision` |
 | Final revision, extra logic | about 8% | 16.7% of scan-replaced cell area (open) | `r09_final_revision` |
 | Coverage, lines and branches | at least 90% | 99.45% and 97.17% (both benches) | `r08_function_checks` |
@@ -88,10 +90,10 @@ The RTL is frozen at commit `88c1cc2`: the files of `rtl/` and `design.json`
 that runs `r06` to `r12` implement. A later change to them needs a reason from
 a report, a review or a failing test, written in its commit and in the run
 record. Coverage and mutants run in CI (`make test`) from the freeze on. The
-freeze leaves two items open. The size is far over the ceiling, and the cuts
-that remain would change the RTL. The outline is not fixed yet: the flow still
-uses 3,144 x 2,096 um, while the final revision's netlist asks for 3,241.6 x
-2,167.8 um (run `r09`).
+freeze leaves the size open: it is far over the ceiling, and the cuts that
+remain would change the RTL. The outline is fixed from the frozen RTL's final
+revision at 3,241.6 x 2,167.8 um (the final netlist at 54.1%, the base at
+46.0%), in `flow/settings.tcl` from commit `a2c3a2e`.
 
 ## Required tools
 
