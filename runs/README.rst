@@ -141,9 +141,19 @@ the fix.
      - 0
      - 0 (sign-off)
      - 3,023,908 (final, without fill)
+   * - ``r13_final_outline``
+     - ``88c1cc2``, flow ``467915b``
+     - GDS, views, whole sign-off run
+     - 146,139
+     - -0.174 (sign-off)
+     - -0.451 (sign-off)
+     - -0.068 fast, 74 endpoints (sign-off)
+     - 0
+     - DRC_CELL
+     - 3,040,532 (final, without fill)
 
-The figures of the whole run ``r12`` are in ``signoff.csv``, which
-``signoff run --record`` wrote.
+The figures of the whole run ``r13`` are in ``signoff.csv``, which
+``signoff run --record`` wrote; those of ``r12`` are in its record.
 
 RTL freeze
 ----------

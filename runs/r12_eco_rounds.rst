@@ -167,9 +167,9 @@ fails only because the pending list it read at its start still held a row for
 DRC, written when no DRC run had ever finished; the row was removed during the
 run, and the check counts a row with nothing under it as a failure. Every
 other miss is on the list, so these results read SIGNOFF OPEN with the list
-as committed; no second whole run was made to show it. The figures are in
-``runs/signoff.csv`` (setup -2.318 ns, hold +0.024 ns, 136.3 mW, 3,023,910
-um2 of cells).
+as committed, which the second whole run below shows. Its figures were in
+``runs/signoff.csv`` until run ``r13`` wrote that file again (setup -2.318
+ns, hold +0.024 ns, 136.3 mW, 3,023,910 um2 of cells).
 
 Against run ``r11``: antenna, crossings, fanout and hold pass; setup misses
 at 75 endpoints instead of 528 and by 18.6 ns in all instead of 145.6, but
