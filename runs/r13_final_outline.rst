@@ -169,7 +169,16 @@ build/signoff-full -j 5``, judged ``build/flow/final.odb`` and ``final.gds``
 of this run, with the pending list of commit ``ec88cc6``. Results as printed
 (times in seconds from its start)::
 
-SIGNOFF_RESULTS
+    OPEN  electrical   17 of 19 items passed, 3642 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_taps.u_macro/A_DOUT[6] 69.63 fF (at most 64)
+    OPEN  slack        32 of 39 items passed, 3646 s
+            fail setup/func/slow_1p08V_125C: -0.17434 ns (at least 0), u_core.u_writer.waiting[0]$_DFFE_PN0P_/Q to
+                 u_core.pilots_write_data_q[48]$_DFF_P_/D; 7 of 44429 endpoints miss, by 0.451 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.067892 ns (at least 0), u_core.u_slot_control.processing$_DFFE_PN0P_/Q to
+                 u_core.u_mac_array.g_lane[0].u_lane.product_im[8]$_DFF_P_/SCD; 74 of 44323 endpoints miss, by 1.583 ns in all
+
+Lines up to the IR drop check (3,900 s); the run had not ended when these
+lines were written.
 
 It confirmed the misses that the flow's report and the timing session had
 shown: setup at 7 endpoints on the pilots write data (-0.174 ns), hold on
