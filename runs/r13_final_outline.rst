@@ -185,3 +185,17 @@ shown: setup at 7 endpoints on the pilots write data (-0.174 ns), hold on
 scan-data inputs of the MAC array in both modes (-0.068 ns at the fast
 corner, 74 endpoints), and one SRAM output at 69.63 fF against 64 fF. The
 figures are in ``signoff.csv``.
+
+What is left
+------------
+
+* Hold: a scripted stage on the final routed database that repairs hold on
+  the extracted parasitics, legalizes only the new buffers and routes only
+  the nets it touched, so that the wires it was judged on stay.
+* Setup: the control path into the pilots write data needs its fanout tree
+  sized on extracted parasitics, or a later launch clock for its capture
+  registers; the burst buffers' read data into the MAC array are within
+  0.1 ns.
+* Electrical: the taps SRAM's output ``A_DOUT[6]`` drives 69.63 fF, and
+  needs a buffer beside the macro.
+* Size and throughput stay open, since the cuts change the RTL.
