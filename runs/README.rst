@@ -149,7 +149,7 @@ the fix.
      - -0.451 (sign-off)
      - -0.068 fast, 74 endpoints (sign-off)
      - 0
-     - run not ended
+     - 0 (sign-off)
      - 3,040,532 (final, without fill)
 
 The figures of the whole run ``r13`` are in ``signoff.csv``, which

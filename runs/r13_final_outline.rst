@@ -166,9 +166,11 @@ Sign-off
 
 The whole run, ``signoff run signoff/doline_jd.toml --record --out
 build/signoff-full -j 5``, judged ``build/flow/final.odb`` and ``final.gds``
-of this run, with the pending list of commit ``ec88cc6``. Results as printed
-(times in seconds from its start)::
+of this run, with the pending list of commit ``ec88cc6``, and took 8,400 s.
+Results as printed (times in seconds from its start)::
 
+    OPEN  size         1 of 2 items passed, 60 s
+    PASS  antenna      1 of 1 items passed, 2010 s
     OPEN  electrical   17 of 19 items passed, 3642 s
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_taps.u_macro/A_DOUT[6] 69.63 fF (at most 64)
     OPEN  slack        32 of 39 items passed, 3646 s
@@ -176,15 +178,24 @@ of this run, with the pending list of commit ``ec88cc6``. Results as printed
                  u_core.pilots_write_data_q[48]$_DFF_P_/D; 7 of 44429 endpoints miss, by 0.451 ns in all
             fail hold/func/fast_1p32V_m40C: -0.067892 ns (at least 0), u_core.u_slot_control.processing$_DFFE_PN0P_/Q to
                  u_core.u_mac_array.g_lane[0].u_lane.product_im[8]$_DFF_P_/SCD; 74 of 44323 endpoints miss, by 1.583 ns in all
+    PASS  gatesim      24 of 24 items passed, 4900 s
+    PASS  clocks       22 of 22 items passed, 4916 s
+    PASS  drc          3 of 3 items passed, 8400 s
+            note: density was not checked
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN doline_jd (not signed off): 25 passed; open: size, slack, electrical, goals;
+            not applicable: frozen, rebuilt, levels, faults, record
 
-Lines up to the IR drop check (3,900 s); the run had not ended when these
-lines were written.
-
-It confirmed the misses that the flow's report and the timing session had
-shown: setup at 7 endpoints on the pilots write data (-0.174 ns), hold on
-scan-data inputs of the MAC array in both modes (-0.068 ns at the fast
-corner, 74 endpoints), and one SRAM output at 69.63 fF against 64 fF. The
-figures are in ``signoff.csv``.
+Every other check passed as in run ``r12`` (lock, design, structure, equiv,
+crossings, placement, bench, coverage, lvs, power, grid, parasitics, corners,
+ir, exceptions, constrained, sdc, routing, macros, mutants, rtl). Against
+``r12``: the clock check passes (the twin took the registers of the leaves
+that also drive clock buffers), the slew misses are gone with the long-wire
+buffers, setup misses at 7 endpoints by 0.451 ns in all instead of 75 by
+18.61 ns, and hold now misses on scan-data inputs. Hold fails in the
+functional mode too, since the cells' hold check on the scan-data pin does
+not depend on the scan enable. The figures are in ``signoff.csv`` (setup
+-0.174 ns, hold -0.068 ns, 137.089 mW, 3,040,530 um2 of cells).
 
 What is left
 ------------

@@ -8,15 +8,17 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the base revision, run r12](runs/layout_routed.png)
+![Routed layout of the base revision, run r13](runs/layout_routed.png)
 
 **The design is not signed off.** The RTL matches the bit-accurate model in
-every bench run and is frozen at commit `88c1cc2`. Its netlist is routed to a
-GDS with no router violations and no antenna violation, hold met at every
-corner, and the crossings listed (run `r12`). A second whole `signoff run` on that layout (run `r12`, flow of commit `9728d82`, RTL `88c1cc2`) ended SIGNOFF OPEN: 25 checks pass, DRC with no marker in any deck among them, and every miss is on the pending list. Setup misses at the slow
-corner, mostly on the burst buffers' read data into the MAC array across the
-die and on a chain of repair buffers, and the netlist is 2.4 times the locked
-cell ceiling. `signoff/pending` lists every open item with its figure.
+every bench run and is frozen at commit `88c1cc2`, and the outline is fixed
+from its final revision. Run `r13` (flow of commit `467915b`) takes the base
+netlist to a GDS in that outline with no router and no antenna violation. Its
+whole `signoff run` ended SIGNOFF OPEN: 25 checks pass, DRC among them, and every
+miss is on the pending list. Setup misses by 0.174 ns at 7 endpoints, hold by
+0.068 ns on scan-data inputs of the MAC array, one SRAM output is over its
+capacitance limit, and the netlist is 2.4 times the locked cell ceiling.
+`signoff/pending` lists every open item with its figure.
 
 What is open, and why:
 
@@ -25,18 +27,16 @@ What is open, and why:
   remaining large cuts change the jobs' cycle timing.
 - Throughput: 77,473 cycles a slot against the 63,000 goal, because the factor
   jobs wait on the pivot unit.
-- Back end: setup misses by 2.318 ns at the slow corner (run `r12`). The worst
-  path runs through a chain of about 40 repair buffers that the global-route
-  stage left; the burst buffers' read data into the MAC array miss by about
-  1.4 ns across the die.
-  Ten pins miss their slew limit and 13 their capacitance limit, and three
-  register clock pins read up to 194 ps against 150 ps at the typical corner.
+- Back end (run `r13`): setup misses by 0.174 ns at 7 endpoints. The worst
+  path, into the pilots write data, launches 0.66 ns late on the clock tree
+  and crosses single-strength placement buffers; the burst buffers' read data
+  into the MAC array follow. Hold misses by up to 0.068 ns at the fast corner
+  on 74 scan-data inputs of the MAC array, because the last full route
+  changed the wires after the sizing round had repaired hold. One SRAM output
+  reads 69.63 fF against 64 fF.
 - Final revision: its extra logic is 16.7%, not 8%, so in the outline fixed
-  from its netlist at 54% the base fills 46.0%, not about 50%. The flow uses
-  that outline from commit `a2c3a2e` on; the layout figures of run `r12` come
-  from the earlier 3,144 x 2,096 um outline.
-- Idle power: 12.27% of full load (limit 15%) on the routed netlist of run
-  `r12`.
+  from its netlist at 54% the base fills 46.0%, not about 50% (own
+  utilization check, open).
 
 ## Targets and results
 
@@ -51,33 +51,33 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Substitution recurrence | at most 5 core cycles | assertion holds in every run | bench, `--assert` |
 | Logic cells | at most 62,000 (about 31,000 planned) | 146,139 (open) | `r06_trial_placement` |
 | Setup, slow corner, 5% OCV, placed | trial within about 5% of the period | -0.166 ns, 44 endpoints | `r06_trial_placement` |
-| Setup, slow corner, after the clock tree | slack at least 0 | -0.254 ns | `r07_clock_tree_global_route` |
-| Setup, slow corner, global route | slack at least 0 | -1.175 ns (open) | `r07_clock_tree_global_route` |
-| Hold, both corners, after the clock tree | slack at least 0 | +0.082 ns slow, +0.030 ns fast | `r07_clock_tree_global_route` |
-| Global-route overflow | none | 0 | `r07_clock_tree_global_route` |
-| Setup, slow corner, sign-off on the final layout | slack at least 0 | -2.318 ns, 75 of 44,430 endpoints, -18.61 ns in all (open; run `r11` had -1.578 ns, 528 endpoints, -145.6 ns) | `r12_eco_rounds` |
-| Hold, sign-off on the final layout | slack at least 0 | met at every corner and mode | `r12_eco_rounds` |
-| Antenna | no net over the ratio | 0 nets (37 and 27 repaired on the routed wires) | `r12_eco_rounds` |
-| Electrical limits (slew, capacitance, fanout) | none over | 11 of 19 items pass; 10 slew and 13 capacitance misses at the slow corner, fanout passes (open) | `r12_eco_rounds` |
-| Crossings listed | every crossing | all 497 under five entries, pass | `r12_eco_rounds` |
-| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants | pass | pass | `r12_eco_rounds` |
-| Clock-pin slew at the typical corner | at most 150 ps | 3 of 21,967 pins over, worst 194.11 ps (open) | `r12_eco_rounds` |
-| Detailed-route violations | none | 0 after the last full route and its antenna round | `r12_eco_rounds` |
-| Utilization, plan's definition | 54% final, about 50% base | 49.8% (base) | `r06_trial_placement` |
+| Setup, slow corner, after the clock tree | slack at least 0 | -0.128 ns (run `r12` -0.254) | `r13_final_outline` |
+| Setup, slow corner, global route | slack at least 0 | -0.145 ns, TNS -1.5 ns (open; `r12` -1.175 ns) | `r13_final_outline` |
+| Hold, both corners, after the clock tree | slack at least 0 | +0.055 ns slow, +0.030 ns fast | `r13_final_outline` |
+| Global-route overflow | none | 0 | `r13_final_outline` |
+| Setup, slow corner, sign-off on the final layout | slack at least 0 | -0.174 ns, 7 of 44,429 endpoints, -0.451 ns in all (open; `r12` had -2.318 ns, 75 endpoints, -18.61 ns) | `r13_final_outline` |
+| Hold, sign-off on the final layout | slack at least 0 | -0.068 ns at the fast corner, 74 endpoints, -1.583 ns in all, on scan-data inputs (open; met in `r12`) | `r13_final_outline` |
+| Antenna | no net over the ratio | 0 nets (27 and 18 repaired on the routed wires) | `r13_final_outline` |
+| Electrical limits (slew, capacitance, fanout) | none over | 17 of 19 items pass; one SRAM output at 69.63 fF against 64 fF at the slow corner (open; `r12` had 10 slew and 13 capacitance misses) | `r13_final_outline` |
+| Crossings listed | every crossing | all 497 under five entries, pass | `r13_final_outline` |
+| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants | pass | pass | `r13_final_outline` |
+| Clock-pin slew at the typical corner | at most 150 ps | every register pin within the limit, pass (`r12` had 3 pins over, 194.11 ps) | `r13_final_outline` |
+| Detailed-route violations | none | 0 after the last full route and its antenna round | `r13_final_outline` |
+| Utilization, plan's definition | 54% final, about 50% base | 46.09% base (open), final 54.1% | `r13_final_outline` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), final 54.1%, base 46.0% in it (base open); in `flow/settings.tcl` from `a2c3a2e` | `r09_final_revision`, `make final-outline` and `make check-floorplan` at `467915b` |
 | Final revision, bench against the model | all pass | 12 of 12, latency 77,851 cycles | `r09_final_revision` |
 | Final revision, extra logic | about 8% | 16.7% of scan-replaced cell area (open) | `r09_final_revision` |
 | Coverage, lines and branches | at least 90% | 99.45% and 97.17% (both benches) | `r08_function_checks` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 (both benches; main bench alone 60% of control) | `r08_function_checks` |
-| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (0.094% in run `r11`) | `r12_eco_rounds` |
-| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r12_eco_rounds` |
-| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r12_eco_rounds` |
-| Power, workload, typical corner | reported | 136.3 mW | `r12_eco_rounds` (`runs/signoff.csv`) |
-| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (pass; the run's only failure was its stale pending row) | `r12_eco_rounds` |
-| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r12_eco_rounds` |
-| Idle power / full load, standard cells | at most 15% | 12.27% (idle 14.413 mW, full load 117.418 mW) on the routed netlist of run `r12` | `make own-idle-power` on `r12`, `r12_eco_rounds` |
+| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps | `r13_final_outline` |
+| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r13_final_outline` |
+| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r13_final_outline` |
+| Power, workload, typical corner | reported | 137.1 mW | `r13_final_outline` (`runs/signoff.csv`) |
+| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked | `r13_final_outline` |
+| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r13_final_outline` |
+| Idle power / full load, standard cells | at most 15% | 12.13% (idle 14.336 mW, full load 118.222 mW) on the routed netlist of run `r13`; 12.27% on `r12` | `make own-idle-power`, `r13_final_outline` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
-| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, utilization (49.78%), clock slew and TopMetal2 checks pass | own checks in `r12_eco_rounds` |
+| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass | own checks in `r13_final_outline` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
