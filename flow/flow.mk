@@ -66,7 +66,8 @@ $(eval $(call content_stamp,7_2_route,7_1_global_route,flow/scripts/detail_route
 $(eval $(call content_stamp,8_1_eco,7_2_route,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/rebuffers.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,8_2_eco_route,8_1_eco,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,8_3_eco_size,8_2_eco_route,flow/scripts/eco_size.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
-$(eval $(call content_stamp,final,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,8_4_eco_route,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,final,8_4_eco_route,flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
 $(eval $(call content_stamp,views,final,flow/scripts/views.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
@@ -161,10 +162,20 @@ $(FLOW_BUILD)/8_3_eco_size.odb: $(FLOW_STAMPS)/8_3_eco_size.sha256 | $(FLOW_BUIL
 	$(call extract,8_2_eco_route,slow) & slow=$$!; $(call extract,8_2_eco_route,fast) && wait $$slow
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_3_eco_size.log flow/scripts/eco_size.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_3_eco_size.odb
-	ECO_ROUTE_FROM=8_3_eco_size ECO_ROUTE_TO=final $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_4_eco_route.log flow/scripts/eco_route.tcl
-	$(call extract,final,slow)
-	$(call extract,final,fast)
+$(FLOW_BUILD)/8_4_eco_route.odb: $(FLOW_STAMPS)/8_4_eco_route.sha256 | $(FLOW_BUILD)/8_3_eco_size.odb
+	ECO_ROUTE_FROM=8_3_eco_size ECO_ROUTE_TO=8_4_eco_route $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_4_eco_route.log flow/scripts/eco_route.tcl
+	$(call extract,8_4_eco_route,slow) & slow=$$!; $(call extract,8_4_eco_route,fast) && wait $$slow
+
+# Timing ECO in place on the routed design, routing only what it touched
+# A try that stops on a pin without an access point names that pin's net and
+# exits with 3; the next try tears that net too. Four tries at most.
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_4_eco_route.odb
+	rm -f $(FLOW_BUILD)/final_eco_nets.txt
+	for try in 1 2 3 4; do \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/9_eco_timing_$$try.log flow/scripts/eco_timing.tcl; rc=$$?; \
+	  [ $$rc -eq 3 ] || break; \
+	done; [ $$rc -eq 0 ]
+	$(call extract,final,slow) & slow=$$!; $(call extract,final,fast) && wait $$slow
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/reports/final.rpt flow/scripts/final_report.tcl > /dev/null
 	@grep "^report: final .*WNS" $(FLOW_BUILD)/reports/final.rpt
 

@@ -1,0 +1,167 @@
+# Doline-JD timing ECO on the routed design
+#
+# The routed rounds before this one route the whole design again, so hold that
+# the sizing round repaired was lost on the last route: sign-off read -0.068 ns
+# at 74 scan-data inputs of the MAC array, and setup -0.174 ns behind
+# single-strength placement buffers (run r13). This round edits the routed
+# design in place on its extracted parasitics and routes only what it touched:
+# cells that are new, resized or moved, and the nets on their pins. Every
+# other wire stays as it is, so the timing read here is what sign-off reads,
+# up to the new wires.
+
+source $::env(FLOW_SETTINGS)
+set build $::env(FLOW_BUILD)
+read_db $build/8_4_eco_route.odb
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/timing_setup.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+read_spef -corner slow $build/8_4_eco_route_slow.spef
+read_spef -corner fast $build/8_4_eco_route_fast.spef
+set stage 8_4_eco_route
+source $::env(FLOW_DIR)/scripts/stage_report.tcl
+
+# Record every cell's master and placement
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set before [cell_masters $block]
+set before_places [cell_places $block]
+remove_fillers
+
+# Keep the global router's guides for every untouched net
+# The same layer adjustments as the global-route stage, so that the nets
+# routed here see the same capacity.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Repair capacitance, slew and fanout
+# Sign-off read 69.63 fF on u_core.u_taps.u_macro/A_DOUT[6] against the
+# SRAM's 64 fF at the slow corner (run r13), and this round's parasitics read
+# the same; the margin covers the new wires.
+repair_design -cap_margin 10
+
+# Repair setup by sizing alone
+# The worst paths of run r13 ran through buffers of size 1 and 2 that drive
+# 85 to 205 fF of routed wire. Sizing keeps every net and its extracted wire,
+# so only the resized cells' pins are routed again.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -skip_vt_swap
+
+# Repair hold at the fast corner
+# The flow's fast-corner hold read 6 ps better than sign-off's on run r13
+# (-0.062 against -0.068 ns), so 0.05 ns of margin leaves room for that and
+# for the hold buffers' short new wires.
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_fanout -max_capacitance -max_slew -violators > $build/reports/final_eco_electrical.rpt
+
+# Legalize only new and resized cells
+set changed [legalize_changed $block $before]
+puts "eco_timing: $changed new or resized cells"
+
+# Tear the wires of every net on a new, resized or moved cell
+# A net named in final_eco_nets.txt is torn too: the router stopped on a pin
+# without an access point (DRT-1231) in an earlier try of this round.
+set torn [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_places $name]} {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq [dict get $before_places $name]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set torn [$net getName] $net
+    }
+  }
+}
+set extra_file $build/final_eco_nets.txt
+set extra 0
+if {[file exists $extra_file]} {
+  set stream [open $extra_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_timing: net $name from $extra_file is not in the design"
+    }
+    dict set torn $name $net
+    incr extra
+  }
+  close $stream
+}
+set wires 0
+foreach net [dict values $torn] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "eco_timing: [dict size $torn] nets to route again ($extra named by earlier tries), $wires wires removed"
+global_route -end_incremental -congestion_report_file $build/reports/final_eco_congestion.rpt
+
+# Fill the rows and route what was torn
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {[catch {detailed_route -output_drc $build/reports/final_drc.rpt -save_guide_updates -verbose 1} message]} {
+  if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_timing: $pin_name has no access point and no net to tear"
+    }
+    set stream [open $extra_file a]
+    puts $stream [[$iterm getNet] getName]
+    close $stream
+    puts "eco_timing: RETRY $pin_name has no access point, its net is torn in the next try"
+    exit 3
+  }
+  error $message
+}
+puts "eco_timing: [route_violations $build/reports/final_drc.rpt] violations left by the router"
+
+# Repair antennas on the routed nets, as the routed rounds do
+check_antennas
+file delete -force $build/reports/final_antenna_drc.rpt
+set round 0
+while {[ant::antenna_violation_count] > 0 && $round < 3} {
+  incr round
+  puts "eco_timing: round $round, [ant::antenna_violation_count] nets over the ratio"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  check_placement -verbose
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/reports/final_antenna_drc.rpt -save_guide_updates -verbose 1
+  check_antennas
+}
+set violations [route_violations $build/reports/final_drc.rpt]
+if {$round > 0} {
+  set violations [route_violations $build/reports/final_antenna_drc.rpt]
+}
+puts "eco_timing: $round antenna rounds, $violations router violations left"
+
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/final_antennas.rpt
+puts "eco_timing: [ant::antenna_violation_count] nets over the antenna ratio"
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+puts "eco_timing: final.odb, final.def and final.v written"
