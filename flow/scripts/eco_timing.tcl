@@ -47,10 +47,53 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Repair capacitance, slew and fanout
+# Buffer heavy SRAM outputs
 # Sign-off read 69.63 fF on u_core.u_taps.u_macro/A_DOUT[6] against the
-# SRAM's 64 fF at the slow corner (run r13), and this round's parasitics read
-# the same; the margin covers the new wires.
+# SRAMs' output limit of 64 fF in their slow Liberty (run r13). repair_design
+# judges a net by its extracted wire, which a new buffer does not shorten, so
+# it left that pin at 68.9 fF (run r14). Every SRAM output over 56 fF at the
+# slow corner gets a buffer a tenth of the way from the pin to its loads,
+# which then drives the long wire.
+set scene [sta::find_scene slow]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set net [get_nets -of_objects $pin]
+    set load [$net capacitance $scene max]
+    if {$load <= 56e-15} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lassign [$other getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($pin_x + 0.1 * ($sum_x / $count - $pin_x)) / $dbu}]
+    set y [expr {($pin_y + 0.1 * ($sum_y / $count - $pin_y)) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+      -buffer_name eco_sram_buffer_$sram_buffers -net_name eco_sram_buffer_${sram_buffers}_net
+    puts [format "eco_timing: %s carries %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $x $y]
+    incr sram_buffers
+  }
+}
+puts "eco_timing: $sram_buffers SRAM outputs buffered"
+
+# Repair capacitance, slew and fanout
 repair_design -cap_margin 10
 
 # Repair setup by sizing alone
