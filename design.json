@@ -82,17 +82,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk4",
-      "+test=b2b +seed=3",
-      "+test=backpressure +seed=5",
-      "+test=late_taps",
-      "+test=overrun",
-      "+test=unassigned",
-      "+test=resets +seed=7",
+      "+test=qpsk4,disable_queued +seed=1",
+      "+test=late_taps,disable_held +seed=2",
+      "+test=b2b,clear_meets_set +seed=3",
+      "+test=overrun,reset_meets_write +seed=4",
+      "+test=backpressure,counter_reads +seed=5",
+      "+test=edges,bus_reset_in_ack +seed=6",
+      "+test=resets,release_meets_event +seed=7",
+      "+test=unassigned,commit_meets_take +seed=8",
       "+test=resets_sweep",
       "+test=regs +seed=11",
-      "+test=idle",
-      "+test=edges"
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

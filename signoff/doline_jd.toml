@@ -76,10 +76,3 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# directed runs at the ports
-[[extra_bench]]
-top = "doline_jd_directed_tb"
-files = ["tb/doline_jd_directed_tb.sv"]
-plusargs = ["+test=disable_queued +seed=1", "+test=disable_held +seed=2", "+test=clear_meets_set +seed=3",
-            "+test=reset_meets_write +seed=4", "+test=counter_reads +seed=5", "+test=bus_reset_in_ack +seed=6",
-            "+test=release_meets_event +seed=7", "+test=commit_meets_take +seed=8"]

@@ -21,6 +21,7 @@ module doline_jd_tb;
   localparam int REAL_TIME_SPACING = 24;
   localparam real RESET_MINIMUM_NS = 261.0;
   localparam real COMMIT_MARGIN_NS = 1000.0;
+  localparam longint LATENCY_LIMIT = 78000;
 
   // Watchdog allowance per processed slot, well above the 78,000-cycle latency limit
   localparam real SLOT_BUDGET_NS = 1000000.0;
@@ -149,6 +150,7 @@ module doline_jd_tb;
   );
 
   // run control
+  string test_list = "workload";
   string test_name = "workload";
   int seed = 1;
   int error_count = 0;
@@ -156,8 +158,11 @@ module doline_jd_tb;
   bit bench_started = 1'b0;
   longint core_cycle = 0;
 
+  real core_rise_time = 0.0;
+
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    core_rise_time = $realtime;
   end
 
   // Print a progress line with the simulated time.
@@ -183,19 +188,27 @@ module doline_jd_tb;
     end
   endtask
 
-  // Stop any run that hangs.
+  // Stop any test that hangs. A later test of the run retires the watchdog of the one before.
+  int watchdog_serial = 0;
+
   task automatic start_watchdog(input real limit_ns);
+    int serial;
+    watchdog_serial++;
+    serial = watchdog_serial;
     fork
       begin
         #(limit_ns);
-        report_error($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
-        finish_bench(1'b0);
+        if (serial == watchdog_serial) begin
+          report_error($sformatf("watchdog: %s not finished after %0.0f ns", test_name, limit_ns));
+          finish_bench(1'b0);
+        end
       end
     join_none
   endtask
 
   // random numbers
-  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  localparam longint unsigned RANDOM_START = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned random_state = RANDOM_START;
 
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
@@ -212,6 +225,12 @@ module doline_jd_tb;
   function automatic real random_fraction();
     return real'(random_word() % 1000) / 1000.0;
   endfunction
+
+  // Start the random sequence of a test from the seed.
+  task automatic seed_random();
+    random_state = RANDOM_START ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random_word());
+  endtask
 
   // clock generators
   task automatic start_clocks();
@@ -408,6 +427,7 @@ module doline_jd_tb;
   int slots_measured = 0;
   bit measure_slots = 1'b0;
   bit stability_checks = 1'b1;
+  bit ready_was_low = 1'b0;
   logic held_valid = 1'b0;
   logic held_ready = 1'b0;
   logic [41:0] held_symbol = '0;
@@ -467,6 +487,12 @@ module doline_jd_tb;
       end
       note($sformatf("slot %0d: last symbol out, latency %0d cycles, processing %0d cycles",
                      serial, core_cycle - sequence_last_chip_cycle[serial], core_cycle - start));
+      // The latency limit holds for a slot that waits for nothing after its last chip.
+      if (start == sequence_last_chip_cycle[serial] && !ready_was_low
+          && core_cycle - sequence_last_chip_cycle[serial] > LATENCY_LIMIT) begin
+        report_error($sformatf("slot %0d: latency %0d cycles over the limit of %0d", serial,
+                               core_cycle - sequence_last_chip_cycle[serial], LATENCY_LIMIT));
+      end
       if (measure_slots) begin
         slots_measured++;
         if (core_cycle - sequence_last_chip_cycle[serial] > worst_slot_latency) begin
@@ -566,6 +592,9 @@ module doline_jd_tb;
 
   logic previous_bus_ack = 1'b0;
 
+  // Allow a request sampled in the first two cycles of a partner reset to complete.
+  bit partner_reset_grace = 1'b0;
+
   // bus protocol monitor
   always @(negedge bus_clk) begin
     #(bus_period / 4.0);
@@ -575,7 +604,8 @@ module doline_jd_tb;
       end
 
       // A request sampled in the first two cycles of a core or front-end reset may still complete.
-      if ((bus_edges_in_partner_reset > 3 || bus_edges_after_partner_release < 2) && bus_ack) begin
+      if ((bus_edges_in_partner_reset > 3
+           || (bus_edges_after_partner_release < 2 && (bus_edges_in_partner_reset == 0 || !partner_reset_grace))) && bus_ack) begin
         report_error("bus_ack high during a core or front-end reset");
       end
       if (bus_ack && previous_bus_ack) begin
@@ -596,6 +626,7 @@ module doline_jd_tb;
 
   localparam int BUS_TIMEOUT = 4000;
   bit bus_locked = 1'b0;
+  real last_ack_time = 0.0;
   logic [31:0] descriptor_shadow [4:7];
   logic [31:0] burst_values [$];
 
@@ -631,6 +662,7 @@ module doline_jd_tb;
     if (!bus_ack) begin
       report_error($sformatf("bus %s of %02h not acknowledged", write ? "write" : "read", address));
     end
+    last_ack_time = $realtime;
     read_data = bus_rdata;
     bus_req = 1'b0;
     bus_we = 1'b0;
@@ -909,6 +941,9 @@ module doline_jd_tb;
   // ---------------------------------------------------------------------------
   // resets
 
+  real last_reset_assert_time = 0.0;
+  real last_reset_release_time = 0.0;
+
   // Apply a reset for a time and keep a register and a tap access pending across its end.
   task automatic apply_reset(input int kind, input real hold_ns);
     logic [31:0] identity;
@@ -916,6 +951,7 @@ module doline_jd_tb;
     bit probe_tap;
     note($sformatf("reset %s%s%s asserted for %0.1f ns", (kind & RESET_CORE) ? "core " : "",
                    (kind & RESET_FE) ? "fe " : "", (kind & RESET_BUS) ? "bus " : "", hold_ns));
+    last_reset_assert_time = $realtime;
     if (kind & RESET_CORE) begin
       core_rst_n = 1'b0;
     end
@@ -947,6 +983,7 @@ module doline_jd_tb;
       end
     join_none
     #(hold_ns / 2.0);
+    last_reset_release_time = $realtime;
     core_rst_n = 1'b1;
     fe_rst_n = 1'b1;
     bus_rst_n = 1'b1;
@@ -996,14 +1033,18 @@ module doline_jd_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_UNTIL = 3;
   int ready_mode = READY_HIGH;
   int ready_low_percent = 30;
   int ready_stretch = 0;
+  int ready_limit = 0;
 
+  // Hold sym_ready low in READY_UNTIL once a number of symbols has been checked.
   always @(negedge core_clk) begin
     case (ready_mode)
       READY_HIGH: sym_ready = 1'b1;
       READY_LOW: sym_ready = 1'b0;
+      READY_UNTIL: sym_ready = symbols_checked < ready_limit;
       default: begin
         if (ready_stretch > 0) begin
           ready_stretch--;
@@ -1013,6 +1054,9 @@ module doline_jd_tb;
         end
       end
     endcase
+    if (bench_started && !sym_ready) begin
+      ready_was_low = 1'b1;
+    end
   end
 
   // Wait until every queued symbol has been checked.
@@ -1065,8 +1109,14 @@ module doline_jd_tb;
 
   int tap_queue [$];
 
+  bit tap_server_running = 1'b0;
+
   // Send queued tap sets in slot order, each after its slot's midamble.
   task automatic start_tap_server();
+    if (tap_server_running) begin
+      return;
+    end
+    tap_server_running = 1'b1;
     fork
       begin
         int serial;
@@ -1898,41 +1948,919 @@ module doline_jd_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // directed tasks
+
+  // Commit a slot's descriptor, queue its taps on the server and feed its chips.
+  task automatic send_slot(input int serial, input bit expect_output, input bit field_error, input bit with_taps);
+    if (expect_output) begin
+      expect_slot(serial);
+    end
+    commit_descriptor(serial, 1'b0);
+    #(2000.0);
+    if (with_taps) begin
+      tap_queue.push_back(serial);
+    end
+    feed_slot(serial, 1, field_error);
+  endtask
+
+  // Check that a slot is still in flight, so that a request meets its processing.
+  task automatic check_in_flight(input int serial, input string what);
+    logic [31:0] done;
+    read_register(ADDRESS_SLOTS_DONE, done);
+    if (done != 0 || sequence_symbols_left[serial] == 0) begin
+      report_error($sformatf("%s: slot %0d already finished, SLOTS_DONE %0d", what, serial, done));
+    end
+  endtask
+
+  task automatic check_tap_ready(input bit expected, input string what);
+    core_drive_point();
+    core_sample_point();
+    if (tap_ready !== expected) begin
+      report_error($sformatf("%s: tap_ready %b, expected %b", what, tap_ready, expected));
+    end
+  endtask
+
+  // Read a counter without a break while it steps from one value to the next.
+  task automatic read_while_counting(input logic [7:0] address, input logic [31:0] from, input real timeout_ns, input string what);
+    logic [31:0] previous;
+    real limit;
+    int reads;
+    previous = from;
+    reads = 0;
+    limit = $realtime + timeout_ns;
+    while (previous == from && $realtime < limit) begin
+      burst_read(address, 200);
+      foreach (burst_values[k]) begin
+        if (burst_values[k] != previous && !(previous == from && burst_values[k] == from + 1)) begin
+          report_error($sformatf("%s: register %02h read %0d after %0d", what, address, burst_values[k], previous));
+        end
+        previous = burst_values[k];
+      end
+      reads += burst_values.size();
+    end
+    note($sformatf("%s: register %02h stepped to %0d over %0d held reads", what, address, previous, reads));
+    if (previous != from + 1) begin
+      report_error($sformatf("%s: register %02h did not step from %0d", what, address, from));
+    end
+  endtask
+
+  // Disable the block after the slot in flight and wait until it has drained.
+  task automatic disable_and_drain(input int done, input string what);
+    write_register(ADDRESS_CTRL, 32'h0);
+    check_register(ADDRESS_CTRL, 32'h0, {what, ": CTRL after disable"});
+    read_while_counting(ADDRESS_SLOTS_DONE, done - 1, 2.0 * SLOT_BUDGET_NS, what);
+    wait_symbols(300000, what);
+    wait_register(ADDRESS_STATUS, ENABLED | BUSY, 32'h0, 20000.0, {what, ": ENABLED and BUSY after disable"});
+    check_counters(done, 0, 0, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // disable with a queued slot that has no taps yet
+
+  task automatic run_disable_queued();
+    int first;
+    int queued;
+    int dropped;
+    int after;
+    load_case(CASE_QPSK4);
+    start_watchdog(4.0 * SLOT_BUDGET_NS);
+    restart_block();
+    start_tap_server();
+    ready_mode = READY_HIGH;
+
+    // Process one slot and queue a second one behind it without taps.
+    first = new_sequence(case_slot(CASE_QPSK4, 0));
+    queued = new_sequence(case_slot(CASE_QPSK4, 1));
+    send_slot(first, 1'b1, 1'b0, 1'b1);
+    send_slot(queued, 1'b0, 1'b0, 1'b0);
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 5000.0, "queued slot descriptor taken");
+    check_in_flight(first, "disable_queued");
+    note("disable_queued: CTRL.ENABLE = 0 with a queued slot that owes a tap set");
+    disable_and_drain(1, "disable_queued");
+    check_tap_ready(1'b1, "disable_queued after drain");
+
+    // Restart, then a slot dropped for framing with its descriptor and taps.
+    note("disable_queued: restart, then a framing drop with its descriptor and tap set");
+    restart_block();
+    dropped = new_sequence(case_slot(CASE_QPSK4, 1));
+    send_slot(dropped, 1'b0, 1'b1, 1'b1);
+    wait_register(ADDRESS_STATUS, FRAME_ERROR | DESC_PENDING, FRAME_ERROR, 5000.0, "framing drop seen");
+    check_counters(1, 1, 0, "disable_queued drop");
+
+    // The next slot must pair with its own tap set.
+    note("disable_queued: the next slot must use its own taps");
+    after = new_sequence(case_slot(CASE_QPSK4, 0));
+    send_slot(after, 1'b1, 1'b0, 1'b1);
+    wait_tap_queue("disable_queued");
+    wait_symbols(300000, "disable_queued");
+    check_counters(2, 1, 0, "disable_queued end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // disable with a held tap set, taps while disabled, restart in the middle of a set
+
+  task automatic run_disable_held();
+    int first;
+    int queued;
+    int after;
+    bit accepted;
+    load_case(CASE_QPSK4);
+    start_watchdog(4.0 * SLOT_BUDGET_NS);
+    restart_block();
+    start_tap_server();
+    ready_mode = READY_HIGH;
+
+    // Queue a second slot whose tap set is held in the tap register.
+    first = new_sequence(case_slot(CASE_QPSK4, 1));
+    queued = new_sequence(case_slot(CASE_QPSK4, 0));
+    send_slot(first, 1'b1, 1'b0, 1'b1);
+    send_slot(queued, 1'b0, 1'b0, 1'b1);
+    wait_tap_queue("disable_held queued taps");
+    wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 5000.0, "queued slot descriptor taken");
+    check_tap_ready(1'b0, "disable_held with a set held");
+    check_in_flight(first, "disable_held");
+    note("disable_held: CTRL.ENABLE = 0 with a queued slot and its tap set held");
+    disable_and_drain(1, "disable_held");
+    check_tap_ready(1'b1, "disable_held after drain");
+
+    // Send half a set while disabled, every transfer taken and discarded.
+    note("disable_held: taps 0 to 7 while disabled");
+    tap_acquire();
+    for (int l = 0; l < 8; l++) begin
+      offer_tap(4'(l), random_word(), 200, accepted);
+      if (!accepted) begin
+        report_error($sformatf("disable_held: tap %0d not taken while disabled", l));
+      end
+    end
+    tap_locked = 1'b0;
+    check_status_bits(TAP_ERROR, 32'h0, "disable_held taps while disabled");
+
+    // After the restart the next transfer must carry index 0.
+    restart_block();
+    send_single_tap(4'd8, 200, "disable_held tap 8 after restart");
+    wait_register(ADDRESS_STATUS, TAP_ERROR, TAP_ERROR, 3000.0, "TAP_ERROR for tap 8 after restart");
+    write_register(ADDRESS_STATUS, TAP_ERROR);
+    check_tap_ready(1'b1, "disable_held after tap 8");
+
+    note("disable_held: a fresh slot after the restart");
+    after = new_sequence(case_slot(CASE_QPSK4, 1));
+    send_slot(after, 1'b1, 1'b0, 1'b1);
+    wait_tap_queue("disable_held");
+    wait_symbols(300000, "disable_held");
+    check_counters(2, 0, 0, "disable_held end");
+    check_status_bits(STATUS_STICKY, 32'h0, "disable_held end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // write 1 to clear in the cycle the block sets the bit
+
+  localparam int CLEAR_ERRORS = 48;
+
+  bit stream_active = 1'b0;
+  logic [31:0] stream_reads [$];
+
+  // Hold bus_req and alternate a write 1 to clear of STATUS with a read of it. The clears
+  // take effect every fourth bus_clk edge and each read shows the edge after a clear, so a
+  // bit reads 1 only if the block set it in the same cycle as a clear and setting won.
+  task automatic clear_read_stream(input logic [31:0] clear_bits);
+    int cycles;
+    bit reading;
+    bus_acquire();
+    stream_reads.delete();
+    bus_req = 1'b1;
+    bus_we = 1'b1;
+    bus_addr = ADDRESS_STATUS;
+    bus_wdata = clear_bits;
+    reading = 1'b0;
+    cycles = 0;
+    #(bus_period / 4.0);
+    while (cycles < 400000) begin
+      if (bus_ack) begin
+        if (reading) begin
+          stream_reads.push_back(bus_rdata);
+        end else if (!stream_active) begin
+          break;
+        end
+        reading = !reading;
+        @(negedge bus_clk);
+        bus_we = !reading;
+        #(bus_period / 4.0);
+        cycles++;
+        if (bus_ack) begin
+          report_error("held bus_req: acknowledge in two consecutive cycles");
+        end
+      end
+      @(negedge bus_clk);
+      #(bus_period / 4.0);
+      cycles++;
+    end
+    if (cycles >= 400000) begin
+      report_error("clear and read stream did not end");
+    end
+    bus_req = 1'b0;
+    bus_we = 1'b0;
+    bus_locked = 1'b0;
+  endtask
+
+  task automatic run_clear_meets_set();
+    int ones;
+    int pairs_of_ones;
+    load_case(CASE_QPSK4);
+    start_watchdog(2000000.0);
+    restart_block();
+    note($sformatf("clear_meets_set: %0d wrong tap indices under a stream of clears and reads", CLEAR_ERRORS));
+    stream_active = 1'b1;
+    fork
+      clear_read_stream(TAP_ERROR);
+      begin
+        for (int e = 0; e < CLEAR_ERRORS; e++) begin
+          wait_cycles(random_range(40, 160));
+          send_single_tap(4'd5, 200, "wrong tap index");
+        end
+        wait_cycles(200);
+        stream_active = 1'b0;
+      end
+    join
+
+    // Count the reads that show the bit, and check no set survives the next clear.
+    ones = 0;
+    pairs_of_ones = 0;
+    foreach (stream_reads[k]) begin
+      if (stream_reads[k] & TAP_ERROR) begin
+        ones++;
+        if (k > 0 && (stream_reads[k - 1] & TAP_ERROR)) begin
+          pairs_of_ones++;
+        end
+      end
+    end
+    note($sformatf("clear_meets_set: %0d reads, TAP_ERROR read as 1 in %0d of them after %0d errors",
+                   stream_reads.size(), ones, CLEAR_ERRORS));
+    if (ones == 0) begin
+      report_error("clear_meets_set: TAP_ERROR never survived a clear in its setting cycle, so clearing wins");
+    end
+    if (ones > CLEAR_ERRORS) begin
+      report_error($sformatf("clear_meets_set: TAP_ERROR read as 1 %0d times after %0d errors", ones, CLEAR_ERRORS));
+    end
+    if (pairs_of_ones != 0) begin
+      report_error($sformatf("clear_meets_set: TAP_ERROR survived two clears %0d times", pairs_of_ones));
+    end
+
+    // Check that the bit is set and stays without a clear.
+    send_single_tap(4'd9, 200, "wrong tap index");
+    wait_register(ADDRESS_STATUS, TAP_ERROR, TAP_ERROR, 3000.0, "TAP_ERROR without a clear");
+    #(2000.0);
+    check_status_bits(STATUS_STICKY, TAP_ERROR, "TAP_ERROR held");
+    write_register(ADDRESS_STATUS, TAP_ERROR);
+    check_status_bits(STATUS_STICKY, 32'h0, "TAP_ERROR cleared");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // writes of CTRL and COMMIT around the start of a core or front-end reset
+
+  localparam int RESET_WRITE_POINTS = 12;
+
+  task automatic run_reset_meets_write();
+    int kinds [2];
+    real offset;
+    logic [31:0] codes;
+    bit written_after;
+    real write_ack_time;
+    int inside_points;
+    int after_points;
+    load_case(CASE_QPSK4);
+    start_watchdog(2000000.0);
+    partner_reset_grace = 1'b1;
+    kinds[0] = RESET_CORE;
+    kinds[1] = RESET_FE;
+    for (int k = 0; k < 2; k++) begin
+      inside_points = 0;
+      after_points = 0;
+      note($sformatf("reset_meets_write: reset %0d swept over %0d points of a CTRL write and a COMMIT", kinds[k], RESET_WRITE_POINTS));
+      for (int p = 0; p < RESET_WRITE_POINTS; p++) begin
+
+        // Write CTRL.ENABLE = 1 while the reset starts.
+        write_register(ADDRESS_CTRL, 32'h0);
+        write_register(ADDRESS_STATUS, STATUS_STICKY);
+        @(negedge bus_clk);
+        offset = (p * 0.5 - 2.0 + random_fraction() * 0.4) * bus_period;
+        fork
+          begin
+            if (offset > 0.0) begin
+              #(offset);
+            end
+            apply_reset(kinds[k], RESET_MINIMUM_NS);
+          end
+          begin
+            if (offset < 0.0) begin
+              #(-offset);
+            end
+            write_register(ADDRESS_CTRL, 32'h1);
+            write_ack_time = last_ack_time;
+          end
+        join
+
+        // A write acknowledged before the release was sampled before or in the reset and
+        // must leave CTRL at 0. One that waited for the release takes effect.
+        written_after = write_ack_time > last_reset_release_time;
+        if (written_after) begin
+          after_points++;
+        end else if (write_ack_time > last_reset_assert_time) begin
+          inside_points++;
+        end
+        check_register(ADDRESS_CTRL, {31'b0, written_after}, $sformatf("CTRL after reset %0d point %0d", kinds[k], p));
+        wait_register(ADDRESS_STATUS, RESET_SEEN | ENABLED, RESET_SEEN | (written_after ? ENABLED : 32'h0), 5000.0,
+                      $sformatf("reset %0d point %0d", kinds[k], p));
+        write_register(ADDRESS_CTRL, 32'h0);
+        wait_register(ADDRESS_STATUS, ENABLED, 32'h0, 5000.0, $sformatf("ENABLED cleared at reset %0d point %0d", kinds[k], p));
+
+        // Commit and write a descriptor register while the reset starts.
+        write_register(ADDRESS_STATUS, STATUS_STICKY);
+        codes = random_word();
+        @(negedge bus_clk);
+        fork
+          begin
+            if (offset > 0.0) begin
+              #(offset);
+            end
+            apply_reset(kinds[k], RESET_MINIMUM_NS);
+          end
+          begin
+            if (offset < 0.0) begin
+              #(-offset);
+            end
+            write_register(ADDRESS_COMMIT, 32'h1);
+            write_register(ADDRESS_DESC_CODES, codes);
+          end
+        join
+        wait_register(ADDRESS_STATUS, DESC_PENDING | COMMIT_REJECTED, 32'h0, 5000.0,
+                      $sformatf("commit state after reset %0d point %0d", kinds[k], p));
+        check_register(ADDRESS_DESC_CODES, codes, $sformatf("DESC_CODES kept over reset %0d point %0d", kinds[k], p));
+
+        // Check that a commit after the reset is accepted.
+        write_register(ADDRESS_COMMIT, 32'h1);
+        check_status_bits(COMMIT_REJECTED, 32'h0, $sformatf("commit after reset %0d point %0d", kinds[k], p));
+      end
+
+      // The sweep must place some writes inside the reset and some after it.
+      note($sformatf("reset_meets_write: reset %0d, CTRL write acknowledged inside the reset at %0d points, after it at %0d",
+                     kinds[k], inside_points, after_points));
+      if (inside_points == 0 || after_points == 0) begin
+        report_error($sformatf("reset_meets_write: reset %0d sweep missed a case", kinds[k]));
+      end
+    end
+    partner_reset_grace = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // counter reads while unassigned slots are counted
+
+  localparam int UNASSIGNED_SLOTS = 6;
+
+  task automatic run_counter_reads();
+    int spare;
+    bit feeding;
+    logic [31:0] previous;
+    int steps;
+    load_case(CASE_QPSK4);
+    start_watchdog(2000000.0);
+    restart_block();
+    note($sformatf("counter_reads: %0d unassigned slots while SLOTS_UNASSIGNED is read every second cycle", UNASSIGNED_SLOTS));
+    feeding = 1'b1;
+    previous = 0;
+    steps = 0;
+    fork
+      begin
+        for (int s = 0; s < UNASSIGNED_SLOTS; s++) begin
+          spare = new_sequence(case_slot(CASE_QPSK4, s % 2));
+          feed_slot(spare, 1, 1'b0);
+          #(1000.0);
+        end
+        #(3000.0);
+        feeding = 1'b0;
+      end
+      begin
+        while (feeding) begin
+          burst_read(ADDRESS_SLOTS_UNASSIGNED, 400);
+          foreach (burst_values[k]) begin
+            if (burst_values[k] != previous && burst_values[k] != previous + 1) begin
+              report_error($sformatf("SLOTS_UNASSIGNED read %0d after %0d", burst_values[k], previous));
+            end
+            if (burst_values[k] != previous) begin
+              steps++;
+            end
+            previous = burst_values[k];
+          end
+        end
+      end
+    join
+    note($sformatf("counter_reads: %0d increments seen", steps));
+    if (steps != UNASSIGNED_SLOTS) begin
+      report_error($sformatf("counter_reads: %0d increments seen for %0d slots", steps, UNASSIGNED_SLOTS));
+    end
+    check_counters(0, 0, UNASSIGNED_SLOTS, "counter_reads");
+    check_status_bits(STATUS_QUIET, 32'h0, "counter_reads end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bus reset in the acknowledge cycle
+
+  localparam int ACK_RESET_POINTS = 6;
+
+  task automatic run_bus_reset_in_ack();
+    logic [31:0] identity;
+    real fraction;
+    start_watchdog(200000.0);
+    note($sformatf("bus_reset_in_ack: bus_rst_n asserted at %0d points of an acknowledge cycle", ACK_RESET_POINTS));
+    for (int p = 0; p < ACK_RESET_POINTS; p++) begin
+
+      // Present a read at a falling edge, so that the next rising edge samples it.
+      bus_acquire();
+      bus_req = 1'b1;
+      bus_we = 1'b0;
+      bus_addr = ADDRESS_ID;
+      fraction = 0.05 + p * 0.12;
+      #(bus_period / 2.0 + fraction * bus_period);
+      if (bus_ack !== 1'b1) begin
+        report_error("bus_reset_in_ack: the read was not acknowledged after the sampling edge");
+      end
+      bus_rst_n = 1'b0;
+      note($sformatf("bus_reset_in_ack: bus_rst_n low %0.2f of a cycle after the sampling edge", fraction));
+
+      // The acknowledge of a request sampled before the reset is cancelled at once.
+      #((0.75 - fraction) * bus_period);
+      if (bus_ack !== 1'b0) begin
+        report_error($sformatf("bus_reset_in_ack: bus_ack %b in reset, %0.2f of a cycle after the sampling edge", bus_ack, fraction));
+      end
+      if (bus_rdata !== '0) begin
+        report_error($sformatf("bus_reset_in_ack: bus_rdata %08h in reset", bus_rdata));
+      end
+      #(RESET_MINIMUM_NS);
+      bus_rst_n = 1'b1;
+
+      // Keep the request up, so that it is sampled again after the reset and completes.
+      @(negedge bus_clk);
+      #(bus_period / 4.0);
+      while (!bus_ack) begin
+        @(negedge bus_clk);
+        #(bus_period / 4.0);
+      end
+      identity = bus_rdata;
+      bus_req = 1'b0;
+      bus_locked = 1'b0;
+      if (identity !== EXPECTED_ID) begin
+        report_error($sformatf("bus_reset_in_ack: read after the reset gives %08h", identity));
+      end
+      check_register(ADDRESS_CTRL, 32'h0, "CTRL after bus reset");
+      check_register(ADDRESS_STATUS, 32'h0, "STATUS after bus reset");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // release of a finished slot in the cycle of an unassigned slot's release
+
+  // Release the last symbol in a window of core cycles after the unassigned slot's chip 856.
+  // The window is placed from the block's present latencies, in which both bank releases
+  // meet at 44 cycles. A change of the output or ingest latency can move them out of it.
+  localparam int RELEASE_FIRST_OFFSET = 43;
+  localparam int RELEASE_POINTS = 3;
+
+  task automatic run_release_meets_event();
+    int finished;
+    int unassigned;
+    int held;
+    int spare;
+    longint reference_cycle;
+    logic [31:0] done;
+    logic [31:0] dropped;
+    logic [31:0] unassigned_count;
+    load_case(CASE_QPSK4);
+    start_watchdog(RELEASE_POINTS * SLOT_BUDGET_NS + SLOT_BUDGET_NS);
+    start_tap_server();
+    for (int p = 0; p < RELEASE_POINTS; p++) begin
+      restart_block();
+      read_register(ADDRESS_SLOTS_DONE, done);
+      read_register(ADDRESS_SLOTS_DROPPED, dropped);
+      read_register(ADDRESS_SLOTS_UNASSIGNED, unassigned_count);
+      note($sformatf("release_meets_event: point %0d, last symbol %0d cycles after chip 856 of an unassigned slot",
+                     p, RELEASE_FIRST_OFFSET + p));
+
+      // Hold the last symbol of a processed slot.
+      ready_limit = symbols_checked + slot_symbol_count(case_slot(CASE_QPSK4, 0)) - 1;
+      ready_mode = READY_UNTIL;
+      finished = new_sequence(case_slot(CASE_QPSK4, 0));
+      send_slot(finished, 1'b1, 1'b0, 1'b1);
+      wait_tap_queue("release_meets_event");
+      while (symbols_checked < ready_limit) begin
+        @(posedge core_clk);
+      end
+
+      // Start the unassigned slot at one phase of fe_clk against core_clk, so that its
+      // event reaches the core the same number of cycles after chip 856 at every point.
+      unassigned = new_sequence(case_slot(CASE_QPSK4, 1));
+      feeder_edge();
+      while (($realtime - core_rise_time) / core_period < 0.02 || ($realtime - core_rise_time) / core_period >= 0.06) begin
+        feeder_edge();
+      end
+
+      // Release the last symbol close to the event.
+      fork
+        feed_slot(unassigned, 1, 1'b0);
+        begin
+          wait_chips(unassigned, 856);
+          reference_cycle = core_cycle;
+          while (core_cycle < reference_cycle + RELEASE_FIRST_OFFSET + p) begin
+            @(posedge core_clk);
+          end
+          ready_mode = READY_HIGH;
+        end
+      join
+      wait_symbols(20000, "release_meets_event");
+      check_counters(done + 1, dropped, unassigned_count + 1, "release_meets_event slot and unassigned slot");
+
+      // Check that both bank pairs are free. One slot waits for its taps and an unassigned slot
+      // behind it must be counted.
+      held = new_sequence(case_slot(CASE_QPSK4, 1));
+      send_slot(held, 1'b0, 1'b0, 1'b0);
+      #(2000.0);
+      spare = new_sequence(case_slot(CASE_QPSK4, 0));
+      feed_slot(spare, 1, 1'b0);
+      check_counters(done + 1, dropped, unassigned_count + 2, "release_meets_event bank pairs");
+      check_status_bits(OVERRUN, 32'h0, "release_meets_event bank pairs");
+
+      // Clear the waiting slot with a core reset.
+      apply_reset(RESET_CORE, RESET_MINIMUM_NS);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // commit in the cycles around the take of the pending descriptor
+
+  localparam int TAKE_POINTS = 24;
+  localparam real TAKE_FIRST_CYCLE = 6.0;
+
+  task automatic run_commit_meets_take();
+    int taken;
+    int first;
+    int second;
+    int rejected_points;
+    int accepted_points;
+    int final_slot;
+    real offset;
+    string outcomes;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    load_case(CASE_QPSK4);
+    start_watchdog(3.0 * SLOT_BUDGET_NS);
+    restart_block();
+    ready_mode = READY_HIGH;
+    rejected_points = 0;
+    accepted_points = 0;
+    feed_marks(1, 4);
+    note($sformatf("commit_meets_take: COMMIT swept over %0d points around the take of a dropped slot's descriptor", TAKE_POINTS));
+    for (int p = 0; p < TAKE_POINTS; p++) begin
+
+      // Commit a descriptor and its tap set for the open partial slot.
+      first = new_sequence(case_slot(CASE_QPSK4, 0));
+      second = new_sequence(case_slot(CASE_QPSK4, 1));
+      read_register(ADDRESS_SLOTS_DROPPED, dropped);
+      write_register(ADDRESS_STATUS, STATUS_STICKY);
+      commit_descriptor(first, 1'b0);
+      send_taps(first);
+      write_descriptor(sequence_slot[second]);
+
+      // Drop the partial slot with a new mark and commit again around its event.
+      feeder_edge();
+      offset = (TAKE_FIRST_CYCLE + p * 0.5 + random_fraction() * 0.5) * bus_period;
+      fork
+        feed_marks(1, 1);
+        begin
+          #(offset);
+          write_register(ADDRESS_COMMIT, 32'h1);
+        end
+      join
+      wait_register(ADDRESS_SLOTS_DROPPED, 32'hFFFF_FFFF, dropped + 1, 3000.0, "commit_meets_take drop");
+      #(1000.0);
+
+      // Either the commit met the pending descriptor and was rejected, or it came after the take.
+      read_register(ADDRESS_STATUS, status);
+      outcomes = {outcomes, (status & COMMIT_REJECTED) ? "R" : "A"};
+      if (status & COMMIT_REJECTED) begin
+        rejected_points++;
+        if (status & DESC_PENDING) begin
+          report_error($sformatf("commit_meets_take point %0d: COMMIT rejected but DESC_PENDING set", p));
+        end
+      end else begin
+        accepted_points++;
+        if (!(status & DESC_PENDING)) begin
+          report_error($sformatf("commit_meets_take point %0d: COMMIT accepted but nothing pending", p));
+        end
+
+        // Drop the next partial slot with the second descriptor and its tap set.
+        send_taps(second);
+        read_register(ADDRESS_SLOTS_DROPPED, dropped);
+        feed_marks(1, 1);
+        wait_register(ADDRESS_SLOTS_DROPPED, 32'hFFFF_FFFF, dropped + 1, 3000.0, "commit_meets_take second drop");
+      end
+      wait_register(ADDRESS_STATUS, DESC_PENDING, 32'h0, 3000.0, $sformatf("commit_meets_take point %0d: descriptor taken", p));
+      wait_cycles(20);
+      check_tap_ready(1'b1, $sformatf("commit_meets_take point %0d: tap set discarded", p));
+    end
+    note($sformatf("commit_meets_take: %0d commits rejected, %0d accepted (%s)", rejected_points, accepted_points, outcomes));
+    if (rejected_points == 0 || accepted_points == 0) begin
+      report_error("commit_meets_take: the sweep did not cross the take");
+    end
+
+    // A slot after the sweep must pair with its own descriptor and taps. Its mark first drops
+    // the open partial slot, so its descriptor is committed only after that drop is counted.
+    final_slot = new_sequence(case_slot(CASE_QPSK4, 1));
+    expect_slot(final_slot);
+    read_register(ADDRESS_SLOTS_DROPPED, dropped);
+    fork
+      feed_slot(final_slot, 1, 1'b0);
+      begin
+        wait_chips(final_slot, 1);
+        wait_register(ADDRESS_SLOTS_DROPPED, 32'hFFFF_FFFF, dropped + 1, 3000.0, "open partial slot dropped");
+        commit_descriptor(final_slot, 1'b0);
+      end
+      begin
+        wait_chips(final_slot, MIDAMBLE_LAST_CHIP + 1);
+        send_taps(final_slot);
+      end
+    join
+    wait_symbols(300000, "commit_meets_take");
+    check_counters(1, dropped + 1, 0, "commit_meets_take end");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main serial
 
+  // test processes
+  localparam int TEST_COUNT = 20;
+  localparam string TEST_NAMES [TEST_COUNT] = '{
+    "workload", "qpsk4", "b2b", "backpressure", "late_taps", "overrun", "unassigned", "resets",
+    "resets_sweep", "regs", "idle", "edges", "disable_queued", "disable_held", "clear_meets_set",
+    "reset_meets_write", "counter_reads", "bus_reset_in_ack", "release_meets_event", "commit_meets_take"
+  };
+  int active_test = -1;
+  bit test_finished = 1'b0;
+
+  // Run each test in a process of its own. Verilator generates one function for each
+  // process, and one function holding every test takes the C++ compiler far too long.
+  // The loop keeps each body one statement, because Verilator 5.046 loses the join of a
+  // fork when it splits a long process between two functions.
+  initial begin
+    forever begin
+      wait (active_test == 0);
+      run_workload();
+      test_finished = 1'b1;
+      wait (active_test != 0);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 1);
+      run_qpsk4();
+      test_finished = 1'b1;
+      wait (active_test != 1);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 2);
+      run_back_to_back();
+      test_finished = 1'b1;
+      wait (active_test != 2);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 3);
+      run_backpressure();
+      test_finished = 1'b1;
+      wait (active_test != 3);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 4);
+      run_late_taps();
+      test_finished = 1'b1;
+      wait (active_test != 4);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 5);
+      run_overrun();
+      test_finished = 1'b1;
+      wait (active_test != 5);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 6);
+      run_unassigned();
+      test_finished = 1'b1;
+      wait (active_test != 6);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 7);
+      run_resets();
+      test_finished = 1'b1;
+      wait (active_test != 7);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 8);
+      run_resets_sweep();
+      test_finished = 1'b1;
+      wait (active_test != 8);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 9);
+      run_registers();
+      test_finished = 1'b1;
+      wait (active_test != 9);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 10);
+      run_idle();
+      test_finished = 1'b1;
+      wait (active_test != 10);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 11);
+      run_edges();
+      test_finished = 1'b1;
+      wait (active_test != 11);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 12);
+      run_disable_queued();
+      test_finished = 1'b1;
+      wait (active_test != 12);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 13);
+      run_disable_held();
+      test_finished = 1'b1;
+      wait (active_test != 13);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 14);
+      run_clear_meets_set();
+      test_finished = 1'b1;
+      wait (active_test != 14);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 15);
+      run_reset_meets_write();
+      test_finished = 1'b1;
+      wait (active_test != 15);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 16);
+      run_counter_reads();
+      test_finished = 1'b1;
+      wait (active_test != 16);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 17);
+      run_bus_reset_in_ack();
+      test_finished = 1'b1;
+      wait (active_test != 17);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 18);
+      run_release_meets_event();
+      test_finished = 1'b1;
+      wait (active_test != 18);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (active_test == 19);
+      run_commit_meets_take();
+      test_finished = 1'b1;
+      wait (active_test != 19);
+    end
+  end
+
+  // Start a test by name and wait for its end.
+  task automatic run_test(input string name);
+    int number;
+    number = -1;
+    for (int t = 0; t < TEST_COUNT; t++) begin
+      if (TEST_NAMES[t] == name) begin
+        number = t;
+      end
+    end
+    if (number < 0) begin
+      report_error($sformatf("unknown test %s", name));
+      finish_bench(1'b0);
+    end
+    test_finished = 1'b0;
+    active_test = number;
+    wait (test_finished);
+    active_test = -1;
+  endtask
+
+  // Return the block and the bench to their power-on state between the tests of a run.
+  task automatic start_next_test();
+    while (bus_locked || tap_locked) begin
+      @(posedge bus_clk);
+    end
+    if (tap_queue.size() != 0) begin
+      report_error($sformatf("%0d tap sets left over at the end of a test", tap_queue.size()));
+      tap_queue.delete();
+    end
+    ready_mode = READY_HIGH;
+    ready_low_percent = 30;
+    tap_gap_percent = 0;
+    measure_slots = 1'b0;
+    partner_reset_grace = 1'b0;
+    power_on_reset();
+    flush_expected();
+    ready_was_low = 1'b0;
+    previous_done_cycle = 0;
+    seed_random();
+  endtask
+
+  // A run holds one test or several, separated by commas, each from the power-on state.
   initial begin
     real period;
-    if ($value$plusargs("test=%s", test_name)) begin
+    string tests [$];
+    int first;
+    if ($value$plusargs("test=%s", test_list)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
-    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-    void'(random_word());
-    note($sformatf("run %s, seed %0d, core period %0.5f ns", test_name, seed, core_period));
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        tests.push_back(test_list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    seed_random();
+    note($sformatf("run %s, seed %0d, core period %0.5f ns", test_list, seed, core_period));
     start_clocks();
     power_on_reset();
     bench_started = 1'b1;
-    case (test_name)
-      "workload": run_workload();
-      "qpsk4": run_qpsk4();
-      "b2b": run_back_to_back();
-      "backpressure": run_backpressure();
-      "late_taps": run_late_taps();
-      "overrun": run_overrun();
-      "unassigned": run_unassigned();
-      "resets": run_resets();
-      "resets_sweep": run_resets_sweep();
-      "regs": run_registers();
-      "idle": run_idle();
-      "edges": run_edges();
-      default: begin
-        report_error($sformatf("unknown test %s", test_name));
-        finish_bench(1'b0);
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t > 0) begin
+        note($sformatf("test %s: power-on reset and a fresh random sequence from seed %0d", test_name, seed));
+        start_next_test();
       end
-    endcase
+      run_test(test_name);
+    end
+    test_name = test_list;
     finish_bench(1'b1);
   end
 
