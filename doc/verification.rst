@@ -9,8 +9,15 @@ index, against the model's expected symbols in the specified output order.
 
 You run it through sign-off, which builds it with Verilator (``--binary
 --timing``) and runs it once for each entry of the bench's plusargs list. A run
-passes when its last line is ``BENCH PASS``. Every run has a watchdog that ends
-it with ``BENCH FAIL``, and a run stops after 20 errors.
+passes when its last line is ``BENCH PASS``. Every test has a watchdog that ends
+the run with ``BENCH FAIL``, and a run stops after 20 errors.
+
+Sign-off allows twelve runs, and the bench has twenty tests, so a run can name
+several tests separated by commas (``+test=b2b,clear_meets_set +seed=3``). The
+tests of a run follow one another. Each test after the first starts from a
+power-on reset of all three domains and restarts the random generator from the
+run's seed, so it sees the block and the bench as a run of its own would,
+except for the phases of the clocks.
 
 How the block is driven
 -----------------------
@@ -56,8 +63,8 @@ Runs
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Plusargs
+   * - Test
+     - Run
      - What it checks
    * - workload
      - ``+test=workload``
@@ -66,39 +73,39 @@ Runs
        while the slot before them is processed. Every symbol, the counters and
        the status bits at the end. Prints the figures below.
    * - qpsk4
-     - ``+test=qpsk4``
+     - ``+test=qpsk4,disable_queued +seed=1``
      - The two slots of ``qpsk4`` (four QPSK codes), the second arriving while the
        first is processed.
    * - b2b
-     - ``+test=b2b +seed=3``
+     - ``+test=b2b,clear_meets_set +seed=3``
      - Two slots with different code sets and no gap between them. The second
        descriptor is committed 1 us before its slot's last chip. The third
        descriptor is committed just after the second slot's event, while that
        slot still waits for the first, and the third slot is sent once the first
        has left.
    * - backpressure
-     - ``+test=backpressure +seed=5``
+     - ``+test=backpressure,counter_reads +seed=5``
      - A 16-code slot and a 4-code slot behind it. ``sym_ready`` is random, then
        low for 25,000 cycles after the 12th symbol, then alternates random
        stretches and low stretches of up to 4,000 cycles.
    * - late_taps
-     - ``+test=late_taps``
+     - ``+test=late_taps,disable_held +seed=2``
      - Two slots whose taps arrive 30,000 cycles after the first slot's last
        chip. No symbol may leave before, and ``tap_ready`` must be high.
    * - overrun
-     - ``+test=overrun``
+     - ``+test=overrun,reset_meets_write +seed=4``
      - ``sym_ready`` is low while slots arrive until the ingest drops one for
        overrun (seen in ``SLOTS_DROPPED``). Its descriptor and taps are still
        sent. The slots before it and one slot after it must be correct, with
        ``SLOTS_DROPPED`` at 1 and ``OVERRUN`` set.
    * - unassigned
-     - ``+test=unassigned``
+     - ``+test=unassigned,commit_meets_take +seed=8``
      - The four slots of ``idle_mix``. The unassigned slots get no descriptor and
        no taps and must be counted in ``SLOTS_UNASSIGNED``. The last
        descriptor is committed only after ``SLOTS_UNASSIGNED`` shows the event
        before it.
    * - resets
-     - ``+test=resets +seed=7``
+     - ``+test=resets,release_meets_event +seed=7``
      - ``core_rst_n``, ``fe_rst_n``, ``bus_rst_n`` alone and then all three
        together, each held for the minimum 261 ns at a random time while a slot
        is fed or processed. After each reset the registers, the counters and
@@ -123,14 +130,51 @@ Runs
      - One slot period at the real rate with all clocks running and no slot
        assigned. ``BUSY`` must be 0 and the slot must be counted as unassigned.
    * - edges
-     - ``+test=edges``
+     - ``+test=edges,bus_reset_in_ack +seed=6``
      - The slots of ``midamble_edge`` and ``ls_singular``.
+   * - disable_queued
+     - ``+test=qpsk4,disable_queued +seed=1``
+     - ``CTRL.ENABLE`` written to 0 while a queued slot still owes a tap set, a
+       restart, a framing drop with its descriptor and tap set, then a slot that
+       must be detected with its own taps.
+   * - disable_held
+     - ``+test=late_taps,disable_held +seed=2``
+     - A disable while a queued slot's tap set is held, taps 0 to 7 sent while
+       disabled, and tap 8 after the restart, which must set ``TAP_ERROR``. A
+       correct slot follows.
+   * - clear_meets_set
+     - ``+test=b2b,clear_meets_set +seed=3``
+     - A write 1 to clear of ``STATUS`` swept against taps with a wrong index.
+       A bit may read 1 only where setting won.
+   * - reset_meets_write
+     - ``+test=overrun,reset_meets_write +seed=4``
+     - ``CTRL`` and ``COMMIT`` writes swept around the assertion of the core and
+       the front-end reset.
+   * - counter_reads
+     - ``+test=backpressure,counter_reads +seed=5``
+     - ``SLOTS_UNASSIGNED`` read every second cycle over six unassigned slots.
+       Each step must be +1.
+   * - bus_reset_in_ack
+     - ``+test=edges,bus_reset_in_ack +seed=6``
+     - ``bus_rst_n`` asserted at six points inside an acknowledge cycle.
+   * - release_meets_event
+     - ``+test=resets,release_meets_event +seed=7``
+     - A finished slot's bank release in the cycle of an unassigned slot's
+       release.
+   * - commit_meets_take
+     - ``+test=unassigned,commit_meets_take +seed=8``
+     - ``COMMIT`` swept over 24 points around the take of a dropped slot's
+       descriptor, then a correct slot.
 
-Port checks run in every run. During each reset and for two rising edges after
+Port checks run in every test. During each reset and for two rising edges after
 its release, ``tap_ready`` and ``sym_valid`` must stay low, and so must
-``bus_ack`` during a bus reset. From the fourth ``bus_clk`` edge of a core or
-front-end reset until two edges after its release ``bus_ack`` must stay low
-too. On the symbol port, ``sym_valid`` must stay high and the symbol stable
+``bus_ack`` during a bus reset. During a core or front-end reset and until two
+``bus_clk`` edges after its release, ``bus_ack`` must stay low too. Only
+``reset_meets_write`` places requests at the start of such a reset, so only
+there may a request sampled in its first two cycles complete, and ``bus_ack``
+is checked from the fourth edge on. Every slot that waits for nothing after its
+last chip, with ``sym_ready`` high throughout the test, is held to the latency
+limit of 78,000 core cycles. On the symbol port, ``sym_valid`` must stay high and the symbol stable
 until the transfer. On the bus, ``bus_ack`` must last one cycle, answer a
 request, and ``bus_rdata`` must be 0 outside it.
 
@@ -202,10 +246,12 @@ no slot is assigned.
 Results
 -------
 
-These results are from the committed RTL at five lanes, with the plusargs of
-the table above. The bench was built with Verilator 5.046, and each run ran
-alone on one thread. The wall times leave out the build and vary by about a
-third with the load of the machine. All twelve runs took 24.0 s together.
+These results are from the frozen RTL at five lanes, with the runs of the table
+above. Sign-off built the bench with Verilator 5.046, and each run was then
+repeated alone on one thread on a machine shared with other jobs. The wall times
+leave out the build and vary by about a third with the load of the machine.
+All twelve runs took 43.8 s together, and 58 s inside the sign-off run, over the
+40 s that sign-off asks for.
 
 .. list-table::
    :header-rows: 1
@@ -217,126 +263,96 @@ third with the load of the machine. All twelve runs took 24.0 s together.
      - Wall time (s)
    * - workload
      - pass
-     - 2.05
-     - 246,107
-     - 2.3
-   * - qpsk4
+     - 2.03
+     - 242,986
+     - 3.6
+   * - qpsk4, disable_queued
      - pass
-     - 1.37
-     - 164,737
-     - 2.5
-   * - b2b
+     - 2.71
+     - 325,030
+     - 4.5
+   * - late_taps, disable_held
      - pass
-     - 2.04
-     - 245,336
+     - 2.93
+     - 351,440
+     - 5.0
+   * - b2b, clear_meets_set
+     - pass
+     - 2.01
+     - 241,074
      - 3.7
-   * - backpressure
+   * - overrun, reset_meets_write
      - pass
-     - 1.58
-     - 189,913
-     - 2.0
-   * - late_taps
+     - 2.00
+     - 239,501
+     - 3.3
+   * - backpressure, counter_reads
      - pass
-     - 1.62
-     - 194,760
-     - 1.8
-   * - overrun
-     - fail
-     - 0.95
-     - 114,065
-     - 1.1
-   * - unassigned
+     - 1.80
+     - 216,221
+     - 2.9
+   * - edges, bus_reset_in_ack
      - pass
-     - 1.37
-     - 164,746
-     - 1.6
-   * - resets
+     - 1.32
+     - 158,644
+     - 2.2
+   * - resets, release_meets_event
      - pass
-     - 2.95
-     - 354,205
+     - 5.14
+     - 617,082
+     - 9.3
+   * - unassigned, commit_meets_take
+     - pass
+     - 2.05
+     - 246,167
      - 3.6
    * - resets_sweep
      - pass
-     - 1.58
-     - 189,028
-     - 1.7
+     - 1.55
+     - 185,889
+     - 2.4
    * - regs
      - pass
-     - 1.52
-     - 182,538
-     - 1.6
+     - 1.47
+     - 176,259
+     - 2.4
    * - idle
      - pass
      - 0.68
-     - 81,203
-     - 0.5
-   * - edges
-     - pass
-     - 1.37
-     - 164,461
-     - 1.4
+     - 81,199
+     - 0.9
 
-The workload run prints ``slot_cycles`` and ``slot_latency`` of 80,590 cycles,
-over the specification's limits of 63,000 and 78,000 cycles.
+The workload run prints ``slot_cycles`` and ``slot_latency`` of 77,473 cycles.
+The latency is within the specification's limit of 78,000 cycles, and the
+processing is over its limit of 63,000 cycles.
 
-The overrun run fails, and it is recorded as open. After the dropped slot, the
-symbols of the slot that waited behind the one in flight differ from the
-model's from the first symbol on. The block discards the tap set held in the
-tap register for the dropped slot, but that set belongs to the waiting slot,
-which is then detected with the dropped slot's taps.
+Tests of requests that meet
+---------------------------
 
-Directed bench
---------------
+The last eight tests of the table aim at the requests that meet in the
+Interface chapter and at control paths that the other tests leave unexercised.
+They run on the same drivers, monitors and scoreboard as the other tests. Each
+shares a run with one of the other tests, under its own seed.
 
-A second bench of the same top, ``doline_jd_directed_tb``, holds eight short
-runs aimed at the requests that meet in the Interface chapter and at control
-paths that the main runs leave unexercised. Sign-off runs it with the main
-bench for coverage and mutants. It shares no code with the main bench by
-include. Its drivers and monitors are copies, trimmed to what its runs need.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - What it checks
-   * - ``disable_queued``
-     - ``CTRL.ENABLE`` written to 0 while a queued slot still owes a tap set, a
-       restart, a framing drop with its descriptor and tap set, then a slot that
-       must be detected with its own taps
-   * - ``disable_held``
-     - a disable while a queued slot's tap set is held, taps 0 to 7 sent while
-       disabled, tap 8 after the restart must set ``TAP_ERROR``, then a correct slot
-   * - ``clear_meets_set``
-     - a write-1-to-clear of ``STATUS`` swept against taps with a wrong index;
-       a bit may read 1 only where setting won
-   * - ``reset_meets_write``
-     - ``CTRL`` and ``COMMIT`` writes swept around the assertion of the core and
-       front-end resets
-   * - ``counter_reads``
-     - ``SLOTS_UNASSIGNED`` read every second cycle over six unassigned slots,
-       each step +1
-   * - ``bus_reset_in_ack``
-     - ``bus_rst_n`` asserted at six points inside an acknowledge cycle
-   * - ``release_meets_event``
-     - a finished slot's bank release in the cycle of an unassigned slot's release
-   * - ``commit_meets_take``
-     - ``COMMIT`` swept over 24 points around the take of a dropped slot's
-       descriptor, then a correct slot
-
-Every slot that waits for nothing after its last chip is held to the latency
-limit of 78,000 core cycles in these runs.
-
-The run ``disable_queued`` failed on the RTL before the slot control cleared
+The test ``disable_queued`` failed on the RTL before the slot control cleared
 its owed tap sets on a disable (20 symbol errors, the slot after the restart
 used the flushed slot's taps). It passes since that fix.
 
-Some of these runs are narrow. ``release_meets_event`` aims at the cycle offsets
+Some of these tests are narrow. ``release_meets_event`` aims at the cycle offsets
 that today's latencies give, so a change of the output or ingest latency keeps
 it passing while it no longer tests the meeting. ``reset_meets_write`` cannot
 tell an ignored ``CTRL`` write from one that the reset cleared, and
 ``counter_reads`` counts only to 6, so a torn read of the upper bits cannot
-show. Two control mutants are caught only through the latency limit, whose
-margin is about 570 cycles.
+show.
+
+Two control mutants are caught only through the latency limit, in the first
+slot of the edges test. That slot takes 77,472 cycles, 528 under the limit,
+and one of the two mutants exceeds the limit by only 142 cycles. Three of the
+survivors were written by hand into a copy of the RTL. In the workload test
+``since_final`` and ``hold_word`` change no port value in any cycle, and
+``started`` only makes each slot 184 cycles faster with the same symbols. The
+specification bounds the latency only from above, so no port check catches
+them.
 
 Own sign-off checks
 -------------------

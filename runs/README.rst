@@ -151,6 +151,16 @@ the fix.
      - 0
      - 0 (sign-off)
      - 3,040,532 (final, without fill)
+   * - ``r14_release_bench``
+     - ``19d5cac``
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r13`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` are in its record.
