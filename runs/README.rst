@@ -151,7 +151,7 @@ the fix.
      - 0
      - 0 (sign-off)
      - 3,040,532 (final, without fill)
-   * - ``r14_release_bench``
+   * - ``r16_release_bench``
      - ``19d5cac``
      - function checks
      - -

@@ -45,7 +45,7 @@ test caught before in the main bench.
    * - Figure
      - ``r08`` (both benches)
      - ``r08`` (main bench alone)
-     - ``r14`` (main bench alone)
+     - ``r16`` (main bench alone)
    * - Mutants, all modules (bar 26 of 30)
      - 28 of 30
      - 27 of 30 (90.0%)

@@ -44,7 +44,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 20 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 pass, from random initial state with assertions | `r14_release_bench`, `scripts/run_bench.sh` at `19d5cac` |
+| Bench, 20 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 pass, from random initial state with assertions | `r16_release_bench`, `scripts/run_bench.sh` at `19d5cac` |
 | Slot latency, last chip to last symbol | at most 78,000 core cycles | 77,473 | bench `workload` at `88c1cc2` |
 | Slot processing, 16 codes | at most 63,000 core cycles | 77,473 (open) | bench `workload` at `88c1cc2` |
 | Substitution recurrence | at most 5 core cycles | assertion holds in every run | bench, `--assert` |
@@ -66,8 +66,8 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), final 54.1%, base 46.0% in it (base open); in `flow/settings.tcl` from `a2c3a2e` | `r09_final_revision`, `make final-outline` and `make check-floorplan` at `467915b` |
 | Final revision, bench against the model | all pass | 12 of 12, latency 77,851 cycles | `r09_final_revision` |
 | Final revision, extra logic | about 8% | 16.7% of scan-replaced cell area (open) | `r09_final_revision` |
-| Coverage, lines and branches | at least 90% | 99.45% and 97.17% | `r14_release_bench` |
-| Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 | `r14_release_bench` |
+| Coverage, lines and branches | at least 90% | 99.45% and 97.17% | `r16_release_bench` |
+| Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 | `r16_release_bench` |
 | Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps | `r13_final_outline` |
 | Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r13_final_outline` |
 | LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r13_final_outline` |
