@@ -152,7 +152,7 @@ the fix.
      - 0 (sign-off)
      - 3,040,532 (final, without fill)
    * - ``r16_release_bench``
-     - ``19d5cac``
+     - ``89c7f55``
      - function checks
      - -
      - -

@@ -2,7 +2,8 @@ Main bench at the release bars
 ==============================
 
 ``signoff run signoff/doline_jd.toml --only design,bench,coverage,mutants --out
-build/signoff-function -j 4`` ran on commit ``19d5cac`` (RTL of ``88c1cc2``).
+build/signoff-function -j 4`` ran on the bench, design and configuration files
+of commit ``89c7f55`` (RTL of ``88c1cc2``).
 ``scripts/run_bench.sh``, which builds the bench with assertions and runs it
 from a random initial state, passed all twelve runs on the same files, and
 ``make final-bench ECO_THREADS=4`` passed them on the final revision (latency

@@ -44,7 +44,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 20 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 pass, from random initial state with assertions | `r16_release_bench`, `scripts/run_bench.sh` at `19d5cac` |
+| Bench, 20 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 pass, from random initial state with assertions | `r16_release_bench`, `scripts/run_bench.sh` at `89c7f55` |
 | Slot latency, last chip to last symbol | at most 78,000 core cycles | 77,473 | bench `workload` at `88c1cc2` |
 | Slot processing, 16 codes | at most 63,000 core cycles | 77,473 (open) | bench `workload` at `88c1cc2` |
 | Substitution recurrence | at most 5 core cycles | assertion holds in every run | bench, `--assert` |
