@@ -151,6 +151,26 @@ the fix.
      - 0
      - 0 (sign-off)
      - 3,040,532 (final, without fill)
+   * - ``r14_timing_eco``
+     - ``88c1cc2``, flow ``26ada46``
+     - timing ECO on the ``r13`` route (flow only)
+     - 146,139
+     - +0.115 (flow)
+     - 0.0 (flow)
+     - +0.049 fast (flow)
+     - -
+     - 0 (router)
+     - -
+   * - ``r15_timing_eco``
+     - ``88c1cc2``, flow ``aa6a2ad``
+     - timing ECO with SRAM output buffers, GDS, views; sign-off stopped
+     - 146,139
+     - +0.093 (flow)
+     - 0.0 (flow)
+     - +0.048 fast (flow)
+     - -
+     - 0 (router)
+     - 3,043,525 (final, without fill)
    * - ``r16_release_bench``
      - ``89c7f55``
      - function checks
