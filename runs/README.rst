@@ -181,9 +181,19 @@ the fix.
      - -
      - -
      - -
+   * - ``r17_signoff``
+     - ``e0f4e7c``, layout of ``r15``
+     - whole sign-off run, SIGNOFF OPEN (size, goals)
+     - 146,139
+     - +0.098 (sign-off)
+     - 0.0 (sign-off)
+     - +0.041 fast (sign-off)
+     - -
+     - 0 (sign-off)
+     - 3,043,530 (final, without fill)
 
-The figures of the whole run ``r13`` are in ``signoff.csv``, which
-``signoff run --record`` wrote; those of ``r12`` are in its record.
+The figures of the whole run ``r17`` are in ``signoff.csv``, which
+``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
 
 RTL freeze
 ----------

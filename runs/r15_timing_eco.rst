@@ -102,6 +102,10 @@ pin over 0.19 ns at the slow corner (worst 0.174 ns).
      - 0, 0
      - 0, 0
 
+The picture ``layout_routed.png`` shows this final layout (cell outlines with
+fill, Metal5 and TopMetal1), drawn by ``flow/scripts/layout_image.py`` from
+``final.def``.
+
 Sign-off, first whole run
 -------------------------
 

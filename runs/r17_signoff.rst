@@ -1,0 +1,76 @@
+Whole sign-off run on the timing ECO layout
+===========================================
+
+``signoff run signoff/doline_jd.toml --record --out build/signoff-full -j 5``
+judged the final database and GDS of run ``r15`` at commit ``e0f4e7c``: the
+bench of run ``r16`` (the directed tests in the main bench) and the pending
+list without the slack and electrical rows. It took 7,571 s. Results as
+printed (times in seconds from its start, the text of the two pending rows
+cut short)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    OPEN  size         1 of 2 items passed, 65 s
+            fail cells: 1.4614e+05 cells (at most 62000), buffers and ties aside; 62000 planned [open: ...]
+    PASS  structure    6 of 6 items passed, 69 s
+    PASS  bench        17 of 17 items passed, 163 s
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    PASS  placement    3 of 3 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  crossings    7 of 7 items passed, 231 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  grid         7 of 7 items passed, 585 s
+    PASS  antenna      1 of 1 items passed, 700 s
+    PASS  parasitics   3 of 3 items passed, 887 s
+    PASS  electrical   19 of 19 items passed, 888 s
+    PASS  slack        39 of 39 items passed, 902 s
+    PASS  corners      12 of 12 items passed, 910 s
+    PASS  exceptions   3 of 3 items passed, 1170 s
+    PASS  constrained  19 of 19 items passed, 1170 s
+    PASS  clocks       22 of 22 items passed, 1170 s
+    PASS  sdc          24 of 24 items passed, 1170 s
+    PASS  lvs          14 of 14 items passed, 2061 s
+    PASS  routing      6 of 6 items passed, 2697 s
+    PASS  macros       23 of 23 items passed, 3656 s
+    PASS  power        5 of 5 items passed, 4507 s
+    PASS  ir           2 of 2 items passed, 5364 s
+    PASS  gatesim      24 of 24 items passed, 5382 s
+    PASS  mutants      2 of 2 items passed, 5723 s
+    PASS  rtl          6 of 6 items passed, 6056 s
+    PASS  drc          3 of 3 items passed, 7571 s
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_slot_cycles: 77473 (at most 63000) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN doline_jd (not signed off): 27 passed; open: size, goals;
+            not applicable: frozen, rebuilt, levels, faults, record
+
+Every timing and electrical item passes in both modes at every corner. The
+worst slacks in the reports are::
+
+    func  slow_1p08V_125C  setup +0.098 ns   hold +0.055 ns
+    func  typ_1p20V_25C    setup +2.047 ns   hold +0.056 ns
+    func  fast_1p32V_m40C  setup +2.734 ns   hold +0.041 ns
+    shift slow_1p08V_125C  setup +1.071 ns   hold +0.055 ns
+    shift fast_1p32V_m40C  setup +5.467 ns   hold +0.041 ns
+
+Against run ``r13``, setup went from -0.174 ns at 7 endpoints to +0.098 ns,
+hold from -0.068 ns at 74 endpoints to +0.041 ns, and the one capacitance
+miss is gone, all from the last stage of run ``r15``. The flow's own final
+report had read +0.093 ns and +0.048 ns. The bench's twelve runs took 49 s
+in all, over the 40 s that sign-off asks for.
+
+What stays open is on the pending list: the cell count (146,139 logic cells
+against 62,000) and the slot throughput (77,473 cycles against 63,000). Both
+need RTL changes, which the freeze leaves out. The figures of this run are in
+``signoff.csv`` (setup +0.098 ns, hold +0.041 ns, 137.121 mW, 3,043,530 um2
+of cells, 9.538 m of wire). DRC did not check density.
+
+Own checks
+----------
+
+IDLE
