@@ -8,17 +8,18 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the base revision, run r13](runs/layout_routed.png)
+![Routed layout of the base revision, run r15](runs/layout_routed.png)
 
 **The design is not signed off.** The RTL matches the bit-accurate model in
 every bench run and is frozen at commit `88c1cc2`, and the outline is fixed
-from its final revision. Run `r13` (flow of commit `467915b`) takes the base
-netlist to a GDS in that outline with no router and no antenna violation. Its
-whole `signoff run` ended SIGNOFF OPEN: 25 checks pass, DRC among them, and every
-miss is on the pending list. Setup misses by 0.174 ns at 7 endpoints, hold by
-0.068 ns on scan-data inputs of the MAC array, one SRAM output is over its
-capacitance limit, and the netlist is 2.4 times the locked cell ceiling.
-`signoff/pending` lists every open item with its figure.
+from its final revision. Run `r15` (flow of commit `aa6a2ad`) takes the base
+netlist to a GDS in that outline with no router and no antenna violation; its
+last stage repairs setup, hold and one SRAM output's load in place on the
+routed design. The whole `signoff run` on that layout (run `r17`, commit
+`e0f4e7c`) ended SIGNOFF OPEN: 27 checks pass, slack and electrical among
+them in both modes at every corner, and the two that stay open are the cell
+ceiling and the slot throughput, which need RTL changes. `signoff/pending`
+lists every open item with its figure.
 
 What is open, and why:
 
@@ -27,16 +28,12 @@ What is open, and why:
   remaining large cuts change the jobs' cycle timing.
 - Throughput: 77,473 cycles a slot against the 63,000 goal, because the factor
   jobs wait on the pivot unit.
-- Back end (run `r13`): setup misses by 0.174 ns at 7 endpoints. The worst
-  path, into the pilots write data, launches 0.66 ns late on the clock tree
-  and crosses single-strength placement buffers; the burst buffers' read data
-  into the MAC array follow. Hold misses by up to 0.068 ns at the fast corner
-  on 74 scan-data inputs of the MAC array, because the last full route
-  changed the wires after the sizing round had repaired hold. One SRAM output
-  reads 69.63 fF against 64 fF.
 - Final revision: its extra logic is 16.7%, not 8%, so in the outline fixed
   from its netlist at 54% the base fills 46.0%, not about 50% (own
   utilization check, open).
+- Bench time: the twelve runs took 49 s in run `r17` (58 s in `r16`), over
+  the 40 s that sign-off asks for, which slows gate-level simulation and the
+  mutant check.
 
 ## Targets and results
 
@@ -54,29 +51,29 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Setup, slow corner, global route | slack at least 0 | -0.145 ns, TNS -1.5 ns (open; `r12` -1.175 ns) | `r13_final_outline` |
 | Hold, both corners, after the clock tree | slack at least 0 | +0.055 ns slow, +0.030 ns fast | `r13_final_outline` |
 | Global-route overflow | none | 0 | `r13_final_outline` |
-| Setup, slow corner, sign-off on the final layout | slack at least 0 | -0.174 ns, 7 of 44,429 endpoints, -0.451 ns in all (open; `r12` had -2.318 ns, 75 endpoints, -18.61 ns) | `r13_final_outline` |
-| Hold, sign-off on the final layout | slack at least 0 | -0.068 ns at the fast corner, 74 endpoints, -1.583 ns in all, on scan-data inputs (open; met in `r12`) | `r13_final_outline` |
-| Antenna | no net over the ratio | 0 nets (27 and 18 repaired on the routed wires) | `r13_final_outline` |
-| Electrical limits (slew, capacitance, fanout) | none over | 17 of 19 items pass; one SRAM output at 69.63 fF against 64 fF at the slow corner (open; `r12` had 10 slew and 13 capacitance misses) | `r13_final_outline` |
-| Crossings listed | every crossing | all 497 under five entries, pass | `r13_final_outline` |
-| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants | pass | pass | `r13_final_outline` |
-| Clock-pin slew at the typical corner | at most 150 ps | every register pin within the limit, pass (`r12` had 3 pins over, 194.11 ps) | `r13_final_outline` |
-| Detailed-route violations | none | 0 after the last full route and its antenna round | `r13_final_outline` |
+| Setup, slow corner, sign-off on the final layout | slack at least 0 | +0.098 ns in `func`, met in `shift` and at every corner (`r13` -0.174 ns at 7 endpoints) | `r17_signoff` |
+| Hold, sign-off on the final layout | slack at least 0 | +0.041 ns at the fast corner in both modes (`r13` -0.068 ns at 74 endpoints) | `r17_signoff` |
+| Antenna | no net over the ratio | 0 nets (3 repaired on the routed wires of the last stage) | `r15_timing_eco`, `r17_signoff` |
+| Electrical limits (slew, capacitance, fanout) | none over | 19 of 19 items pass (`r13` had one SRAM output at 69.63 fF against 64 fF, now buffered) | `r17_signoff` |
+| Crossings listed | every crossing | every crossing under its entry, pass | `r17_signoff` |
+| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, clocks | pass | pass | `r17_signoff` |
+| Clock-pin slew at the typical corner | at most 150 ps | every register pin within the limit, pass | `r17_signoff` (clocks) |
+| Detailed-route violations | none | 0 after the last stage's incremental route and its antenna round | `r15_timing_eco` |
 | Utilization, plan's definition | 54% final, about 50% base | 46.09% base (open), final 54.1% | `r13_final_outline` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,241.6 x 2,167.8 um (7.027 mm2), final 54.1%, base 46.0% in it (base open); in `flow/settings.tcl` from `a2c3a2e` | `r09_final_revision`, `make final-outline` and `make check-floorplan` at `467915b` |
 | Final revision, bench against the model | all pass | 12 of 12, latency 77,851 cycles | `r09_final_revision` |
 | Final revision, extra logic | about 8% | 16.7% of scan-replaced cell area (open) | `r09_final_revision` |
-| Coverage, lines and branches | at least 90% | 99.45% and 97.17% | `r16_release_bench` |
-| Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 | `r16_release_bench` |
-| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps | `r13_final_outline` |
-| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r13_final_outline` |
-| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r13_final_outline` |
-| Power, workload, typical corner | reported | 137.1 mW | `r13_final_outline` (`runs/signoff.csv`) |
-| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked | `r13_final_outline` |
-| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r13_final_outline` |
+| Coverage, lines and branches | at least 90% | 99.45% and 97.17%, the design's bench alone | `r16_release_bench`, `r17_signoff` |
+| Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 15 of 20 | `r16_release_bench`, `r17_signoff` |
+| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps | `r17_signoff` |
+| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items | `r17_signoff` |
+| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) | `r17_signoff` |
+| Power, workload, typical corner | reported | 137.1 mW | `r17_signoff` (`runs/signoff.csv`) |
+| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked | `r17_signoff` |
+| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r15_timing_eco` |
 | Idle power / full load, standard cells | at most 15% | 12.13% (idle 14.336 mW, full load 118.222 mW) on the routed netlist of run `r13`; 12.27% on `r12` | `make own-idle-power`, `r13_final_outline` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
-| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass | own checks in `r13_final_outline` |
+| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass | own checks in `r15_timing_eco` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
@@ -88,7 +85,10 @@ error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
 The RTL is frozen at commit `88c1cc2`: the files of `rtl/` and `design.json`
 that runs `r06` to `r12` implement. A later change to them needs a reason from
 a report, a review or a failing test, written in its commit and in the run
-record. Coverage and mutants run in CI (`make test`) from the freeze on. The
+record. Coverage and mutants run in CI (`make test`) from the freeze on.
+Since the freeze, only the bench list of `design.json` has changed (commit
+`89c7f55`, run `r16`), because the design's bench alone caught 60% of the
+control mutants against the bar of 70%. The
 freeze leaves the size open: it is far over the ceiling, and the cuts that
 remain would change the RTL. The outline is fixed from the frozen RTL's final
 revision at 3,241.6 x 2,167.8 um (the final netlist at 54.1%, the base at
@@ -111,7 +111,7 @@ revision at 3,241.6 x 2,167.8 um (the final netlist at 54.1%, the base at
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement, stitching, repair |
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
-| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route); the GDS; the hand-off views |
+| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
 | `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks |
 
