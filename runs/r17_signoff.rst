@@ -73,4 +73,12 @@ of cells, 9.538 m of wire). DRC did not check density.
 Own checks
 ----------
 
-IDLE
+The own checks other than idle power ran on the ``r15`` layout beside its
+first sign-off run (record ``r15_timing_eco``). The idle-power check ran
+alone after this run (``make own-idle-power``, three threads, files of commit
+``e0f4e7c``) on the routed netlist of ``r15`` with extracted parasitics::
+
+    idle_power: workload: standard cells 1.182458e-01 W, of which clock 4.045938e-02 W; macros 1.944850e-03 W left out
+    idle_power: idle: standard cells 1.433597e-02 W, of which clock 7.373211e-03 W; macros 5.623752e-06 W left out
+    idle_power: idle is 12.12% of full load, limit 15%
+    idle_power: PASS

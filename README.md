@@ -71,7 +71,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Power, workload, typical corner | reported | 137.1 mW | `r17_signoff` (`runs/signoff.csv`) |
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked | `r17_signoff` |
 | Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF | `make views`, `r15_timing_eco` |
-| Idle power / full load, standard cells | at most 15% | 12.13% (idle 14.336 mW, full load 118.222 mW) on the routed netlist of run `r13`; 12.27% on `r12` | `make own-idle-power`, `r13_final_outline` |
+| Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` | `make own-idle-power`, `r17_signoff` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | about 42 minutes before mutants and coverage joined it; `make test THREADS=4` from a clean clone of `24e5889` passed in about 67 minutes, the mutant check alone 27 | `runs/r04_ci.rst`, `runs/r08_function_checks.rst` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass | own checks in `r15_timing_eco` |
 
