@@ -1,13 +1,4 @@
 # Doline-JD timing ECO on the routed design
-#
-# The routed rounds before this one route the whole design again, so hold that
-# the sizing round repaired was lost on the last route: sign-off read -0.068 ns
-# at 74 scan-data inputs of the MAC array, and setup -0.174 ns behind
-# single-strength placement buffers (run r13). This round edits the routed
-# design in place on its extracted parasitics and routes only what it touched:
-# cells that are new, resized or moved, and the nets on their pins. Every
-# other wire stays as it is, so the timing read here is what sign-off reads,
-# up to the new wires.
 
 source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
@@ -20,10 +11,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Read the extracted parasitics of the routed design
 read_spef -corner slow $build/8_4_eco_route_slow.spef
 read_spef -corner fast $build/8_4_eco_route_fast.spef
 set stage 8_4_eco_route
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
+
+# Edit in place, route only what changed
+# The routed rounds before this stage route the whole design again, so the hold
+# that the sizing round repaired was lost on the last route (run r13: hold
+# -0.068 ns at 74 scan-data inputs and setup -0.174 ns at sign-off). This
+# stage keeps every wire that it does not touch, so what it reads here is what
+# sign-off reads, up to the new wires.
 
 # Record every cell's master and placement
 proc cell_places {block} {
