@@ -82,3 +82,25 @@ alone after this run (``make own-idle-power``, three threads, files of commit
     idle_power: idle: standard cells 1.433597e-02 W, of which clock 7.373211e-03 W; macros 5.623752e-06 W left out
     idle_power: idle is 12.12% of full load, limit 15%
     idle_power: PASS
+
+Known weaknesses
+----------------
+
+These were found in runs ``r14`` to ``r17`` and are not fixed.
+
+* ``repair_design`` judges a net by its extracted wire, which a new buffer
+  does not shorten, so the last stage buffers SRAM outputs by its own rule.
+  Another long net near a limit would need the same.
+* The last stage's setup lines and its antenna loop repeat those of the
+  earlier ECO scripts. Merging them changes those stages' inputs and forces a
+  rerun from ``8_1_eco``.
+* Run ``r15`` took the routed database of ``r13`` as its ``8_4_eco_route``
+  stage, so a clean ``make eco`` repeats that 50-minute route.
+* Mutant 96 is caught only through the latency limit, 142 cycles over it.
+  The test ``release_meets_event`` aims at the block's present latencies.
+* The bench's ``bus_ack`` check during a core or front-end reset is stricter
+  than the Interface chapter asks, and is relaxed only in
+  ``reset_meets_write``. Each test runs in a process of its own, which
+  depends on how Verilator 5.046 schedules them.
+* The idle-power check's netlist model takes about 6 GB to compile, so it
+  cannot run beside a whole sign-off run's DRC decks on this machine.
