@@ -94,3 +94,10 @@ max = 63000
 [[goal]]
 figure = "bench_slot_latency"
 max = 78000
+
+# outline fixed at RTL freeze from the final revision's netlist at 54% utilization:
+# 3,082.3 x 2,054.9 um die, 3:2 with the long side east-west, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 6333000
+max = 6334000
