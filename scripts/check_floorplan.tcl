@@ -4,7 +4,18 @@ set database $::env(CHECK_DB)
 set settings $::env(CHECK_SETTINGS)
 puts "check_floorplan: $database with $settings"
 source $settings
-read_db $database
+
+# Read the database unless the calling session has loaded it
+if {[ord::get_db_block] eq "NULL"} {
+  read_db $database
+}
+
+# A globally placed design is not legal yet. CHECK_PLACEMENT=global says so,
+# and the items below that depend on legalization say how they treat it.
+set legalized 1
+if {[info exists ::env(CHECK_PLACEMENT)] && $::env(CHECK_PLACEMENT) eq "global"} {
+  set legalized 0
+}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -171,14 +182,39 @@ foreach inst [$block getInsts] {
     set m [$macro getBBox]
     if {[$cell xMax] > [$m xMin] - $halo && [$cell xMin] < [$m xMax] + $halo && [$cell yMax] > [$m yMin] - $halo && [$cell yMin] < [$m yMax] + $halo} {
       incr intruders
-      if {$intruders <= 5} {
+      if {$legalized && $intruders <= 5} {
         puts "check_floorplan: [$inst getName] lies in the keep-out of [$macro getName]"
       }
     }
   }
 }
 verdict [expr {$unplaced == 0}] "every standard cell is placed ($unplaced not placed)"
-verdict [expr {$intruders == 0}] "no standard cell in a macro keep-out ($intruders found)"
+
+# Judge cells against the keep-outs once they are legal
+# Global placement still spreads cells over the halos, and detailed placement
+# moves each one onto a row, which the row item above keeps out of them.
+if {$legalized} {
+  verdict [expr {$intruders == 0}] "no standard cell in a macro keep-out ($intruders found)"
+} else {
+  puts "check_floorplan: $intruders globally placed cells overlap a keep-out, which legalization clears, so the row item stands for the keep-outs"
+}
+
+# Connect the buffers of timing-driven placement by the database's own rules
+# Global placement inserts them without supply pins connected, and the next
+# stage runs global_connect, so the check does the same in memory first. A pin
+# that no rule covers stays unconnected and fails below.
+if {!$legalized} {
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  global_connect
+  puts "check_floorplan: global_connect given $open open supply pins of the globally placed design"
+}
 
 # Supply pins of every cell on the supply nets
 set floating 0
@@ -314,14 +350,29 @@ foreach bterm [$block getBTerms] {
 verdict $pin_levels_ok "signal pins lie on Metal5 or below"
 
 # Clock port behind a clock pin, through clock gates, buffers and inverters
+# Every net on the way is remembered with its port, because a clock net before
+# the tree has thousands of pins and scanning it again for each flop took
+# minutes.
+set clock_ports [dict create]
 proc clock_port {iterm} {
+  global clock_ports
+  set port ""
+  set path {}
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      break
     }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+    set name [$net getName]
+    if {[dict exists $clock_ports $name]} {
+      set port [dict get $clock_ports $name]
+      break
+    }
+    lappend path $name
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set port [[lindex $bterms 0] getName]
+      break
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -330,7 +381,7 @@ proc clock_port {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     set next [$inst findITerm CLK]
@@ -338,11 +389,14 @@ proc clock_port {iterm} {
       set next [$inst findITerm A]
     }
     if {$next eq "NULL"} {
-      return ""
+      break
     }
     set iterm $next
   }
-  return ""
+  foreach name $path {
+    dict set clock_ports $name $port
+  }
+  return $port
 }
 
 # Scan data inputs reached from a net, through buffers
@@ -474,5 +528,5 @@ dict for {port count} $scan_chains {
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed > 0} {
-  exit 1
+  error "check_floorplan: $failed items failed"
 }

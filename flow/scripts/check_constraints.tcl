@@ -1,7 +1,9 @@
 # Doline-JD constraint checks
 
-set build $::env(FLOW_BUILD)
-read_db $build/5_4_detail_place.odb
+# Read the database unless the calling session has loaded it
+if {[ord::get_db_block] eq "NULL"} {
+  read_db $::env(CHECK_DB)
+}
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
@@ -26,13 +28,13 @@ foreach file $::env(CHECK_SDC) {
   puts "constraints: reading $file for $mode mode"
   if {[catch {read_sdc $file} message]} {
     puts "constraints: FAIL $message"
-    exit 1
+    error "constraints: $file does not read cleanly in $mode mode"
   }
 }
 
 # Check for unconstrained endpoints, unclocked registers and missing port delays
 if {![check_setup -verbose]} {
   puts "constraints: FAIL check_setup found problems in $mode mode"
-  exit 1
+  error "constraints: $mode mode is not fully constrained"
 }
 puts "constraints: $mode mode is fully constrained"
