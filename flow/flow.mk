@@ -226,30 +226,79 @@ $(FLOW_BUILD)/views/doline_jd.lef: $(FLOW_STAMPS)/views.sha256 | $(FLOW_BUILD)/f
 	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_fast.log flow/scripts/views.tcl
 
 # Checks on the placed design
-check-constraints: $(FLOW_BUILD)/5_4_detail_place.odb
-	CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_func.log flow/scripts/check_constraints.tcl
-	CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_shift.log flow/scripts/check_constraints.tcl
-
 # CHECK_STAGE=4_pdn checks the floorplan before placement, where the chains,
 # placement and keep-out items of the cells must fail.
 CHECK_STAGE ?= 5_4_detail_place
+CHECK_DB = $(FLOW_BUILD)/$(CHECK_STAGE).odb
 
-check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	CHECK_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_SETTINGS) \
+check-constraints: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_func.log flow/scripts/check_constraints.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_shift.log flow/scripts/check_constraints.tcl
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(FLOW_SETTINGS) \
 	  openroad -threads 1 -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/check_floorplan_$(CHECK_STAGE).log scripts/check_floorplan.tcl
 
-# Show both checks failing on broken inputs
-test-flow-checks: $(FLOW_BUILD)/5_4_detail_place.odb
-	! CHECK_DB=$(FLOW_BUILD)/5_4_detail_place.odb CHECK_SETTINGS=tests/cases/flow/wrong_targets.tcl \
-	  openroad -threads 1 -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/case_wrong_targets.log scripts/check_floorplan.tcl > /dev/null
-	grep "FAIL maximum routing layer TopMetal1" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL core_clk has 5 chains" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL final revision at" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL this netlist at" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	! CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
-	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/case_unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
-	grep "matches nothing" $(FLOW_BUILD)/logs/case_unmatched_port.log
-	@echo "test-flow-checks: both checks fail on their broken cases"
+# Continuous integration through global placement and the scan chains
+# Resize and detailed placement change nothing that the checks read, so CI
+# stops once the chains are stitched and judges the globally placed design.
+CI_DB = $(FLOW_BUILD)/5_2_scan_chains.odb
+CI_CHECK_ENV = CHECK_DB=$(CI_DB) CHECK_PLACEMENT=global
+
+.PHONY: ci-checks ci-shift ci-early
+
+ci-flow: $(CI_DB)
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-checks ci-shift ci-early
+
+# Floorplan, scan and functional constraints in one session on one read of the database
+ci-checks: $(CI_DB)
+	$(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/ci_checks.log flow/scripts/check_placed.tcl > /dev/null \
+	  || { tail -40 $(FLOW_BUILD)/logs/ci_checks.log; exit 1; }
+	@grep -E "^check_floorplan: [0-9]+ passed|^constraints: |^check_placed: (FAIL|floorplan)" $(FLOW_BUILD)/logs/ci_checks.log
+
+# Shift constraints in a session of their own, because read_sdc adds to the constraints already read
+ci-shift: $(CI_DB)
+	$(CI_CHECK_ENV) CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/ci_shift.log flow/scripts/check_constraints.tcl > /dev/null \
+	  || { tail -40 $(FLOW_BUILD)/logs/ci_shift.log; exit 1; }
+	@grep "^constraints: " $(FLOW_BUILD)/logs/ci_shift.log
+
+ci-early: $(CI_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out build/signoff-early -j $(FLOW_THREADS)
+
+# Show the checks failing on broken inputs
+# Each case runs on the CI database and must fail with the lines grepped for.
+CASE_LOGS = $(FLOW_BUILD)/logs/cases
+
+test-flow-checks: $(CI_DB)
+	mkdir -p $(CASE_LOGS)
+	@echo "test-flow-checks: floorplan check with wrong targets"
+	! $(CI_CHECK_ENV) CHECK_SETTINGS=tests/cases/flow/wrong_targets.tcl \
+	  openroad -threads 1 -no_init -no_splash -exit -log $(CASE_LOGS)/wrong_targets.log scripts/check_floorplan.tcl > /dev/null
+	grep "FAIL maximum routing layer TopMetal1" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL core_clk has 5 chains" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL final revision at" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL this netlist at" $(CASE_LOGS)/wrong_targets.log
+	@echo "test-flow-checks: floorplan check on an illegal macro, an open supply and a broken chain"
+	! $(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) openroad -threads 1 -no_init -no_splash -exit -log $(CASE_LOGS)/broken_layout.log tests/cases/flow/broken_layout.tcl > /dev/null
+	grep "FAIL u_burst1.u_macro is inside the core, on the grid and fixed" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every supply pin is on a supply net (9 unconnected)" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every chain runs from scan_in to scan_out" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every scan flop is on a chain" $(CASE_LOGS)/broken_layout.log
+	@echo "test-flow-checks: constraint check on a port that the design does not have"
+	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
+	  $(OPENROAD_RUN) -log $(CASE_LOGS)/unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
+	grep "matches nothing" $(CASE_LOGS)/unmatched_port.log
+	@echo "test-flow-checks: constraint check with the bus clock left undefined"
+	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/missing_clock.sdc" \
+	  $(OPENROAD_RUN) -log $(CASE_LOGS)/missing_clock.log flow/scripts/check_constraints.tcl > /dev/null
+	grep "unconstrained endpoints" $(CASE_LOGS)/missing_clock.log
+	grep "unclocked register" $(CASE_LOGS)/missing_clock.log
+	grep "FAIL check_setup found problems in func mode" $(CASE_LOGS)/missing_clock.log
+	@echo "test-flow-checks: every check fails on its broken cases"
 
 # Layout picture by unit
 IMAGE_DB ?= $(FLOW_BUILD)/final.odb
@@ -260,7 +309,3 @@ flow-image: $(IMAGE_FILE)
 $(IMAGE_FILE): $(IMAGE_DB) flow/scripts/layout_units.py flow/scripts/layout_image.py
 	openroad -python -no_init -no_splash flow/scripts/layout_units.py $(IMAGE_DB) $(basename $@).shapes
 	klayout -zz -r flow/scripts/layout_image.py -rd shapes_file=$(basename $@).shapes -rd image_file=$@
-
-# Continuous integration through placement
-ci-flow: place check-constraints check-floorplan test-flow-checks
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_4_detail_place.odb --out build/signoff-early -j $(FLOW_THREADS)

@@ -1,0 +1,3 @@
+# Bus clock left undefined, so its registers are unclocked
+
+delete_clock [get_clocks bus_clk]
