@@ -270,31 +270,32 @@ ci-early: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out build/signoff-early -j $(FLOW_THREADS)
 
 # Show the checks failing on broken inputs
-# Each case runs on the CI database and must fail with the lines grepped for.
+# Each case runs on the CI database in one thread and must fail with the lines grepped for.
 CASE_LOGS = $(FLOW_BUILD)/logs/cases
+CASE_RUN = $(FLOW_ENV) openroad -threads 1 -no_init -no_splash -exit
 
 test-flow-checks: $(CI_DB)
 	mkdir -p $(CASE_LOGS)
 	@echo "test-flow-checks: floorplan check with wrong targets"
 	! $(CI_CHECK_ENV) CHECK_SETTINGS=tests/cases/flow/wrong_targets.tcl \
-	  openroad -threads 1 -no_init -no_splash -exit -log $(CASE_LOGS)/wrong_targets.log scripts/check_floorplan.tcl > /dev/null
+	  $(CASE_RUN) -log $(CASE_LOGS)/wrong_targets.log scripts/check_floorplan.tcl > /dev/null
 	grep "FAIL maximum routing layer TopMetal1" $(CASE_LOGS)/wrong_targets.log
 	grep "FAIL core_clk has 5 chains" $(CASE_LOGS)/wrong_targets.log
 	grep "FAIL final revision at" $(CASE_LOGS)/wrong_targets.log
 	grep "FAIL this netlist at" $(CASE_LOGS)/wrong_targets.log
 	@echo "test-flow-checks: floorplan check on an illegal macro, an open supply and a broken chain"
-	! $(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) openroad -threads 1 -no_init -no_splash -exit -log $(CASE_LOGS)/broken_layout.log tests/cases/flow/broken_layout.tcl > /dev/null
+	! $(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) $(CASE_RUN) -log $(CASE_LOGS)/broken_layout.log tests/cases/flow/broken_layout.tcl > /dev/null
 	grep "FAIL u_burst1.u_macro is inside the core, on the grid and fixed" $(CASE_LOGS)/broken_layout.log
 	grep "FAIL every supply pin is on a supply net (9 unconnected)" $(CASE_LOGS)/broken_layout.log
 	grep "FAIL every chain runs from scan_in to scan_out" $(CASE_LOGS)/broken_layout.log
 	grep "FAIL every scan flop is on a chain" $(CASE_LOGS)/broken_layout.log
 	@echo "test-flow-checks: constraint check on a port that the design does not have"
 	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
-	  $(OPENROAD_RUN) -log $(CASE_LOGS)/unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
+	  $(CASE_RUN) -log $(CASE_LOGS)/unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
 	grep "matches nothing" $(CASE_LOGS)/unmatched_port.log
 	@echo "test-flow-checks: constraint check with the bus clock left undefined"
 	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/missing_clock.sdc" \
-	  $(OPENROAD_RUN) -log $(CASE_LOGS)/missing_clock.log flow/scripts/check_constraints.tcl > /dev/null
+	  $(CASE_RUN) -log $(CASE_LOGS)/missing_clock.log flow/scripts/check_constraints.tcl > /dev/null
 	grep "unconstrained endpoints" $(CASE_LOGS)/missing_clock.log
 	grep "unclocked register" $(CASE_LOGS)/missing_clock.log
 	grep "FAIL check_setup found problems in func mode" $(CASE_LOGS)/missing_clock.log
