@@ -251,6 +251,16 @@ the fix.
      - -
      - -
      - -
+   * - ``r24_ci_restructure``
+     - ``7af7824``
+     - CI from a clean clone, global placement and scan chains
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

@@ -86,7 +86,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (old RTL `88c1cc2`) | `r17_signoff` |
 | Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF (old RTL `88c1cc2`) | `make views`, `r15_timing_eco` |
 | Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` (old RTL `88c1cc2`) | `make own-idle-power`, `r17_signoff` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 67 minutes on a busy machine (open); the bench runs take 24 s | `r21_ci_time` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 25.7 minutes on a busy machine with 6 threads (open); global placement takes 17.3 of them; the bench runs take 24 s | `r24_ci_restructure`, `r21_ci_time` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass (old RTL `88c1cc2`) | own checks in `r15_timing_eco` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
@@ -119,7 +119,8 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run signoff/doline_jd.toml --only lock,design,bench,coverage,mutants`, then the flow through placement with its checks and `signoff run --early` |
+| `make test` | The CI test: `signoff run signoff/doline_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, whose checks and `signoff run --early` then run side by side; logs in `build/ci` |
+| `make test-flow-checks` | The flow's floorplan and constraint checks on their broken inputs in `tests/cases/flow`, which each must fail |
 | `make bench` | Every bench run on the RTL with Verilator |
 | `make core-bench`, `make response-bench` | The core testbench against the model's intermediate results; the response builder's unit bench |
 | `make module-table` | Synthesis with the hierarchy kept and the logic cells, flops and area of each unit |
