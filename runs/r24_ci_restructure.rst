@@ -126,8 +126,8 @@ would be the longest part.
 Broken inputs
 -------------
 
-``make test-flow-checks`` on the database of this run failed each case as it
-must, in 56 s::
+``make test-flow-checks`` at ``3e7de75``, on the database of this run, failed
+each case as it must, in 56 s::
 
     test-flow-checks: floorplan check with wrong targets
     check_floorplan: FAIL maximum routing layer TopMetal1 is at most Metal5
