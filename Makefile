@@ -15,6 +15,9 @@ help:
 	@echo "make core-bench run the core bench against the model's intermediate results"
 	@echo "make response-bench run the response builder's unit bench"
 	@echo "make place      synthesis, floorplan, grid, scan and placement"
+	@echo "make views      hand-off views of the base revision; make final-views for the final revision"
+	@echo "make check-views  the abstract and the timing models against the layout"
+	@echo "make pinout-compare  the two revisions' pin order and abstract pins"
 	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout and sign-off"
 
 # reference model and test cases
@@ -50,6 +53,15 @@ signoff-ci:
 
 include flow/flow.mk
 include eco/eco.mk
+
+# One outline and one pinout for both revisions
+BASE_VIEWS ?= build/flow/views
+FINAL_VIEWS ?= build/eco/layout/views
+
+.PHONY: pinout-compare
+
+pinout-compare:
+	$(PYTHON) scripts/handoff/pinout_compare.py --base $(BASE_VIEWS) --final $(FINAL_VIEWS)
 
 # Full sign-off from a clean checkout
 signoff: gds views

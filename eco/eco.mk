@@ -12,7 +12,7 @@ FINAL_CASES = final_full16 final_qpsk4 final_idle_mix final_midamble_edge final_
 
 .PHONY: final-rtl final-bench final-core final-cases-check final-synth final-scan final-base-scan final-outline final-patch
 .PHONY: final-pdn final-global-place final-place final-cts final-global-route final-detail-route final-eco final-gds final-views
-.PHONY: final-check-floorplan final-signoff
+.PHONY: final-check-floorplan final-check-views final-signoff
 
 # Patched copies of the RTL and the core bench
 final-rtl:
@@ -127,7 +127,7 @@ final-global-place: $(ECO_START)
 	  openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit eco/soft_paths.tcl | grep "^soft_paths:"
 
 # Later stages of the base flow on the final revision
-final-place final-cts final-global-route final-detail-route final-eco final-gds final-views final-check-floorplan: $(ECO_START)
+final-place final-cts final-global-route final-detail-route final-eco final-gds final-views final-check-views final-check-floorplan: $(ECO_START)
 	$(MAKE) $(FINAL_ARGS) $(patsubst final-%,%,$@)
 
 # GDS, views and the whole sign-off of the final revision

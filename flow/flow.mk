@@ -34,7 +34,7 @@ ORFS_RUN = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/
            FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: synth floorplan scan pdn global-place scan-chains resize detail-place place ci-flow check-floorplan check-constraints test-flow-checks flow-image
-.PHONY: cts global-route detail-route eco gds views FORCE
+.PHONY: cts global-route detail-route eco gds views check-views test-view-checks FORCE
 
 # Stage stamps
 # Each stage is judged by the content of its inputs, not by their dates. Its
@@ -74,7 +74,7 @@ $(eval $(call content_stamp,8_3_eco_size,8_2_eco_route,flow/scripts/eco_size.tcl
 $(eval $(call content_stamp,8_4_eco_route,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,final,8_4_eco_route,flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
-$(eval $(call content_stamp,views,final,flow/scripts/views.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,views,final,flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/pin_order.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
 
 ifeq ($(FLOW_ENTRY),netlist)
@@ -217,13 +217,74 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.sha256 | $(FLOW_BUILD)/final.odb
 	@echo "gds: $@ written"
 
 # Hand-off views
-views: $(FLOW_BUILD)/views/doline_jd.lef
+# The model, netlist, abstract and pin order come from one session a corner,
+# the resolved constraints from one session a mode and corner.
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+
+views: $(FLOW_BUILD)/views/doline_jd.lef $(FLOW_BUILD)/views/doline_jd.gds
+
+$(FLOW_BUILD)/views/doline_jd.gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(FLOW_BUILD)/views
+	cp $< $@
 
 $(FLOW_BUILD)/views/doline_jd.lef: $(FLOW_STAMPS)/views.sha256 | $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/views
-	cp flow/constraints/doline_jd_func.sdc flow/constraints/doline_jd_shift.sdc flow/constraints/doline_jd_crossings.sdc $(FLOW_BUILD)/views/
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_slow.log flow/scripts/views.tcl
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_fast.log flow/scripts/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_$$corner.log flow/scripts/views.tcl > /dev/null \
+	    || { rm -f $@; exit 1; }; \
+	  grep -E "^(views|pin_order):" $(FLOW_BUILD)/logs/10_views_$$corner.log; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_$${mode}_$$corner.log \
+	      flow/scripts/views_sdc.tcl > /dev/null || { rm -f $@; exit 1; }; \
+	    grep "^views:" $(FLOW_BUILD)/logs/10_views_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# Views against the layout
+# The abstract's pins and obstructions against the database, and the model's
+# port timing against the flat layout with its parasitics at each corner.
+VIEW_CHECKS = $(FLOW_BUILD)/view_checks
+CHECK_LIBERTY = CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_OUT=$(VIEW_CHECKS) $(OPENROAD_RUN)
+
+check-views: | $(FLOW_BUILD)/views/doline_jd.lef
+	mkdir -p $(VIEW_CHECKS)
+	set -o pipefail; openroad -python -no_init -no_splash scripts/handoff/check_lef.py $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/views/doline_jd.lef | tee $(VIEW_CHECKS)/lef.log
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_VIEW=layout CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_BUILD)/final_$$corner.spef \
+	    $(CHECK_LIBERTY) -log $(VIEW_CHECKS)/liberty_layout_$$corner.log scripts/handoff/check_liberty.tcl > /dev/null \
+	    || { tail -5 $(VIEW_CHECKS)/liberty_layout_$$corner.log; exit 1; }; \
+	  CHECK_VIEW=model CHECK_CORNER=$$corner CHECK_LIB=$(FLOW_BUILD)/views/doline_jd_$$corner.lib CHECK_OUT=$(VIEW_CHECKS) \
+	    sta -threads $(FLOW_THREADS) -no_init -exit scripts/handoff/check_liberty.tcl > $(VIEW_CHECKS)/liberty_model_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^check_liberty: (MISMATCH|FAIL|PASS|.* corner,)" $(VIEW_CHECKS)/liberty_model_$$corner.log \
+	    || { tail -5 $(VIEW_CHECKS)/liberty_model_$$corner.log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Show the view checks and the pinout comparison failing on broken views
+VIEW_CASES = $(FLOW_BUILD)/view_cases
+
+test-view-checks: | $(FLOW_BUILD)/views/doline_jd.lef
+	test -f $(VIEW_CHECKS)/ports_layout_slow.txt || { echo "test-view-checks: run make check-views first"; exit 1; }
+	mkdir -p $(VIEW_CASES)
+	$(PYTHON) tests/cases/handoff/broken_views.py $(FLOW_BUILD)/views $(VIEW_CASES)
+	! $(PYTHON) scripts/handoff/pinout_compare.py --base $(FLOW_BUILD)/views --final $(VIEW_CASES) > $(VIEW_CASES)/pinout_compare.log
+	grep "pin order bus_req: base north .* final north" $(VIEW_CASES)/pinout_compare.log
+	grep "pin order scan_out\[7\]: only in the base revision" $(VIEW_CASES)/pinout_compare.log
+	grep "LEF pin sym_ready: base INPUT .* final OUTPUT" $(VIEW_CASES)/pinout_compare.log
+	! openroad -python -no_init -no_splash scripts/handoff/check_lef.py $(FLOW_BUILD)/final.odb $(VIEW_CASES)/doline_jd.lef \
+	  > $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH pin bus_req: abstract" $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH pin sym_ready is OUTPUT in the abstract" $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH Metal3 is used but only 0.0% of its extent is obstructed" $(VIEW_CASES)/check_lef.log
+	cp $(VIEW_CHECKS)/ports_layout_slow.txt $(VIEW_CHECKS)/doline_jd_wrapper.v $(VIEW_CASES)/
+	! CHECK_VIEW=model CHECK_CORNER=slow CHECK_LIB=$(VIEW_CASES)/doline_jd_slow.lib CHECK_OUT=$(VIEW_CASES) \
+	  sta -threads $(FLOW_THREADS) -no_init -exit scripts/handoff/check_liberty.tcl > $(VIEW_CASES)/check_liberty.log 2>&1
+	grep "MISMATCH tap_re\[0\] setup: model .* +0.2" $(VIEW_CASES)/check_liberty.log
+	@echo "test-view-checks: the pinout comparison and both view checks fail on their broken views"
 
 # Checks on the placed design
 check-constraints: $(FLOW_BUILD)/5_4_detail_place.odb
