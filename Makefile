@@ -18,7 +18,7 @@ help:
 	@echo "make views      hand-off views of the base revision; make final-views for the final revision"
 	@echo "make check-views  the abstract and the timing models against the layout"
 	@echo "make pinout-compare  the two revisions' pin order and abstract pins"
-	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout and sign-off"
+	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout and sign-off, then the view checks"
 
 # reference model and test cases
 model:
@@ -68,3 +68,4 @@ signoff: gds views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) final-signoff
+	$(MAKE) -k check-views final-check-views pinout-compare

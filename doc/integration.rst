@@ -1,47 +1,401 @@
 Integration notes
 =================
 
-Doline-JD is delivered as a hard block with its GDS, abstract (LEF), timing
-views (Liberty at the slow, typical and fast corners), netlist, parasitics
-(SPEF) and constraints (SDC) for each revision. Both revisions have the same
-outline, pin order, macro placement and power grid, so you place the final
-revision in the slot that the base revision had.
+Doline-JD is delivered as a hard block in two revisions, base and final. Both
+have the same outline, pin order, macro placement and power grid, so you place
+the final revision in the slot that the base revision had and connect it the
+same way. Figures that are still to be measured on the final databases are
+marked so.
 
 Views
 -----
+
+``make views`` writes the views of the base revision into
+``build/flow/views`` from the flow's final database, and ``make final-views``
+writes those of the final revision into ``build/eco/layout/views``. Nothing in
+these folders is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
+     - File
      - Notes
    * - GDS
-     - ``make gds``
-     - Streamed from the final database with the kit's cells and SRAMs
-   * - LEF
-     - ``make views``
-     - Abstract with the pins and the TopMetal1 supply straps
-   * - Liberty
-     - ``make views``
-     - One file for each corner, each written in a session with only that corner loaded
-   * - Netlist, SPEF
-     - ``make views``
-     - Routed netlist and extracted parasitics
-   * - SDC
-     - ``flow/constraints``
-     - ``func`` and ``shift`` modes
+     - ``doline_jd.gds``
+     - Streamed by ``make gds`` with the kit's cells and SRAMs, copied by ``make views``
+   * - Abstract
+     - ``doline_jd.lef``
+     - Signal pins, the ``VDD`` and ``VSS`` straps on TopMetal1, and obstructions on Metal1 to TopMetal1 over the whole outline
+   * - Timing models
+     - ``doline_jd_slow.lib``, ``doline_jd_fast.lib``
+     - One file a corner, each written in an OpenROAD session with only that corner loaded
+   * - Netlist
+     - ``doline_jd.v``
+     - Routed netlist with the clock trees, repair buffers and filler cells
+   * - Parasitics
+     - ``doline_jd_slow.spef``, ``doline_jd_fast.spef``
+     - Extracted with the flow's rules, scaled 11% up and down for the two corners
+   * - Constraints
+     - ``doline_jd_func_slow.sdc``, ``doline_jd_func_fast.sdc``, ``doline_jd_shift_slow.sdc``, ``doline_jd_shift_fast.sdc``
+     - The ``func`` and ``shift`` modes as timed at sign-off, written out with every port budget resolved to its reference register
+   * - Pin order
+     - ``doline_jd.pins``
+     - One line a signal pin: name, edge, order along the edge, layer and the centre of the pin in microns
 
-Pins
+The timing models are written from the layout with its parasitics, with
+propagated clocks and without derates, port drivers or output loads. Apply
+your own on-chip variation and port environment at the top. Each model holds
+the setup and hold time of every input against its clock pin and the
+clock-to-output delay of every output as a function of its load. The input
+checks are single values taken at a zero input slew, and ``VDD`` and ``VSS``
+appear as plain input pins.
+
+The constraint files are for flat timing of the block's netlist with its
+parasitics, for example when you time the modem flat. They refer to register
+pins inside the block and are not meant for the timing models.
+
+Outline and pins
+----------------
+
+The die is 3,082.3 x 2,054.9 um (6.334 mm2) with the long side east-west, and
+the core sits 10.08 um inside it. The outline was fixed at the RTL freeze from
+the final revision's netlist at 54% utilization (run ``r20``), and the base
+fills 47.6% of the same core.
+
+The pins were placed once for the base revision and are copied unchanged into
+the final revision's database. The pin placer chose the order inside each
+edge, so the pin-order file is the reference for your routing. ``make views``
+writes it, and ``make pinout-compare`` fails if the two revisions' pin-order
+files or the pins of their abstracts (names, directions, layers and shapes)
+differ.
+
+The table gives each edge in the order of the pin-order file, from the
+pin-order files of both revisions' power-grid databases of the freeze (run
+``r22``). West and east pins count from south to north, north and south pins
+from west to east. Inside a group the pins are interleaved as the placer left
+them, so take the exact order from the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pins
+     - Position along the edge (um)
+     - Layer
+   * - West (x = 0)
+     - 1
+     - ``fe_rst_n``
+     - y = 1,000.02
+     - Metal3
+   * - West
+     - 2 to 66
+     - ``smp_*``, ``tap_*`` and ``tap_ready``, interleaved, 0.84 um apart
+     - y = 1,000.86 to 1,054.62
+     - Metal3
+   * - West
+     - 67
+     - ``fe_clk``
+     - y = 1,501.50
+     - Metal3
+   * - North (y = 2,054.9)
+     - 1 to 24
+     - ``bus_addr[7]`` to ``bus_addr[0]``, ``bus_clk``, ``bus_ack``, ``bus_rdata[10]`` and ``bus_rdata[0]`` on Metal2, with 12 other bits of ``bus_rdata`` on Metal4 at the same places, 0.96 um apart
+     - x = 1,700.64 to 1,711.20
+     - Metal2, Metal4
+   * - North
+     - 25 to 41
+     - 17 bits of ``bus_rdata`` in name order
+     - x = 1,712.16 to 1,727.52
+     - Metal2
+   * - North
+     - 42 to 78
+     - ``bus_req``, ``bus_rst_n``, ``bus_wdata`` in name order, ``bus_we``, ``core_rst_n``, ``bus_rdata[22]``
+     - x = 1,728.48 to 1,763.04
+     - Metal2
+   * - North
+     - 79
+     - ``core_clk``
+     - x = 2,287.20
+     - Metal2
+   * - East (x = 3,082.3)
+     - 1 to 44
+     - ``sym_*`` and ``sym_ready``, interleaved, 0.84 um apart
+     - y = 1,009.26 to 1,045.38
+     - Metal3
+   * - South (y = 0)
+     - 1 to 10
+     - ``scan_out[0]`` to ``scan_out[7]``, ``scan_mode`` and ``scan_en``, interleaved
+     - x = 1,929.12 to 1,937.76
+     - Metal2
+   * - South
+     - 11 to 18
+     - ``scan_in[0]`` to ``scan_in[7]`` in order
+     - x = 1,938.72 to 1,945.44
+     - Metal2
+
+Every signal pin is a 0.2 x 0.72 um shape that touches the die edge. Each
+port expects a driver no stronger than ``sg13g2_buf_4`` and a load of at most
+20 fF, which is the environment in which the block is signed off.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They
+run north to south over the whole core, 4.0 um wide, in pairs 4.0 um apart and
+75.6 um from one pair to the next, ``VSS`` on the west of each pair. There are
+41 straps of each net, from x = 22.82 um to x = 3,058.82 um, each running
+from about y = 11 um to y = 2,041.4 um (the abstracts of run ``r22``). Inside
+the block the grid is the Metal1 rails of the rows, joined directly to the
+TopMetal1 straps, and Metal5 straps (2.0 um, 30 um pitch) over the SRAMs only,
+which cross their Metal4 supply pins. The upright pilot macro is joined from Metal4 to TopMetal1
+directly. TopMetal2 is not used inside the block and belongs to the modem, so
+feed the block with TopVia2 wherever your TopMetal2 grid crosses the
+TopMetal1 straps. Every strap must be fed, because sign-off computes the drop
+with all of them as feed points.
+
+The static drop inside the block is held to 3% of the supply on each rail,
+measured from those feed points at the block's workload power. That 3% is the
+block's share. Your grid's drop from the pads to the straps adds to it, so the
+modem's IR-drop budget must hold both. On the old RTL the block's own drop was
+0.074% on ``VDD`` and 0.060% on ``VSS`` (report of run ``r17``, static, at
+137.1 mW of typical-corner workload power). The figures of the final databases
+are still to be measured.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - north
+     - 120 MHz
+     - Processing, the tap port and the symbol port
+   * - ``fe_clk``
+     - west
+     - 30.72 MHz
+     - Sample ingest
+   * - ``bus_clk``
+     - north
+     - 61.44 MHz
+     - Control registers
+
+The three clocks are asynchronous to each other and need no phase relation.
+Each clock port drives one buffer at the root of the block's own tree. The
+block gates ``core_clk`` near its root for each processing unit, and every
+gate passes the clock while ``scan_en`` is 1.
+
+Each domain has an active-low reset (``core_rst_n``, ``fe_rst_n``,
+``bus_rst_n``) that may be asserted at any time. Each must be held low for at
+least 8 cycles of ``fe_clk`` (261 ns), the slowest clock. This covers the
+two-stage synchronizers of every partner domain and the longest handshake that
+a reset must clear. The block times the reset inputs as asynchronous inputs
+with a bound of 8.333 ns that ignores clock latency, and with no hold check.
+The timing models give their recovery times against the clock pin instead, so
+time them against their clocks at the top. Under a bound that ignores clock
+latency the models read about 1 ns short on them (run ``r22``). After any
+reset, software writes ``CTRL.ENABLE = 1`` once the upstream estimator has
+drained, as the chapter Interface describes.
+
+Port timing
+-----------
+
+The port budgets are the specification's. Each delay is the time that your
+logic takes outside the block, counted from the edge of the port's clock at
+its mean arrival at the block's registers, not at the clock pin. Sign-off holds
+the registers on port paths near that mean. The timing models contain the
+insertion delay from the clock pin to those registers, so when you time the
+block by its models you clock it at its pin as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, min to max (ns)
+     - Output delay, min to max (ns)
+   * - Samples in
+     - ``smp_*``
+     - ``fe_clk``
+     - 0 to 14.0
+     - none
+   * - Taps in
+     - ``tap_valid``, ``tap_re``, ``tap_im``, ``tap_index``; ``tap_ready``
+     - ``core_clk``
+     - 0 to 3.3
+     - 0 to 3.3
+   * - Symbols out
+     - ``sym_ready``; ``sym_valid``, ``sym_re``, ``sym_im``, ``sym_code``, ``sym_index``
+     - ``core_clk``
+     - 0 to 4.2
+     - 0 to 4.2
+   * - Control
+     - ``bus_req``, ``bus_we``, ``bus_addr``, ``bus_wdata``; ``bus_ack``, ``bus_rdata``
+     - ``bus_clk``
+     - 0 to 6.5
+     - 0 to 6.5
+   * - Scan, functional mode
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - the chain's clock (see Test); ``core_clk`` for ``scan_en`` and ``scan_mode``
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+   * - Every port, scan shift
+     - all
+     - each at 25 MHz
+     - 0 to 16.0
+     - 0 to 16.0
+
+The insertion delay at the port registers sets where the block's port timing
+sits against your clock. The table will be filled from the final run of each
+revision. Until then no figure of the frozen RTL exists at the port
+registers. The clock tree of the frozen base (run ``r20``, before routing)
+reached all ``core_clk`` registers between 2.836 and 3.413 ns at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Base, mean and spread at the port registers
+     - Final, mean and spread at the port registers
+   * - ``core_clk``
+     - slow
+     - to be measured
+     - to be measured
+   * - ``core_clk``
+     - fast
+     - to be measured
+     - to be measured
+   * - ``fe_clk``
+     - slow
+     - to be measured
+     - to be measured
+   * - ``fe_clk``
+     - fast
+     - to be measured
+     - to be measured
+   * - ``bus_clk``
+     - slow
+     - to be measured
+     - to be measured
+   * - ``bus_clk``
+     - fast
+     - to be measured
+     - to be measured
+
+Test
 ----
 
-The sample and tap pins and ``fe_clk`` are on the west edge, the symbol pins on
-the east edge, the control bus, ``core_clk`` and ``bus_clk`` on the north edge
-through a gap in the north row of macros, and the scan pins on the south edge.
-Every port expects a driver no stronger than ``sg13g2_buf_4`` and a load of at
-most 20 fF. The port budgets of the chapter Interface assume that the clocks
-arrive at the block's clock pins with the latency that the Liberty views
-state.
+Every flop is a scan flop on one of eight chains. Chains 0 to 5 are clocked by
+``core_clk``, chain 6 by ``fe_clk`` and chain 7 by ``bus_clk``, so each tester
+clock shifts its own chains and no chain mixes clocks. ``scan_in[n]`` and
+``scan_out[n]`` are the ends of chain ``n``, on the south edge.
+
+``scan_en`` is the shift enable and also the test enable of every clock gate.
+``scan_mode`` bypasses the reset synchronizers so that the tester drives the
+resets directly. Hold both at 0 in functional use. In scan shift, hold both at
+1 and run all three clock ports at 25 MHz at most. Capture is not a separate
+sign-off mode.
+
+Revisions
+---------
+
+The two revisions differ only inside the core. The ports, pins, macros and
+power grid are the same, and so is the behaviour at the ports apart from the
+values below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final
+   * - ``ID`` register (0x00)
+     - 0x4A440001
+     - 0x4A440002
+   * - Virtual pilots of the tracking pass
+     - Hard decisions
+     - Soft pilots, per-axis conditional-mean estimates scaled by each code's noise variance from the first-pass residual
+   * - Slot latency, bench ``workload``
+     - 66,128 core cycles (commit ``3407c95``)
+     - 66,506 core cycles (``make final-bench`` at ``aa71a5c``)
+   * - Idle to full-load power, standard cells, typical corner
+     - to be measured on the final database (12.12% on the old RTL, run ``r17``)
+     - to be measured on the final database
+
+Software tells the revisions apart by the ``ID`` register. The soft pilots
+change the symbol values and the slot latency, not the number or order of the
+symbols.
+
+Fill and density
+----------------
+
+The rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). The block holds no decoupling cells, because the kit's
+decap cells break the Metal1 spacing rule here, and no metal, active or poly
+fill. Its density was not checked at sign-off (run ``r17``). You must add the
+kit's fill over the block at the chip level, on every layer whose density rule
+you check there. TopMetal2 over the block is yours, and so is its fill.
+Because the abstract obstructs Metal1 to TopMetal1 over the whole outline, the
+fill must be generated on the merged GDS and not from the abstract.
+
+Figures that rest on typical or abstract models
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Model basis
+   * - Power, idle-to-full ratio, static IR drop
+     - Typical corner only (cells and SRAMs at 1.2 V and 25 C), on the workload of the top-level testbench
+   * - Clock-pin slew limit of 150 ps
+     - Typical corner only
+   * - SRAM timing at every corner
+     - The kit's Liberty models of the SRAMs, not extracted from their layout
+   * - DRC and LVS inside the SRAMs
+     - The kit's SRAM layouts ship empty bit-cell kit cells, so the arrays are not checked inside
+   * - The block's timing models
+     - Abstract: single-value input checks at zero input slew, and one clock-to-output table a port
+
+Checking the views
+------------------
+
+``make check-views`` (``make final-check-views`` for the final revision) checks
+each view once the way you use it. ``scripts/handoff/check_lef.py`` reads the
+abstract into the layout's technology and compares every pin's direction,
+layer and boxes with the database to one database unit, the outline, and the
+obstructions of every routing layer that the layout uses.
+``scripts/handoff/check_liberty.tcl`` times every port twice at each corner,
+once on the flat layout with its parasitics and once on the model, with the
+same clocks, the specification's driver and 20 fF load, no derates and zero
+port delays. It compares the setup and hold times at each input and the longest
+and shortest clock-to-output delays of each output, and fails on a difference
+of more than 50 ps, the specification's hold uncertainty. ``make
+test-view-checks`` shows both checks and the pinout comparison failing on
+broken copies of the views.
+
+On the layout of run ``r15`` (old RTL ``88c1cc2``) the abstract matched the
+database on all 210 pins and 294 pin shapes, and every layer from Metal1 to
+TopMetal1 is obstructed over the whole of its extent (run ``r22``). The models
+matched the flat layout within 14 ps at every port at the fast corner, and
+within 50 ps at the slow corner except for the recovery time of ``fe_rst_n``,
+which the slow model gives as 0.736 ns against 0.802 ns on the layout. With no
+port driver and a zero input slew the two views agree within 1 ps at every
+port, so the difference comes from the model's lumped input. ``fe_rst_n``
+carries 102 fF, the largest load of any port, and the specification's driver
+takes 66 ps longer into the routed net than into the same capacitance lumped.
+Allow for this difference when you time ``fe_rst_n`` by the slow model. The
+views of the frozen RTL are checked the same way once its final databases
+exist.
 
 Taps and sample level
 ---------------------
@@ -54,9 +408,9 @@ depends on the midamble allocation, which the 3GPP specification Physical
 channels and mapping of transport channels onto physical channels (TDD) sets
 out in its section Midamble transmit power. A common midamble carries the total
 power of the slot's codes, so for ``N`` codes of equal power the ratio is the
-square root of ``N``, which is 2 for four codes and 4 for sixteen. Taps left at the midamble's scale put four codes at half
-scale, and the slicer then takes nearly every outer 16QAM level for an inner
-one.
+square root of ``N``, which is 2 for four codes and 4 for sixteen. Taps left
+at the midamble's scale put four codes at half scale, and the slicer then
+takes nearly every outer 16QAM level for an inner one.
 
 Because the taps are referred to one code, their energy grows as the code
 count falls if your AGC holds the total power of the slot constant. From 16
@@ -69,30 +423,3 @@ Codes of unequal power in one slot are not supported, and with fewer than 16
 codes under a common midamble the block removes too much of the midamble from
 the edge symbols. The chapter Detection algorithm, section Signal scale, gives
 both limits.
-
-Power
------
-
-The block's supply pins are its TopMetal1 vertical straps (``VDD`` and
-``VSS``). TopMetal2 is not used inside the block and belongs to the modem. Feed
-the block where your TopMetal2 grid crosses the TopMetal1 straps. The static
-drop inside the block is held to 3% of the supply at those feed points. Your
-own grid's drop adds to it, so the IR-drop budget of the modem must leave room
-for both.
-
-Clocks and resets
------------------
-
-The three clocks are asynchronous to each other and need no phase relation.
-The resets may be asserted at any time. Each must be held low for at least
-8 cycles of ``fe_clk`` (261 ns). After any reset, software writes
-``CTRL.ENABLE = 1`` once the upstream estimator has drained, as the chapter
-Interface describes.
-
-Test
-----
-
-``scan_en`` and ``scan_mode`` must be held at 0 in functional use. In scan
-shift all three clock ports run at 25 MHz at most. Chains 0 to 5 are clocked by
-``core_clk``, chain 6 by ``fe_clk`` and chain 7 by ``bus_clk``, so each tester
-clock shifts its own chains.

@@ -57,6 +57,8 @@ Make targets
      - places it with the base's global placement, reports its timing and the worst slack into each group of new flops (``soft_paths.tcl``)
    * - ``final-place``, ``final-cts``, ``final-global-route``, ``final-detail-route``, ``final-eco``, ``final-gds``, ``final-views``
      - the base flow's targets of the same names without the prefix, on the final revision
+   * - ``final-check-views``
+     - the base's checks of the abstract and the timing models on the final revision's views
    * - ``final-check-floorplan``
      - the base's floorplan and scan check on the final revision's placed database
    * - ``final-signoff``

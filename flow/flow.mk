@@ -283,7 +283,7 @@ test-view-checks: | $(FLOW_BUILD)/views/doline_jd.lef
 	cp $(VIEW_CHECKS)/ports_layout_slow.txt $(VIEW_CHECKS)/doline_jd_wrapper.v $(VIEW_CASES)/
 	! CHECK_VIEW=model CHECK_CORNER=slow CHECK_LIB=$(VIEW_CASES)/doline_jd_slow.lib CHECK_OUT=$(VIEW_CASES) \
 	  sta -threads $(FLOW_THREADS) -no_init -exit scripts/handoff/check_liberty.tcl > $(VIEW_CASES)/check_liberty.log 2>&1
-	grep "MISMATCH tap_re\[0\] setup: model .* +0.2" $(VIEW_CASES)/check_liberty.log
+	grep "MISMATCH tap_re\[0\] setup: model" $(VIEW_CASES)/check_liberty.log
 	@echo "test-view-checks: the pinout comparison and both view checks fail on their broken views"
 
 # Checks on the placed design

@@ -251,6 +251,16 @@ the fix.
      - -
      - -
      - -
+   * - ``r22_handoff_views``
+     - ``6e6e649``, layout of ``r15``
+     - hand-off views and their checks; pinout of the freeze's two revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

@@ -2,7 +2,8 @@
 
 # List the signal pins of each edge
 # West and east pins count from south to north, north and south pins from
-# west to east. The position is the centre of the pin shape in microns.
+# west to east, and of two pins at one place the lower layer first. The
+# position is the centre of the pin shape in microns.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -39,7 +40,7 @@ puts $pin_file "# pin edge order layer x_um y_um"
 set pin_count 0
 foreach edge {west north east south} {
   set order 0
-  foreach pin [lsort -real -index 0 [dict get $edge_pins $edge]] {
+  foreach pin [lsort -real -index 0 [lsort -index 2 [dict get $edge_pins $edge]]] {
     lassign $pin along name layer x y
     incr order
     incr pin_count

@@ -84,7 +84,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) (old RTL `88c1cc2`) | `r17_signoff` |
 | Power, workload, typical corner | reported | 137.1 mW (old RTL `88c1cc2`) | `r17_signoff` (`runs/signoff.csv`) |
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (old RTL `88c1cc2`) | `r17_signoff` |
-| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF (old RTL `88c1cc2`) | `make views`, `r15_timing_eco` |
+| Hand-off views | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own, without port drivers or output loads), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database, the models match the flat layout within 50 ps at every port but `fe_rst_n` (66 ps at the slow corner) (old RTL `88c1cc2`); the two revisions of the freeze have the same pin order and abstract pins | `make views`, `make check-views`, `make pinout-compare`, `r22_handoff_views` |
 | Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` (old RTL `88c1cc2`) | `make own-idle-power`, `r17_signoff` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 67 minutes on a busy machine (open); the bench runs take 24 s | `r21_ci_time` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass (old RTL `88c1cc2`) | own checks in `r15_timing_eco` |
@@ -127,9 +127,10 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement, stitching, repair |
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
-| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views |
+| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views (`doc/integration.rst`) |
+| `make check-views`, `make pinout-compare`, `make test-view-checks` | The abstract and the timing models against the layout; the two revisions' pin order and abstract pins; both shown failing on broken views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
-| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS and its own sign-off (`signoff/doline_jd_final.toml`) |
+| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS and its own sign-off (`signoff/doline_jd_final.toml`), then the checks of both revisions' views and the pinout comparison |
 
 `build/` holds every generated file and is never committed. Make it a link to
 a folder with room, for example under `/var/cache`.
