@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
 # Broken copies of the hand-off views
-#
-# Writes into the output folder a pin-order file with bus_req moved by one
-# Metal2 pitch and scan_out[7] left out, an abstract with bus_req moved the
-# same way, sym_ready turned into an output and the Metal3 obstruction left
-# out, and a slow-corner model whose tap_re[0] setup time is 0.2 ns longer.
 import argparse
 import re
 import sys
@@ -12,6 +7,7 @@ import sys
 PITCH = 0.48
 
 
+# Move bus_req by one Metal2 pitch and leave out scan_out[7]
 def edit_pins(text):
     lines = []
     for line in text.splitlines():
@@ -25,6 +21,7 @@ def edit_pins(text):
     return "\n".join(lines) + "\n"
 
 
+# Move bus_req, turn sym_ready into an output, drop the Metal3 obstruction
 def edit_lef(text):
     block = re.search(r"  PIN bus_req\n.*?  END bus_req\n", text, re.S)
     moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
@@ -39,6 +36,7 @@ def edit_lef(text):
     return text.replace(obstructions.group(0), trimmed)
 
 
+# Lengthen the setup time of tap_re[0] by 0.2 ns
 def edit_liberty(text):
     block = re.search(r'pin\("tap_re\[0\]"\) \{.*?timing_type : setup_rising;.*?\n    \}\n', text, re.S)
     setup_start = block.group(0).index("setup_rising")
