@@ -72,7 +72,7 @@ differ.
 
 The table gives each edge in the order of the pin-order file, from the
 pin-order files of both revisions' power-grid databases of the freeze (run
-``r22``). West and east pins count from south to north, north and south pins
+``r23``). West and east pins count from south to north, north and south pins
 from west to east. Inside a group the pins are interleaved as the placer left
 them, so take the exact order from the file.
 
@@ -146,7 +146,7 @@ The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They
 run north to south over the whole core, 4.0 um wide, in pairs 4.0 um apart and
 75.6 um from one pair to the next, ``VSS`` on the west of each pair. There are
 41 straps of each net, from x = 22.82 um to x = 3,058.82 um, each running
-from about y = 11 um to y = 2,041.4 um (the abstracts of run ``r22``). Inside
+from about y = 11 um to y = 2,041.4 um (the abstracts of run ``r23``). Inside
 the block the grid is the Metal1 rails of the rows, joined directly to the
 TopMetal1 straps, and Metal5 straps (2.0 um, 30 um pitch) over the SRAMs only,
 which cross their Metal4 supply pins. The upright pilot macro is joined from Metal4 to TopMetal1
@@ -199,7 +199,7 @@ a reset must clear. The block times the reset inputs as asynchronous inputs
 with a bound of 8.333 ns that ignores clock latency, and with no hold check.
 The timing models give their recovery times against the clock pin instead, so
 time them against their clocks at the top. Under a bound that ignores clock
-latency the models read about 1 ns short on them (run ``r22``). After any
+latency the models read about 1 ns short on them (run ``r23``). After any
 reset, software writes ``CTRL.ENABLE = 1`` once the upstream estimator has
 drained, as the chapter Interface describes.
 
@@ -385,7 +385,7 @@ broken copies of the views.
 
 On the layout of run ``r15`` (old RTL ``88c1cc2``) the abstract matched the
 database on all 210 pins and 294 pin shapes, and every layer from Metal1 to
-TopMetal1 is obstructed over the whole of its extent (run ``r22``). The models
+TopMetal1 is obstructed over the whole of its extent (run ``r23``). The models
 matched the flat layout within 14 ps at every port at the fast corner, and
 within 50 ps at the slow corner except for the recovery time of ``fe_rst_n``,
 which the slow model gives as 0.736 ns against 0.802 ns on the layout. With no

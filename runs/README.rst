@@ -251,7 +251,7 @@ the fix.
      - -
      - -
      - -
-   * - ``r22_handoff_views``
+   * - ``r23_handoff_views``
      - ``6e6e649``, layout of ``r15``
      - hand-off views and their checks; pinout of the freeze's two revisions
      - -
