@@ -144,21 +144,21 @@ macro is not accessed.
 Unit sizes
 ----------
 
-The plan gives the block about 31,000 logic cells. The budgets below share
-out 32,800, which allows 1,800 for the logic that review rows 12 to 15 added
-(midamble edge removal, least-squares floor); that logic has not been
-measured on its own. The measured figures come from ``make
-module-table`` (synthesis with the hierarchy kept, the flow's settings) on
-the RTL of the freeze, and the last column says what holds each unit above
-its budget. The design as a whole is over the specification's ceiling of
-62,000 cells.
+The plan gave the block about 31,000 logic cells, shared out below as a first
+estimate of 32,800, which allows 1,800 for the logic that review rows 12 to 15
+added (midamble edge removal, least-squares floor). The planned size is now the
+per-unit table of the freeze: 132,540 cells with the hierarchy kept (``make
+module-table``, run ``r19``) and 122,525 cells flat (run ``r20``). It is over
+the specification's ceiling of 62,000 cells, and that row stays open in
+``signoff/pending``, so the block is not signed off while it stands. The last
+column says what holds each unit above its first estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Budget
-     - Measured
+     - First estimate
+     - Planned at the freeze
      - What sets the size
    * - MAC lane, each of five
      - 3,000
