@@ -4,7 +4,16 @@ source $::env(FLOW_SETTINGS)
 read_db [expr {[info exists ::env(WORST_DB)] ? $::env(WORST_DB) : "$::env(FLOW_BUILD)/5_4_detail_place.odb"}]
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/scripts/timing_setup.tcl
-estimate_parasitics -placement
+
+# Routed databases are judged on their extracted parasitics
+if {[info exists ::env(WORST_SPEF)]} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_DIR)/scripts/timing_setup.tcl
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(WORST_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 proc unit {name} {
   set name [string map {"\\" ""} $name]
   set parts [split $name .]
@@ -28,3 +37,9 @@ foreach pe $ends {
 set rows {}
 foreach key [array names worst] { lappend rows [list $worst($key) $count($key) $key $example($key)] }
 foreach row [lsort -real -index 0 $rows] { puts [format "%8.3f %6d  %s   (%s)" {*}$row] }
+
+# Show the worst paths in full
+set shown [expr {[info exists ::env(WORST_SHOW)] ? $::env(WORST_SHOW) : 0}]
+if {$shown > 0} {
+  report_checks -path_delay max -group_path_count $shown -endpoint_path_count 1 -fields {fanout cap slew input_pin} -digits 3 -scenes slow
+}
