@@ -15,7 +15,7 @@ help:
 	@echo "make core-bench run the core bench against the model's intermediate results"
 	@echo "make response-bench run the response builder's unit bench"
 	@echo "make place      synthesis, floorplan, grid, scan and placement"
-	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout and sign-off"
+	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout, sign-off and grid comparison"
 
 # reference model and test cases
 model:
@@ -56,3 +56,4 @@ signoff: gds views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) final-signoff
+	$(MAKE) own-grid-compare

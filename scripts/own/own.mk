@@ -31,7 +31,7 @@ OWN_CASES = $(OWN_BUILD)/cases
 OWN_RUN = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 
 .PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power
-.PHONY: own-cases own-cases-layout own-case-idle-power
+.PHONY: own-cases own-cases-layout own-case-idle-power own-grid-compare own-case-grid
 
 # Every check, with a summary
 own-checks:
@@ -55,6 +55,16 @@ own-topmetal2:
 
 own-idle-power:
 	$(OWN_ENV) scripts/own/own_checks.sh idle_power
+
+# Final revision's power grid against the base's
+OWN_GRID_START ?= build/flow/4_pdn.odb
+OWN_GRID_LAYOUT ?= build/eco/layout/final.odb
+OWN_GRID_LAYERS ?= Metal5 TopMetal1
+
+own-grid-compare:
+	@for path in $(OWN_GRID_START) $(OWN_GRID_LAYOUT); do test -f $$path || { echo "grid_compare: database missing: $$path"; echo "grid_compare: FAIL"; exit 1; }; done
+	OWN_GRID_START=$(OWN_GRID_START) OWN_GRID_LAYOUT=$(OWN_GRID_LAYOUT) OWN_GRID_LAYERS="$(OWN_GRID_LAYERS)" \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/own/grid_compare.tcl | grep "^grid_compare:"; test $${PIPESTATUS[0]} -eq 0
 
 # Show each check failing on its bad input
 own-cases: own-cases-layout own-case-idle-power
@@ -88,6 +98,14 @@ own-cases-layout:
 	grep "1 TM2.bR violations" $(OWN_CASES)/topmetal2_lines.log
 	$(PYTHON_EXE) scripts/own/topmetal2.py --gds $(OWN_CASES)/topmetal1_only.gds > $(OWN_CASES)/topmetal1_only.log 2>&1
 	@echo "own-cases-layout: five checks fail on their bad inputs"
+
+# A copy of the layout's grid with one strap moved
+own-case-grid:
+	mkdir -p $(OWN_CASES)
+	OWN_DB=$(OWN_GRID_LAYOUT) OWN_CASE_DB=$(OWN_CASES)/grid_moved_strap.odb $(OWN_RUN) tests/cases/own/grid_moved_strap.tcl \
+	  > $(OWN_CASES)/grid_moved_strap_make.log
+	! $(MAKE) --no-print-directory own-grid-compare OWN_GRID_LAYOUT=$(OWN_CASES)/grid_moved_strap.odb > $(OWN_CASES)/grid_moved_strap.log 2>&1
+	grep "1 only in start, 1 only in layout" $(OWN_CASES)/grid_moved_strap.log
 
 # The power case needs a netlist on which the bench runs
 own-case-idle-power:
