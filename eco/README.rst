@@ -79,7 +79,7 @@ How the patch works
    * - Module
      - Change
    * - ``jd_slicer``
-     - Adds the noise sum of each code during the pass-1 back substitution, by a read-modify-write of word ``SOFT_NOISE_BASE + k`` of ``u_pilots``. One squarer takes the four axes of a solution word in turn. Then runs the soft slicing pass, which reads the noise words, forms the reciprocal of each code, reads ``u_mfsol`` in address order, slices four axes a cycle in six stages and writes three pilots a word.
+     - Adds the noise sum of each code during the pass-1 back substitution, by a read-modify-write of word ``SOFT_NOISE_BASE + k`` of ``u_pilots``. One squarer takes the four axes of a solution word in turn from a shift register, and its square is registered before the sum. Then runs the soft slicing pass, which reads the noise words, forms the reciprocal of each code, reads ``u_mfsol`` in address order, slices four axes a cycle in six stages and writes three pilots a word.
    * - ``jd_remod``
      - Holds the 128 soft pilots of eight symbols (8 bits per axis, enough for 3 ``P_16``). A one-hot slot line selects the 16 pilots of the symbol, each term is inverted where its sign is negative, and a carry-save tree, which also adds the count of inverted terms, leaves a sum and a carry word per axis for the last stage to add. The latency stays three cycles.
    * - ``jd_sequencer``
@@ -104,6 +104,11 @@ checked in the RTL:
 * Every table segment with a slope is narrower than 256, so the distance into
   a segment is kept in eight bits. The last segment can be wider but has no
   slope. Elaboration stops if the package constants break this.
+
+The inner table's base and slope are selected in the stage that finds the
+segment, so the table stage starts its multiplication from a flop. The noise
+total is still ready in the cycle in which the stored sum is added, so the
+registered square adds no cycle to the noise write.
 
 Field 1 of a pilot word is written in the cycle in which the word completes,
 and field 2 in the next cycle from the word register, so the slicer holds no
@@ -173,16 +178,23 @@ locked limits and judges ``build/eco/layout``. Its design file is
 ``build/eco/design.json``, which ``make final-rtl`` writes with the patched
 RTL and the bench define ``JD_FINAL_REVISION``. Its ``[frozen]`` table starts
 from ``build/flow/4_pdn.odb`` and holds the ports, pin shapes, pin order and
-outline, and every TopMetal1 strap and TopVia1 via. Note that it cannot hold
-the macro placement. Its ``placement`` item counts every cell of the base
-netlist that the final netlist does not have, and Metal1 to Metal5 carry
-signal wires as well as rails and straps. Those rest on the copy, and
-``make final-check-floorplan`` holds the macros to the same rules as the base.
+outline, the placement of the nine macros, and every TopMetal1 strap and
+TopVia1 via. The start database holds the base netlist's standard cells
+unplaced, and the final netlist replaces them, so the ``placement`` item
+excepts every standard-cell name (those from synthesis, the tie repair and the
+clock-gate and SRAM wrappers). No excepted pattern matches a macro
+(``u_*.u_macro``). Metal1 to Metal5 carry signal wires as well as rails and
+straps, so the Metal5 straps and their vias are compared by the project's own
+``make own-grid-compare`` (``scripts/own/grid_compare.tcl``), which ``make
+signoff`` runs after the final sign-off. ``make final-check-floorplan`` holds
+the macros to the same rules as the base.
 
 Results
 -------
 
-All figures are from the runs of this section on the patch as committed.
+All figures are from the runs of this section on the patch as committed
+(run ``r22_soft_slicer_timing``), with the freeze's base RTL of commit
+``3407c95``.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +204,14 @@ All figures are from the runs of this section on the patch as committed.
    * - ``make final-cases-check``
      - the five ``final_`` cases match the model
    * - ``make final-core``
-     - 10 of 10 runs pass, 0 mismatches (19,584 checks on a ``final_full16`` slot)
+     - 14 of 14 runs pass, 0 errors (19,585 checks on a ``final_full16`` slot)
    * - ``make final-bench``
      - 12 of 12 runs pass
 
 The extra logic is measured as for the outline, on the scan-replaced cell
-area of both netlists: ``make synth FLOW_THREADS=2`` for the base, then ``make
-final-synth``, ``make final-base-scan``, ``make final-scan`` and ``make
-final-outline``.
+area of both netlists: the base netlist of run ``r20`` (``build/flow/1_synth.v``),
+then ``make final-synth``, ``make final-base-scan``, ``make final-scan`` and
+``make final-outline``.
 
 .. list-table::
    :header-rows: 1
@@ -209,31 +221,30 @@ final-outline``.
      - Final
      - Final over base
    * - Logic cells after synthesis
-     - 143,523
-     - 161,902
-     - 12.8%
+     - 122,525
+     - 142,549
+     - 16.3%
    * - Flops
-     - 21,858
-     - 24,617
-     - 12.6%
+     - 21,484
+     - 24,320
+     - 13.2%
    * - Cell area after synthesis (um2)
-     - 2,199,054
-     - 2,482,123
-     - 12.9%
+     - 1,987,562
+     - 2,280,029
+     - 14.7%
    * - Scan-replaced cell area (um2)
-     - 2,681,277
-     - 3,023,879
-     - 12.8%
+     - 2,461,466
+     - 2,815,134
+     - 14.4%
 
-The earlier state of the patch gave 16.7% (3,166,378 against 2,714,099 um2).
-The same netlists of an intermediate commit, whose RTL differed only in one
-qualifier of the result writer that both revisions share, gave 13.5%
-(3,043,420 against 2,680,627 um2), so the figure moves by about 0.7 points
-between syntheses of near-identical RTL.
-The units that the patch changes are compared with ``make module-table
-FLOW_THREADS=2`` on copies of ``rtl/`` and of ``build/eco/rtl``
-(``FLOW_VARIANT=final``). The table keeps the hierarchy, so its totals differ a
-little from the flat netlists above.
+The final netlist of run ``r20``, before the soft slicer's noise squarer and
+table were pipelined, gave 14.1% (2,808,036 um2). Before the redesign of run
+``r19`` the patch gave 12.8% (3,023,879 against 2,681,277 um2), and an earlier
+state 16.7%. The units that the patch changes were compared with ``make
+module-table FLOW_THREADS=2`` on copies of ``rtl/`` and of ``build/eco/rtl``
+(``FLOW_VARIANT=final``) before that redesign, and the table below has not
+been made again since. It keeps the hierarchy, so its totals differ a little
+from the flat netlists.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +275,9 @@ little from the flat netlists above.
      - 2,292,408
      - 2,601,352
 
-The workload run gives the latency figures below. The soft slicing pass adds
-377 cycles to the slot, and the window loads add none.
+The workload run gives the latency figures below (the base's from the bench at
+``3407c95``). The soft slicing pass adds
+378 cycles to the slot, and the window loads add none.
 
 .. list-table::
    :header-rows: 1
@@ -275,12 +287,12 @@ The workload run gives the latency figures below. The soft slicing pass adds
      - Final
      - Limit
    * - ``slot_latency`` (last chip in to last symbol out)
-     - 77,473
-     - 77,850
+     - 66,128
+     - 66,506
      - 78,000
    * - ``slot_cycles``
-     - 77,473
-     - 77,850
+     - 66,128
+     - 66,506
      -
 
 Outline
@@ -346,20 +358,24 @@ Placement in the base's floorplan
 
 ``make final-global-place FLOW_THREADS=4`` was run at the RTL freeze
 ``3407c95`` on the base's power-grid database of run ``r20`` (die 3,082.3 x
-2,054.9 um), with the final netlist of ``make final-synth`` (142,651 logic
-cells, 24,243 flops, 2,808,036 um2 scan-replaced, 54.3%). Global placement
-gave setup WNS -1.088 ns and TNS -49.8 ns at the slow corner, and hold WNS
--0.280 ns at the fast corner before the clock tree, on parasitics estimated
-from the placement. The worst slack into the new logic::
+2,054.9 um), with the final netlist of ``make final-synth`` (142,549 logic
+cells, 24,320 flops, 2,815,134 um2 scan-replaced, 54.4%), in run
+``r22_soft_slicer_timing``. Global placement gave setup WNS -0.273 ns and TNS
+-9.0 ns at the slow corner, and hold WNS -0.277 ns at the fast corner before
+the clock tree, on parasitics estimated from the placement. The worst slack
+into the new logic::
 
-    soft_paths: u_core.u_slicer.*                 1060 flops, worst setup slack -1.088 ns
-    soft_paths: u_core.u_remod.*                  2208 flops, worst setup slack 0.228 ns
-    soft_paths: u_core.u_sequencer.pilot_copy*     118 flops, worst setup slack 0.712 ns
-    soft_paths: u_core.u_sequencer.window*         113 flops, worst setup slack 2.802 ns
+    soft_paths: u_core.u_slicer.*                 1137 flops, worst setup slack 0.628 ns
+    soft_paths: u_core.u_remod.*                  2208 flops, worst setup slack -0.273 ns
+    soft_paths: u_core.u_sequencer.pilot_copy*     118 flops, worst setup slack 1.625 ns
+    soft_paths: u_core.u_sequencer.window*         113 flops, worst setup slack 2.868 ns
 
-The soft slicer, made smaller for the redesign, now holds the worst path of
-the design at global placement; it has not been pipelined again. The
-minimum feasible density is 0.6000 (GPL-1004), equal to ``place_density``.
+Before the soft slicer's noise squarer was pipelined (run ``r20``), the
+slicer held the worst path of the design at -1.088 ns (TNS -49.8 ns). The
+remodulator's worst path now starts at its one-hot slot line, whose flops
+reach the pilot select through an inverter and three buffers, 2.97 ns of the
+path. The minimum feasible density is 0.6000 (GPL-1004), equal to
+``place_density``.
 The table below is from the earlier outline and the earlier state of the
 patch, before its slicer and remodulator were made smaller, with the old
 RTL of commit ``702fea7`` (172,113 logic cells, 25,408 flops).
@@ -409,10 +425,13 @@ with a chain of 30 ``rebuffer`` cells. The worst ``core_clk`` paths end in the
 lanes at -0.16 ns.
 
 ``signoff run signoff/doline_jd_final.toml --only frozen`` on the power-grid
-and the globally placed databases passes all six items (ports, pins, pin
-order, outline, TopMetal1, TopVia1), with 95,110 base cells removed and
-147,470 added after global placement. ``--only lock,design,bench`` passes with
-the patched RTL, all twelve runs, and a slot of 77,851 cycles.
+and the globally placed databases of an earlier state passed all six items
+(ports, pins, pin order, outline, TopMetal1, TopVia1), with 95,110 base cells
+removed and 147,470 added after global placement. With ``placement`` kept and
+the standard-cell names excepted, the same check on the globally placed
+database of run ``r20`` passes eight of eight items, 144,834 changes
+excepted, and on a copy with ``u_core.u_taps.u_macro`` moved 10 um east its
+``placement`` item fails on that macro alone.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -451,24 +470,21 @@ Checks seen to fail
 Open items
 ----------
 
-* The final revision has 12.8% more scan-replaced cell area than the base
+* The final revision has 14.4% more scan-replaced cell area than the base
   (section Results), against the 8% that the requirements expect. The
   remodulator's window of 128 pilots (2,048 flops with their write enables)
   and the soft slicer's four axes a cycle take most of it. The window's flops
-  alone (2,048 of 48.99 um2) are 4.6% of the base cell area after synthesis.
+  alone (2,048 of 48.99 um2) are 5.0% of the base cell area after synthesis.
   Reaching 8% would need the pilots kept in the macros and read as the
   least-squares job and the matched filter use them, and the soft pilots
   sliced during pass 2 at the rate of the segments. Both change the
   sequencer's schedule and the jobs, beyond the hunks of this patch.
-* The slot latency is 150 cycles (0.2%) under its limit of 78,000. A margin of
-  5% would need at most 74,100 cycles. The soft slicing pass itself takes 377
-  cycles, so such a margin has to come from pass 2's stage A.
 * Its idle power has not been measured. The new flops are all behind the
   slicer and sequencer clock gates.
-* In the earlier state, the remodulator's first stage, which selected one of
-  eight symbols for all 16 codes, had the least slack of the new logic (0.199
-  ns after global placement). The select now takes a registered one-hot line
-  in the second stage, beside the carry-save tree, and has not been placed.
+* At global placement the remodulator holds the worst path of the final
+  revision (-0.273 ns), from its one-hot slot line through about 3 ns of
+  buffers into the pilot select. Copies of the line, one for each axis, are
+  the likely fix and have not been tried.
 * After global route in the base's floorplan (earlier patch state), a
   crossing into ``u_regs.slots_done`` missed its bound by 0.532 ns through a
   chain of 30 repair buffers. Detailed route, the ECO stages and whole
@@ -477,8 +493,8 @@ Open items
   0.6000 (GPL-1004), equal to ``place_density``, at 54% utilization. Any
   growth of the final netlist in the same outline needs a higher placement
   density.
-* The ``[frozen]`` table holds no macro placement, Metal1 rails or Metal5
-  straps (see above), so these rest on ``frozen_floorplan.tcl`` and
-  ``frozen_grid.tcl``.
+* The ``[frozen]`` table holds no Metal1 rails, so these rest on
+  ``frozen_grid.tcl``. The Metal5 and TopMetal1 grid is compared by ``make
+  own-grid-compare``.
 * The patch and the base must be rebased together whenever ``rtl/`` changes.
   ``make final-rtl`` fails on the first hunk that no longer applies.

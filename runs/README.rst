@@ -251,6 +251,16 @@ the fix.
      - -
      - -
      - -
+   * - ``r22_soft_slicer_timing``
+     - final revision on ``3407c95``, patch of the record's commit
+     - global placement in the base's floorplan
+     - 142,549
+     - -0.273
+     - -9.0
+     - -0.277 fast (ideal clocks)
+     - -
+     - -
+     - 2,815,134 (scan-replaced), 54.4% utilization
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

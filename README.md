@@ -35,8 +35,8 @@ What is open, and why:
   single-port factor macro. Four and six lanes give 83,978 and 68,864 cycles,
   so the schedule does not scale with the lane count as the requirements
   expect.
-- Final revision: its extra logic is 14.1% of scan-replaced cell area, not 8%,
-  so in the outline fixed from its netlist at 54.3% the base fills 47.6%
+- Final revision: its extra logic is 14.4% of scan-replaced cell area, not 8%,
+  so in the outline fixed from its netlist at 54.4% the base fills 47.6%
   (own utilization check, open). Its slot latency is 66,506 cycles, 14.7%
   under the limit.
 - Layout of the frozen RTL: placed within 5% of the period (-0.333 ns), clock
@@ -75,8 +75,9 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Detailed-route violations | none | 0 after the detailed route of the freeze (timing and ECO stages not run on it) | `r20_freeze_placement` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.3%, base 47.6% (open) | `r20_freeze_placement`, `make final-outline` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2); in `flow/settings.tcl` from `d7ccee4` (reason in `2be220b`) | `r20_freeze_placement` |
-| Final revision, bench against the model | all pass | core testbench 14 of 14 at `3407c95`; top-level bench 12 of 12, latency 66,506 cycles at `aa71a5c` | `make final-core`, `make final-bench` |
-| Final revision, extra logic | about 8% | 14.1% of scan-replaced cell area (open; 16.7% before the redesign) | `r20_freeze_placement` |
+| Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` in `r22_soft_slicer_timing` |
+| Final revision, setup at global placement in the base's floorplan | within about 5% of the period | -0.273 ns, TNS -9.0 ns, worst in the remodulator; soft slicer +0.628 ns (`r20`: -1.088 ns in the slicer) | `r22_soft_slicer_timing` |
+| Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open; 14.1% in `r20`, 16.7% before the redesign) | `r22_soft_slicer_timing` |
 | Coverage, lines and branches | at least 90% | 99.41% and 97.41%, the design's bench alone | `signoff run --only lock,design,bench,coverage,mutants` at `4009206` (`r21_ci_time`) |
 | Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20; the survivors and why no port shows them are in the chapter Verification | same run |
 | Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (old RTL `88c1cc2`) | `r17_signoff` |
@@ -129,7 +130,8 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
 | `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
-| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS and its own sign-off (`signoff/doline_jd_final.toml`) |
+| `make own-grid-compare` | The final revision's Metal5 and TopMetal1 grid with its vias against the base's power-grid database |
+| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS, its own sign-off (`signoff/doline_jd_final.toml`) and the grid comparison |
 
 `build/` holds every generated file and is never committed. Make it a link to
 a folder with room, for example under `/var/cache`.
