@@ -696,7 +696,7 @@ does it reset the unit in the middle of a symbol.
 Own sign-off checks
 -------------------
 
-Six scripts under ``scripts/own`` cover the targets that the ``signoff``
+Seven scripts under ``scripts/own`` cover the targets that the ``signoff``
 command does not measure. You run all of them with ``make own-checks``, or one
 with its own target. Each prints its progress, ends with a PASS or FAIL line
 and exits non-zero on a failure. A missing database, netlist, GDS, tool or
@@ -735,6 +735,16 @@ expected message.
      - Standard-cell power of the bench's idle run over that of its workload run, at the typical corner
      - ``OWN_DB``, its netlist and parasitics
      - The ratio is over 15 %, or less than 95 % of the pins have activity
+   * - ``own-grid-compare``
+     - Every special wire of the supply nets on Metal5 and TopMetal1, and every via that reaches those layers, of the final revision against the base
+     - ``OWN_GRID_START`` (the base's power-grid database) and ``OWN_GRID_LAYOUT`` (the final revision's layout)
+     - A shape is on one side only, a net or layer count differs, or the start database has no Metal5 or TopMetal1 shape
+
+The grid comparison is not part of ``make own-checks``, because it needs the
+final revision's layout. ``make signoff`` runs it after the final revision's
+sign-off, and ``make own-case-grid`` runs it on a copy of the final layout with
+one VDD strap on Metal5 moved by 2 um (``tests/cases/own/grid_moved_strap.tcl``),
+where it must fail.
 
 The scan check finds each chain by tracing from ``scan_in`` through the scan
 data input and output of each flop, and through buffers and inverters, to

@@ -15,11 +15,16 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # outline, pins, macro placement and power grid of the base
+# The start database holds the base netlist's standard cells unplaced, and the
+# final netlist replaces them, so every name that yosys, the tie repair or the
+# clock-gate and SRAM wrappers give a standard cell is excepted. No pattern
+# matches a macro (u_*.u_macro), so the nine macros are held in place.
 [frozen]
 start = "$base/4_pdn.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "the final revision is placed and routed in the base's outline, pinout, macro placement and grid, which the requirements freeze for both revisions"
+except = ["_*", "*$*", "*.u_gate", "*.u_macro_*", "doline_jd", "doline_jd_*"]
+reason = "the final revision is placed and routed in the base's outline, pinout, macro placement and grid, which the requirements freeze for both revisions; the excepted names are the base netlist's standard cells, unplaced in the start database and replaced by the final netlist"
 
 [[mode]]
 name = "func"
