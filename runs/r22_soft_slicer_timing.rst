@@ -173,6 +173,9 @@ east::
     FAIL  frozen       7 of 8 items passed, 65 s
             fail placement: 1 changes: u_core.u_taps.u_macro (was 1511.545 11.34 MX, is 1521.545 11.34 MX)
 
+On this run's globally placed database it passes eight of eight items, 144,834
+changes excepted, in 64 s.
+
 Power grid comparison
 ---------------------
 
@@ -193,8 +196,9 @@ the final layout with the base's power-grid database. On the base's
     grid_compare: 60296 shapes in start, 60296 in layout, 0 only in start, 0 only in layout
     grid_compare: PASS
 
-The base's own detailed route (``7_2_route.odb`` of run ``r20``) gives the
-same 60,296 shapes and passes, so the routing stages leave the grid alone.
+The base's own detailed route (``7_2_route.odb`` of run ``r20``) and this
+run's globally placed final database give the same 60,296 shapes and pass, so
+placement and routing leave the grid alone.
 ``make own-case-grid`` moves the first VDD strap on Metal5 of the final
 ``4_pdn.odb`` by 2 um across its length (``tests/cases/own/grid_moved_strap.tcl``)
 and expects the comparison to fail::
