@@ -325,7 +325,7 @@ values below.
      - Hard decisions
      - Soft pilots, per-axis conditional-mean estimates scaled by each code's noise variance from the first-pass residual
    * - Slot latency, bench ``workload``
-     - 66,128 core cycles (bench ``workload`` at ``3407c95``)
+     - 66,128 core cycles (commit ``3407c95``)
      - 66,506 core cycles (``make final-bench``, run ``r22``)
    * - Idle to full-load power, standard cells, typical corner
      - to be measured on the final database (12.12% on the old RTL, run ``r17``)
