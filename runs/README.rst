@@ -251,6 +251,26 @@ the fix.
      - -
      - -
      - -
+   * - ``r22_soft_slicer_timing``
+     - final revision on ``3407c95``, patch of the record's commit
+     - global placement in the base's floorplan
+     - 142,549
+     - -0.273
+     - -9.0
+     - -0.277 fast (ideal clocks)
+     - -
+     - -
+     - 2,815,134 (scan-replaced), 54.4% utilization
+   * - ``r23_handoff_views``
+     - ``6e6e649``, layout of ``r15``
+     - hand-off views and their checks; pinout of the freeze's two revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``r24_ci_restructure``
      - ``7af7824``
      - CI from a clean clone, global placement and scan chains

@@ -35,8 +35,8 @@ What is open, and why:
   single-port factor macro. Four and six lanes give 83,978 and 68,864 cycles,
   so the schedule does not scale with the lane count as the requirements
   expect.
-- Final revision: its extra logic is 14.1% of scan-replaced cell area, not 8%,
-  so in the outline fixed from its netlist at 54.3% the base fills 47.6%
+- Final revision: its extra logic is 14.4% of scan-replaced cell area, not 8%,
+  so in the outline fixed from its netlist at 54.4% the base fills 47.6%
   (own utilization check, open). Its slot latency is 66,506 cycles, 14.7%
   under the limit.
 - Layout of the frozen RTL: placed within 5% of the period (-0.333 ns), clock
@@ -75,8 +75,9 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | Detailed-route violations | none | 0 after the detailed route of the freeze (timing and ECO stages not run on it) | `r20_freeze_placement` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.3%, base 47.6% (open) | `r20_freeze_placement`, `make final-outline` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2); in `flow/settings.tcl` from `d7ccee4` (reason in `2be220b`) | `r20_freeze_placement` |
-| Final revision, bench against the model | all pass | core testbench 14 of 14 at `3407c95`; top-level bench 12 of 12, latency 66,506 cycles at `aa71a5c` | `make final-core`, `make final-bench` |
-| Final revision, extra logic | about 8% | 14.1% of scan-replaced cell area (open; 16.7% before the redesign) | `r20_freeze_placement` |
+| Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` in `r22_soft_slicer_timing` |
+| Final revision, setup at global placement in the base's floorplan | within about 5% of the period | -0.273 ns, TNS -9.0 ns, worst in the remodulator; soft slicer +0.628 ns (`r20`: -1.088 ns in the slicer) | `r22_soft_slicer_timing` |
+| Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open; 14.1% in `r20`, 16.7% before the redesign) | `r22_soft_slicer_timing` |
 | Coverage, lines and branches | at least 90% | 99.41% and 97.41%, the design's bench alone | `signoff run --only lock,design,bench,coverage,mutants` at `4009206` (`r21_ci_time`) |
 | Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20; the survivors and why no port shows them are in the chapter Verification | same run |
 | Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (old RTL `88c1cc2`) | `r17_signoff` |
@@ -84,7 +85,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) (old RTL `88c1cc2`) | `r17_signoff` |
 | Power, workload, typical corner | reported | 137.1 mW (old RTL `88c1cc2`) | `r17_signoff` (`runs/signoff.csv`) |
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (old RTL `88c1cc2`) | `r17_signoff` |
-| Hand-off views | written | slow and fast Liberty models, each in a session of its own, abstract LEF, netlist, SPEF (old RTL `88c1cc2`) | `make views`, `r15_timing_eco` |
+| Hand-off views | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own, without port drivers or output loads), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database, the models match the flat layout within 50 ps at every port but `fe_rst_n` (66 ps at the slow corner) (old RTL `88c1cc2`); the two revisions of the freeze have the same pin order and abstract pins | `make views`, `make check-views`, `make pinout-compare`, `r23_handoff_views` |
 | Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` (old RTL `88c1cc2`) | `make own-idle-power`, `r17_signoff` |
 | CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 25.7 minutes on a busy machine with 6 threads (open); global placement takes 17.3 of them; the bench runs take 24 s | `r24_ci_restructure`, `r21_ci_time` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass (old RTL `88c1cc2`) | own checks in `r15_timing_eco` |
@@ -128,9 +129,11 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement, stitching, repair |
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
-| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views |
+| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views (`doc/integration.rst`) |
+| `make check-views`, `make pinout-compare`, `make test-view-checks` | The abstract and the timing models against the layout; the two revisions' pin order and abstract pins; both shown failing on broken views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
-| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS and its own sign-off (`signoff/doline_jd_final.toml`) |
+| `make own-grid-compare` | The final revision's Metal5 and TopMetal1 grid with its vias against the base's power-grid database |
+| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS, its own sign-off (`signoff/doline_jd_final.toml`) and the grid comparison, then the checks of both revisions' views and the pinout comparison |
 
 `build/` holds every generated file and is never committed. Make it a link to
 a folder with room, for example under `/var/cache`.
