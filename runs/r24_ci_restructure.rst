@@ -115,13 +115,49 @@ legalization. Global placement gave the same cell area as the base's build
 
 Global placement holds CI over 20 minutes. A scratch run of the same
 ``global_placement`` on the same ``4_pdn`` database without
-``-timing_driven`` finished in 64 s on 4 threads under the same load, so about 16 of the 17.3
-minutes are the two timing-driven repair rounds. After chain stitching,
-that placement passed the CI checks and the early sign-off as well. It was
-not adopted: ``flow/scripts/global_place.tcl`` is unchanged, because a
-switch in it changes the stamp of the base's global placement and reruns the
-layout of record from that stage. Without that pass, the sign-off subset
-would be the longest part.
+``-timing_driven`` finished in 64 s on 4 threads under the same load, so
+about 16 of the 17.3 minutes are the two timing-driven repair rounds. After
+chain stitching, that placement passed the CI checks and the early sign-off
+as well (58 items passed, 1,809 cells over a keep-out before legalization, no
+open supply pin because no buffer was inserted).
+
+A trial clone of ``e872e5c`` then ran ``make test THREADS=6`` with an empty
+``HOME`` and two edits that are not committed: ``global_place.tcl`` leaves
+out ``-timing_driven`` when ``PLACE_TIMING_DRIVEN=0``, and CI sets it. The
+threads were split the other way (sign-off subset ``-j 4``, flow 2
+threads), because the sign-off subset is then the longer part. It passed in
+14.6 minutes, with the one-minute load average between 8.8 and 20.3 on 15
+cores (14.7 on average).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the trial
+     - Minutes
+   * - Sign-off subset (``-j 4``, mutants 872 s)
+     - 14.6
+   * - Synthesis
+     - 3.5
+   * - Floorplan, scan replacement, power grid
+     - 2.7
+   * - Global placement without the timing-driven rounds (2 threads)
+     - 1.5
+   * - Scan chains
+     - 2.1
+   * - Checks and ``signoff run --early``, side by side
+     - 3.7
+   * - Flow in all
+     - 13.5
+   * - Total
+     - 14.6
+
+The switch was not adopted. A change to ``global_place.tcl`` changes the
+stamp of the base's global placement, so the next build of the layout of
+record reruns every stage from there, although the commands of the base stay
+the same. The CI placement would also no longer be the base's, and CI would
+not see a fault in the timing-driven rounds. An environment switch is not in
+the stamp either, so it would have to enter the stamp before it could be
+used in a shared build folder.
 
 Broken inputs
 -------------
@@ -153,7 +189,8 @@ targets with the missing clock), and names both failures.
 Not run
 -------
 
-CI was not measured at ``THREADS=8`` or on an idle machine. The 5_4
+CI was not measured at ``THREADS=8`` or on an idle machine. The trial ran
+``make test`` directly, without the package and tool checks of ``.ci/run``. The 5_4
 database of the base's build still passes the floorplan check in its
 detailed-placement form (59 of 59 in 17 s), but resize, detailed placement
 and their stage reports are no longer part of CI, so CI gives no slack
