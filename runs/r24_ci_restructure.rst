@@ -190,8 +190,8 @@ Not run
 -------
 
 CI was not measured at ``THREADS=8`` or on an idle machine. The trial ran
-``make test`` directly, without the package and tool checks of ``.ci/run``. The 5_4
-database of the base's build still passes the floorplan check in its
+``make test`` directly, without the package and tool checks of ``.ci/run``.
+The 5_4 database of the base's build still passes the floorplan check in its
 detailed-placement form (59 of 59 in 17 s), but resize, detailed placement
 and their stage reports are no longer part of CI, so CI gives no slack
 figure.
