@@ -30,7 +30,7 @@ OWN_ENV = OWN_BUILD=$(OWN_BUILD) OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN
 OWN_CASES = $(OWN_BUILD)/cases
 OWN_RUN = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 
-.PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power
+.PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power clock-report
 .PHONY: own-cases own-cases-layout own-case-idle-power
 
 # Every check, with a summary
@@ -55,6 +55,32 @@ own-topmetal2:
 
 own-idle-power:
 	$(OWN_ENV) scripts/own/own_checks.sh idle_power
+
+# Skew and insertion delay of every clock, a session for each mode and corner
+OWN_CLOCK_CORNERS ?= slow fast
+OWN_CLOCK_MODES ?= func:flow/constraints/doline_jd_func.sdc shift:flow/constraints/doline_jd_shift.sdc
+OWN_CLOCK_NAMES ?= core_clk fe_clk bus_clk
+OWN_CLOCK_OUT ?= $(OWN_BUILD)/clock_tree
+
+clock-report:
+	@mkdir -p $(OWN_CLOCK_OUT)
+	@failed=0; \
+	for entry in $(OWN_CLOCK_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(OWN_CLOCK_CORNERS); do \
+	    echo "clock_tree: $$mode $$corner session"; \
+	    log=$(OWN_CLOCK_OUT)/$${mode}_$$corner.log; \
+	    OWN_MODE=$$mode OWN_SDC=$$sdc OWN_CORNER=$$corner OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) \
+	      OWN_CLOCK_NAMES="$(OWN_CLOCK_NAMES)" OWN_SRAM_NAMES="$(SRAM_NAMES)" \
+	      $(OWN_RUN) scripts/own/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	    grep "^clock_tree:" $$log | tail -n +2; \
+	    if [ $$status -ne 0 ] || ! grep -q "^clock_tree: $$mode $$corner PASS" $$log; then \
+	      echo "clock_tree: $$mode $$corner failed, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock_tree: FAIL"; exit 1; fi; \
+	echo "clock_tree: PASS"
 
 # Show each check failing on its bad input
 own-cases: own-cases-layout own-case-idle-power
@@ -87,7 +113,11 @@ own-cases-layout:
 	! $(PYTHON_EXE) scripts/own/topmetal2.py --gds $(OWN_CASES)/topmetal2_lines.gds > $(OWN_CASES)/topmetal2_lines.log 2>&1
 	grep "1 TM2.bR violations" $(OWN_CASES)/topmetal2_lines.log
 	$(PYTHON_EXE) scripts/own/topmetal2.py --gds $(OWN_CASES)/topmetal1_only.gds > $(OWN_CASES)/topmetal1_only.log 2>&1
-	@echo "own-cases-layout: five checks fail on their bad inputs"
+	! $(MAKE) --no-print-directory clock-report OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_CASES)/no_parasitics \
+	  OWN_CLOCK_OUT=$(OWN_CASES)/clock_tree > $(OWN_CASES)/clock_tree_no_parasitics.log 2>&1
+	grep "parasitics missing: $(OWN_CASES)/no_parasitics/slow.spef" $(OWN_CASES)/clock_tree_no_parasitics.log
+	grep "^clock_tree: FAIL" $(OWN_CASES)/clock_tree_no_parasitics.log
+	@echo "own-cases-layout: six checks fail on their bad inputs"
 
 # The power case needs a netlist on which the bench runs
 own-case-idle-power:
