@@ -73,8 +73,8 @@ proc move_loads {iterms net} {
 # The root tree then spans the die, and its branch points sit up to 300 um
 # off the array and response gates, which carry 16,000 of the 21,000
 # registers: in run r20 those gates got the clock 1.18 ns after the port
-# buffer, through five buffers. Gathered, the gates hang on a short root,
-# and the far branches take the wire that they were padded with before.
+# buffer, through seven buffers. Gathered, the gates hang on a short root,
+# and a far branch runs its long wire after its gate.
 # Each gate drives its tree's root through a strong buffer beside it, since
 # the single-strength gate would drive the long wire itself. The enable then
 # travels instead, up to 1.9 mm for the tap gates, and is repeated every
