@@ -759,6 +759,19 @@ the activity with the database and its parasitics, and the macros are left
 out of both figures. Set ``FLOW_VARIANT=final`` for the final revision, which
 sets the bench's ``JD_FINAL_REVISION`` define and the final utilization target.
 
+``make clock-report`` reports the clock trees rather than judging them. For
+each clock of each mode's constraints it gives the late arrival of the rising
+edge at the registers' clock pins (earliest, mean and latest), the skew as
+latest minus earliest, and the SRAM clock pins of that clock apart. Each mode
+and corner gets an OpenROAD session of its own, since a session with both
+corners loaded reads slow delays at the fast corner. You give the database as
+``OWN_DB`` and the parasitics as ``OWN_SPEF_DIR`` (``slow.spef`` and
+``fast.spef``). A routed database without them is extracted, and a placed one
+is estimated only when you set ``OWN_ALLOW_ESTIMATE=1``. The report fails on
+a missing database or SPEF, on a clock without registers, and on a clock of
+``OWN_CLOCK_NAMES`` (``core_clk``, ``fe_clk``, ``bus_clk``) that a mode does
+not define.
+
 The bad inputs are listed below.
 
 .. list-table::
@@ -788,6 +801,9 @@ The bad inputs are listed below.
    * - ``idle_power_scan_en.svh``
      - ``scan_en`` is held high in the idle run, so that every clock gate is open
      - Ratio over 15 %
+   * - ``OWN_SPEF_DIR`` of ``make clock-report``
+     - A parasitics folder that does not exist
+     - Parasitics missing in every session
 
 Limits
 ------

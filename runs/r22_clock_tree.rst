@@ -306,12 +306,29 @@ runs, and after the tree they read alike in both (worst -0.010 ns), so the
 loss arises in the global-route stage, with its routed wires and its setup
 repair. Why that stage left more of these paths failing was not found.
 
+On the routed database of run ``r20`` (``7_2_route.odb``, before the ECO
+stages) with its extracted parasitics, ``make clock-report`` read::
+
+    clock_tree: func slow core_clk 20851 registers, insertion delay min 2.820 mean 3.105 max 3.424 ns, skew 0.604 ns
+    clock_tree: func slow fe_clk 253 registers, insertion delay min 0.958 mean 1.311 max 1.644 ns, skew 0.686 ns
+    clock_tree: func fast core_clk 20851 registers, insertion delay min 1.214 mean 1.324 max 1.516 ns, skew 0.302 ns
+    clock_tree: func fast fe_clk 253 registers, insertion delay min 0.419 mean 0.574 max 0.735 ns, skew 0.316 ns
+
+The ``fe_clk`` skew doubles from the tree (0.332 ns) to the routed layout,
+with the latest register at ``u_burst0.write_data_q[7]``. This change leaves
+that tree as it was, and the cause was not looked for.
+
+``make clock-report`` fails as it must on a parasitics folder that does not
+exist (every session prints ``parasitics missing`` and the target ends with
+``clock_tree: FAIL``), on a constraint file that adds a clock on ``sym_ready``
+(``no register found for probe_clk``) and on a clock name that the shift
+constraints do not define (``no section for test_clk``).
+
 Not run
 -------
 
-No detailed route, extraction, ECO stage or sign-off was run on the new tree.
-``make clock-report`` was run on the two tree databases with placement
-parasitics only, not on a routed database. The change also moves the
+No detailed route, extraction, ECO stage or sign-off was run on the new tree,
+so ``make clock-report`` read it with placement parasitics only. The change also moves the
 ``bus_clk`` gates, which were already within 200 um of their centre, and
 puts a buffer after each of them. This adds 0.09 ns to that clock's
 insertion delay and 0.03 ns to its skew.
