@@ -251,6 +251,26 @@ the fix.
      - -
      - -
      - -
+   * - ``r22_clock_tree``
+     - ``6612c56``
+     - clock trees
+     - 122,525
+     - -0.416
+     - -1.8
+     - 0.030 fast
+     - -
+     - -
+     - 2,750,150
+   * - ``r22_clock_tree``
+     - ``6612c56``
+     - global route
+     - 122,525
+     - -0.472
+     - -19.7
+     - -0.113 fast
+     - 0
+     - -
+     - 2,766,559
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
