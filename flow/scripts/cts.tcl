@@ -45,14 +45,42 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held back from the trees"
 
-# Clock buffers by hand
+# Move each clock gate to the middle of its registers
+# The gate drives its tree's root buffer, which the tree builder puts in the
+# middle of the registers' bounding box, and a single strength gate loses
+# 0.45 ns on a long wire to it. The enable has a whole cycle to travel the
+# other way.
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Put the free-running registers of each gated clock behind one branch buffer
+# Without it the tree builder spreads the always-on registers over the root
+# tree and the unit clock gates end up several levels down. With it the root
+# tree reaches only the gates and this buffer, so every gate sits right after
+# the first tree level.
 # A net never takes its buffer's name, which would make the parasitics'
 # node names (net:node) read as pins of that buffer.
-proc add_clock_buffer {master_name name input_net x y {sig_type CLOCK}} {
+proc add_clock_buffer {master_name name input_net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_buffer]
   set output_net [odb::dbNet_create $block $name]
-  $output_net setSigType $sig_type
+  $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $output_net
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -67,90 +95,6 @@ proc move_loads {iterms net} {
   }
 }
 
-# Gather the clock gates of each port at the centre of that port's registers
-# Placed in the middle of their own registers, the gates of core_clk spread
-# from the tap inputs at the west edge to the output stage at the east edge.
-# The root tree then spans the die, and its branch points sit up to 300 um
-# off the array and response gates, which carry 16,000 of the 21,000
-# registers: in run r20 those gates got the clock 1.18 ns after the port
-# buffer, through seven buffers. Gathered, the gates hang on a short root,
-# and a far branch runs its long wire after its gate.
-# Each gate drives its tree's root through a strong buffer beside it, since
-# the single-strength gate would drive the long wire itself. The enable then
-# travels instead, up to 1.9 mm for the tap gates, and is repeated every
-# 400 um: unrepeated, it reached the gates at 5 ns of slew and missed the
-# gating check by 1.07 ns, beyond the reach of the setup repair below.
-set gate_index 0
-dict for {port clock_net} $clock_nets {
-  set gates {}
-  set x_sum 0
-  set y_sum 0
-  set sinks 0
-  foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match "sg13g2_slgcp_*" [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
-      lappend gates $gate
-      set loads [[$gate findITerm GCLK] getNet]
-    } else {
-      set loads ""
-      lassign [$iterm getAvgXY] found x y
-      incr x_sum $x
-      incr y_sum $y
-      incr sinks
-    }
-    if {$loads ne ""} {
-      foreach load [$loads getITerms] {
-        if {[$load isInputSignal]} {
-          lassign [$load getAvgXY] found x y
-          incr x_sum $x
-          incr y_sum $y
-          incr sinks
-        }
-      }
-    }
-  }
-  if {[llength $gates] == 0} {
-    continue
-  }
-  set x [expr {round($x_sum / double($sinks))}]
-  set y [expr {round($y_sum / double($sinks))}]
-  foreach gate $gates {
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    move_loads $loads [add_clock_buffer sg13g2_buf_16 clock_gate_$gate_index $gated_net $x $y]
-
-    # Repeat the enable wire from its driver
-    set enable [$gate findITerm GATE]
-    lassign [[[$enable getNet] getFirstOutput] getAvgXY] found driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set stages [expr {int(ceil($distance / 400.0))}]
-    set net [$enable getNet]
-    for {set stage 1} {$stage < $stages} {incr stage} {
-      set stage_x [expr {$driver_x + ($x - $driver_x) * $stage / $stages}]
-      set stage_y [expr {$driver_y + ($y - $driver_y) * $stage / $stages}]
-      set net [add_clock_buffer sg13g2_buf_4 clock_enable_${gate_index}_$stage $net $stage_x $stage_y SIGNAL]
-    }
-    move_loads [list $enable] $net
-    incr gate_index
-  }
-  puts [format "cts: %d %s clock gates at %.1f %.1f um, the centre of %d registers" [llength $gates] $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
-}
-
-# Put the free-running registers of each gated clock behind one branch buffer
-# Without it the tree builder spreads the always-on registers over the root
-# tree and the unit clock gates end up several levels down. With it the root
-# tree reaches only the gates and this buffer, so every gate sits right after
-# the first tree level.
 dict for {port clock_net} $clock_nets {
   set gates 0
   set free_pins {}
