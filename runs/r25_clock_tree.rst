@@ -332,3 +332,12 @@ so ``make clock-report`` read it with placement parasitics only. The change also
 ``bus_clk`` gates, which were already within 200 um of their centre, and
 puts a buffer after each of them. This adds 0.09 ns to that clock's
 insertion delay and 0.03 ns to its skew.
+
+Outcome
+-------
+
+The change was not adopted. Setup after the tree stayed at -0.416 ns, the
+global route's TNS came out worse (-19.7 against -8.1 ns), and the routed
+base of run ``r20`` would have had to be built again from its tree. The
+commit after the merge puts ``cts.tcl`` back to the tree of run ``r20``; the
+figures above rebuild from commit ``6612c56``.
