@@ -341,9 +341,11 @@ remodulator and the output stage. Every macro's pins face the logic. The
 channels between macros are at least 40 um wide or hold a soft blockage. The
 bus pins and ``core_clk`` enter through a gap in the north macro row.
 
-Signals route on Metal1 to Metal5. The power grid is Metal1 rails, Metal5
-horizontal straps that also cross each macro's Metal4 supply pins, and
-TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left
+Signals route on Metal1 to Metal5. The power grid is Metal1 rails joined
+directly to TopMetal1 vertical straps, which are the block's supply pins, and
+Metal5 horizontal straps over each macro that cross its Metal4 supply pins and
+join the TopMetal1 straps above. Metal5 straps across the standard-cell rows
+left rails unconnected to TopMetal1, so the rows have none. TopMetal2 is left
 to the modem. The static IR-drop limit is 3% per rail, with the feed points
 where the modem's TopMetal2 grid crosses the TopMetal1 straps.
 
