@@ -92,6 +92,62 @@ foreach inst [$block getInsts] {
 }
 puts "eco_timing: $sram_buffers SRAM outputs buffered"
 
+# Buffer heavy wires behind weak drivers on failing paths
+# On the routed freeze (run r26) the worst setup paths ran from the burst read
+# registers and the chip select to the MAC array's broadcast operand over
+# wires of 200 to 420 fF, driven by a NAND or by a size-1 wire buffer from
+# repair_design, at 0.9 to 1.9 ns a stage. Buffers and inverters are left to
+# the sizing below, but a NAND of the largest size cannot grow, so each net of
+# a logic gate on a path within 0.1 ns of failing gets a size-8 buffer a tenth
+# of the way from its driver, which then drives the wire.
+set weak_buffers 0
+set weak_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $weak_nets [get_full_name $net]]} {
+      continue
+    }
+    if {[string match "sg13g2_buf_*" [get_property [get_cells -of_objects $pin] ref_name]] || [string match "sg13g2_inv_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set load [$net capacitance $scene max]
+    set slew [get_property $pin slew_max]
+    if {$load > 100e-15 && $slew > 0.5} {
+      dict set weak_nets [get_full_name $net] [list $pin $load $slew]
+    }
+  }
+}
+dict for {name entry} $weak_nets {
+  lassign $entry pin load slew
+  set db_net [$block findNet $name]
+  set driver [$block findITerm [get_full_name $pin]]
+  lassign [$driver getAvgXY] found pin_x pin_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach other [$db_net getITerms] {
+    if {[$other isInputSignal]} {
+      lassign [$other getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($pin_x + 0.1 * ($sum_x / $count - $pin_x)) / $dbu}]
+  set y [expr {($pin_y + 0.1 * ($sum_y / $count - $pin_y)) / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
+    -buffer_name eco_weak_buffer_$weak_buffers -net_name eco_weak_buffer_${weak_buffers}_net
+  puts [format "eco_timing: %s drives %.1f fF at %.3f ns slew, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $slew $x $y]
+  incr weak_buffers
+}
+puts "eco_timing: $weak_buffers weak drivers buffered"
+
 # Repair capacitance, slew and fanout
 repair_design -cap_margin 10
 
