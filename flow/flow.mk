@@ -187,16 +187,22 @@ $(FLOW_BUILD)/8_4_eco_route.odb: $(FLOW_STAMPS)/8_4_eco_route.sha256 | $(FLOW_BU
 	ECO_ROUTE_FROM=8_3_eco_size ECO_ROUTE_TO=8_4_eco_route $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_4_eco_route.log flow/scripts/eco_route.tcl
 	$(call extract,8_4_eco_route,slow) & slow=$$!; $(call extract,8_4_eco_route,fast) && wait $$slow
 
-# Timing ECO in place on the routed design, routing only what it touched
-# A try that stops on a pin without an access point names that pin's net and
-# exits with 3; the next try tears that net too. Four tries at most.
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_4_eco_route.odb
-	rm -f $(FLOW_BUILD)/final_eco_nets.txt
+define eco_timing_pass
+rm -f $(FLOW_BUILD)/final_eco_nets.txt
 	for try in 1 2 3 4; do \
-	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/9_eco_timing_$$try.log flow/scripts/eco_timing.tcl; rc=$$?; \
+	  ECO_TIMING_FROM=$(1) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/9_eco_timing_pass$(2)_$$try.log flow/scripts/eco_timing.tcl; rc=$$?; \
 	  [ $$rc -eq 3 ] || break; \
 	done; [ $$rc -eq 0 ]
 	$(call extract,final,slow) & slow=$$!; $(call extract,final,fast) && wait $$slow
+endef
+
+# Timing ECO in place on the routed design, routing only what it touched
+# A try that stops on a pin without an access point names that pin's net and
+# exits with 3; the next try tears that net too. Four tries at most.
+# The second pass starts from the first pass's database and parasitics.
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_4_eco_route.odb
+	$(call eco_timing_pass,8_4_eco_route,1)
+	$(call eco_timing_pass,final,2)
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/reports/final.rpt flow/scripts/final_report.tcl > /dev/null
 	@grep "^report: final .*WNS" $(FLOW_BUILD)/reports/final.rpt
 

@@ -2,7 +2,14 @@
 
 source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
-read_db $build/8_4_eco_route.odb
+
+# The first pass starts from the last routed round, the second from the first
+# pass's own database and parasitics. Sizing and rerouting in the first pass
+# change which drivers carry the long wires: on the routed freeze (run r26) a
+# NAND of the largest size drove 318 fF at 1.55 ns slew only after its load
+# was resized and its net routed again.
+set from [expr {[info exists ::env(ECO_TIMING_FROM)] ? $::env(ECO_TIMING_FROM) : "8_4_eco_route"}]
+read_db $build/$from.odb
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set ::clock_tree_built 1
@@ -12,9 +19,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Read the extracted parasitics of the routed design
-read_spef -corner slow $build/8_4_eco_route_slow.spef
-read_spef -corner fast $build/8_4_eco_route_fast.spef
-set stage 8_4_eco_route
+read_spef -corner slow $build/${from}_slow.spef
+read_spef -corner fast $build/${from}_fast.spef
+set stage $from
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
 # Edit in place, route only what changed
@@ -147,6 +154,58 @@ dict for {name entry} $weak_nets {
   incr weak_buffers
 }
 puts "eco_timing: $weak_buffers weak drivers buffered"
+
+# Repeat long wires on failing paths
+# After the weak drivers, the burst read select of run r26 still crossed the
+# die twice on single wires of 370 and 516 fF behind size-8 and size-16
+# buffers, 0.45 to 0.6 ns of wire delay each, since the routed rounds take no
+# repeater of their own. Each driver-to-load wire of a path within 0.1 ns of
+# failing that takes over 0.25 ns gets a size-16 repeater halfway, for that
+# load alone.
+proc pin_arrival_max {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  return [expr {max($rise, $fall)}]
+}
+set repeaters 0
+set repeated [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
+  set pins [lreverse [[$path_end path] pins]]
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set driver [lindex $pins $index]
+    set load [lindex $pins [expr {$index + 1}]]
+    if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
+      continue
+    }
+    set load_name [get_full_name $load]
+    set db_net [$block findNet [get_full_name [get_nets -of_objects $load]]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $repeated $load_name]} {
+      continue
+    }
+    set delay [expr {[pin_arrival_max $load] - [pin_arrival_max $driver]}]
+    if {$delay > 0.25} {
+      dict set repeated $load_name [list [get_full_name $driver] $delay]
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {load_name entry} $repeated {
+  lassign $entry driver_name delay
+  set driver_iterm [$block findITerm [string map {"\\" ""} $driver_name]]
+  set load_iterm [$block findITerm [string map {"\\" ""} $load_name]]
+  if {$driver_iterm eq "NULL" || $load_iterm eq "NULL"} {
+    error "eco_timing: $driver_name or $load_name is not in the database"
+  }
+  lassign [$driver_iterm getAvgXY] found driver_x driver_y
+  lassign [$load_iterm getAvgXY] found load_x load_y
+  set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $load_name] -location [list $x $y] \
+    -buffer_name eco_wire_repeater_$repeaters -net_name eco_wire_repeater_${repeaters}_net
+  puts [format "eco_timing: %s to %s takes %.3f ns of wire, repeated at (%.1f, %.1f)" $driver_name $load_name $delay $x $y]
+  incr repeaters
+}
+puts "eco_timing: $repeaters long wires repeated"
 
 # Repair capacitance, slew and fanout
 repair_design -cap_margin 10
