@@ -251,6 +251,20 @@ test-flow-checks: $(FLOW_BUILD)/5_4_detail_place.odb
 	grep "matches nothing" $(FLOW_BUILD)/logs/case_unmatched_port.log
 	@echo "test-flow-checks: both checks fail on their broken cases"
 
+# Worst setup paths by unit and the lanes' clusters
+# A routed stage is timed on a fresh global route with the stage's layers.
+PATHS_STAGE ?= 5_1_global_place
+PATHS_FILE = $(FLOW_BUILD)/reports/$(PATHS_STAGE)_paths.txt
+
+.PHONY: lane-paths
+
+lane-paths: $(FLOW_BUILD)/$(PATHS_STAGE).odb
+	mkdir -p $(FLOW_BUILD)/reports
+	PATHS_DB=$(FLOW_BUILD)/$(PATHS_STAGE).odb PATHS_DUMP=$(PATHS_FILE) $(if $(filter 6_% 7_% 8_% final,$(PATHS_STAGE)),PATHS_ROUTE=1) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/lane_paths_$(PATHS_STAGE).log flow/scripts/lane_paths.tcl
+	$(PYTHON) flow/scripts/lane_clusters.py $(PATHS_FILE) 400 > $(FLOW_BUILD)/reports/$(PATHS_STAGE)_lanes.txt
+	cat $(FLOW_BUILD)/reports/$(PATHS_STAGE)_lanes.txt
+
 # Layout picture by unit
 IMAGE_DB ?= $(FLOW_BUILD)/final.odb
 IMAGE_FILE ?= $(FLOW_BUILD)/layout_routed.png
