@@ -61,7 +61,7 @@ $(eval $(call content_stamp,2_floorplan,1_synth,flow/scripts/floorplan.tcl flow/
 $(eval $(call content_stamp,3_scan,2_floorplan,flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,4_pdn,3_scan,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 endif
-$(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl flow/scripts/lane_guides.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_2_scan_chains,5_1_global_place,flow/scripts/scan_chains.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,5_3_resize,5_2_scan_chains,flow/scripts/resize.tcl flow/scripts/rebuffers.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_place.tcl $(TIMING_COMMON)))
