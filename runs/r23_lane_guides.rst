@@ -1,24 +1,23 @@
 Lane guides in global placement
 ===============================
 
-The placement of the freeze (run ``r20``) splits MAC lanes into separate
-clusters: in ``runs/layout_placed.png`` lanes 0 and 1 fall into two or three
-groups, lane 3 runs from the west edge to the centre, and the response builder
-covers the north half. This run measured what that costs on the worst setup
-paths of ``r20``'s global-route database and tried square guides for the lanes
-in global placement.
+In the placement of the freeze (run ``r20``, ``runs/layout_placed.png``) the
+MAC lanes are spread along the middle band, some of them in separate clusters,
+and the response builder covers the north half. This run measured what that
+costs on the worst setup paths of ``r20``'s global-route database and tried
+square guides for the lanes in global placement.
 
 Worst paths after global route
 ------------------------------
 
-``make lane-paths PATHS_STAGE=7_1_global_route`` was run on a copy of
-``r20``'s ``7_1_global_route.odb``. The script routes the database again with
-the global-route stage's layers and adjustments, because guides read back
-carry no parasitics. That route reads a little worse than the stage's own
-report (WNS -0.680 ns, TNS -18.6 ns against -0.541 ns and -8.1 ns), but it
-ranks the same paths. The 400 worst paths, grouped by the units of their start
-and end registers, with the summed Manhattan length from pin to pin along each
-path::
+``flow/scripts/lane_paths.tcl`` and ``flow/scripts/lane_clusters.py``, the
+two steps of ``make lane-paths``, were run on a copy of ``r20``'s
+``7_1_global_route.odb``. The first routes the database again with the
+global-route stage's layers and adjustments, because guides read back carry
+no parasitics. That route reads worse than the stage's own report (WNS -0.680
+ns, TNS -18.6 ns against -0.541 ns and -8.1 ns), and the figures below are
+from it. The 400 worst paths, grouped by the units of their start and end
+registers, with the summed Manhattan length from pin to pin along each path::
 
        paths  worst ns  median um  max um  start -> end
           23    -0.680       5532    5642  mac_array -> mac_array
@@ -36,15 +35,16 @@ counts when it holds 5% of the lane. Lanes 2 and 3 have three clusters each,
 lane 1 two, and the 90% range of every lane spans 0.9 to 2.2 mm in x. Of the
 198 lane paths, 45 stay in one cluster (median 0.9 mm of wire), 30 go between
 two clusters (median 1.5 mm) and 123 have an end outside every dense cluster
-(median 1.2 to 2.2 mm by lane). Every one of lane 3's 55 paths has an end in
+(median 0.8 to 2.2 mm by lane). Every one of lane 3's 55 paths has an end in
 the sparse spread between its clusters.
 
 The response builder's own paths are the second group. No path from the
 response builder to a lane is among the 400, and the 10 paths from lanes into
 the builder have a worst slack of -0.077 ns, so the builder's spread costs its
-internal paths but not its paths to the lanes. Those internal paths are
-compact (1.3 mm median), and the worst of them passes 45 chained rebuffers
-at one spot. The worst lane path (lane 3) passes 30.
+internal paths but not its paths to the lanes. The worst of those internal
+paths passes 45 rebuffers chained at one spot, and the two worst paths of lane
+3 pass 30 each. These chains are left by the repair rounds, not by the
+placement.
 
 The worst group is the burst read select. It starts at ``chip_select`` by the
 south burst pair, climbs to the north pair and returns to
@@ -72,12 +72,13 @@ round inserted its buffers and then stopped in the resizer after 28 minutes::
     [INFO RSZ-0038] Inserted 17531 buffers in 3193 nets.
     [CRITICAL RSZ-2008] buffering pin _330854_/Y: wire step options empty
 
-The global placer treats every region as a fence, and the resizer's buffering
-failed inside it. The stage now places in two passes. A first pass without
-timing arranges each lane inside its region and stops at 50% overflow. The
-regions are then removed, and the stage's own timing-driven placement starts
-from that arrangement (``-skip_initial_place``), with no region left. The
-guides therefore only set the start. No later stage sees them.
+The global placer places the cells of each region as a separate group inside
+it and keeps every other cell out, and its resizer stopped with an internal
+error on that placement. The stage now places in two passes. A first pass
+without timing arranges each lane inside its region and stops at 50%
+overflow. The regions are then removed, and the stage's own timing-driven
+placement starts from that arrangement (``-skip_initial_place``). The guides
+therefore only set the start, and no later stage sees them.
 
 Result at global placement
 --------------------------
@@ -86,7 +87,7 @@ The stage was run with ``FLOW_THREADS=4`` on copies of ``r20``'s
 ``1_synth.v`` and ``4_pdn.odb``, whose stamps match this branch, by
 ``openroad`` with the environment of ``flow/flow.mk``. The report is
 ``flow/scripts/report.tcl`` on that database, and the lane figures come from
-``make lane-paths`` on both databases::
+the two steps of ``make lane-paths`` on both databases::
 
     report: 5_1_global_place setup WNS -0.373 ns TNS -6.6 ns at the slow corner
     report: 5_1_global_place hold WNS -0.271 ns at the fast corner, before the clock tree
@@ -144,14 +145,56 @@ Its own paths pass (+0.348 ns worst), but the paths from lanes into it and the
 writer's paths to the sequencer are the new worst groups. The burst read
 select, the worst group of ``r20``, passes at +0.331 ns.
 
+Result at detailed placement
+----------------------------
+
+The scan-chain, resize and detailed-placement stages then ran on that
+database with their own scripts at ``FLOW_THREADS=4`` (5.5 minutes for the
+three), and ``report.tcl`` and ``make lane-paths`` read the result, as they
+read ``r20``'s copy::
+
+    report: 5_4_detail_place setup WNS -0.195 ns TNS -1.5 ns at the slow corner
+    report: 5_4_detail_place hold WNS -0.246 ns at the fast corner, before the clock tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed placement
+     - ``r20``
+     - This run
+   * - Setup WNS (ns)
+     - -0.333
+     - -0.195
+   * - Setup TNS (ns)
+     - -5.0
+     - -1.5
+   * - Failing endpoints
+     - 76
+     - 33
+   * - Hold WNS (ns), fast corner, ideal clocks
+     - -0.263
+     - -0.246
+   * - Clusters of lanes 0 to 4
+     - 1, 2, 3, 3, 1
+     - 1, 1, 1, 2, 1
+   * - Worst group
+     - burst read select, -0.333
+     - lane 1 internal, -0.195
+
+Lane 1 is the worst group after detailed placement (48 paths, -0.195 ns).
+It kept a single cluster, but 31 of those paths have an end outside it, in
+the east part that the free pass stretched to 1.1 mm. The writer's paths to
+the sequencer come back to -0.032 ns, and the burst read select passes at
++0.105 ns, its wire down from 6.1 to 4.1 mm.
+
 Not run
 -------
 
-Detailed placement, clock trees, global and detailed route and sign-off of
-the guided placement were not run in this record, and neither was the final
-revision's placement with the guides. ``r20``'s time for the stage is read
-from the file times of its grid and placement logs (12:29:55 and 12:50:18),
-at twice the threads, so the cost of the two passes is known only roughly.
-Most of this run's time was the first timing-driven round (about 30
-minutes). The unguided stage was not rerun here, so the comparison rests on
-``r20``'s own database and report.
+Clock trees, global and detailed route and sign-off of the guided placement
+were not run in this record, and neither was the final revision's placement
+with the guides. ``r20``'s time for the global placement stage is read from
+the file times of its grid and placement logs (12:29:55 and 12:50:18), at
+twice the threads, so the cost of the two passes is known only roughly. Most
+of this run's time was the first timing-driven round (about 30 minutes). The
+unguided stages were not rerun here, so the comparison rests on ``r20``'s own
+databases and reports.
