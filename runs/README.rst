@@ -251,6 +251,26 @@ the fix.
      - -
      - -
      - -
+   * - ``r23_lane_guides``
+     - ``69c9041``
+     - global placement
+     - 122,525
+     - -0.373
+     - -6.6
+     - -0.271 (ideal clocks)
+     - -
+     - -
+     - -
+   * - ``r23_lane_guides``
+     - ``69c9041``
+     - detailed placement
+     - 122,525
+     - -0.195
+     - -1.5
+     - -0.246 (ideal clocks)
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

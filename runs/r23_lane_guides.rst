@@ -113,9 +113,6 @@ the two steps of ``make lane-paths`` on both databases::
    * - Wire length (HPWL, m)
      - 6.65
      - 6.36
-   * - Cell area after the timing-driven rounds (um2)
-     - 2,782,284
-     - 2,762,517
    * - Clusters of lanes 0 to 4
      - 1, 1, 3, 3, 1
      - 1, 1, 1, 1, 1
