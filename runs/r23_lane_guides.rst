@@ -184,11 +184,28 @@ the east part that the free pass stretched to 1.1 mm. The writer's paths to
 the sequencer come back to -0.032 ns, and the burst read select passes at
 +0.105 ns, its wire down from 6.1 to 4.1 mm.
 
+After the clock trees
+---------------------
+
+``flow/scripts/cts.tcl`` then built the trees on that database at
+``FLOW_THREADS=4`` in 3.5 minutes::
+
+    report: 6_cts slow corner setup WNS 0.003 ns TNS 0.0 ns, hold WNS 0.068 ns
+    report: 6_cts fast corner setup WNS 2.697 ns TNS 0.0 ns, hold WNS 0.030 ns
+    report: 6_cts core_clk 20851 registers, slow insertion delay 2.844 to 3.474 ns (mean 3.122), skew 0.630 ns
+    report: 6_cts core_clk worst clock slew 0.391 ns at clkbuf_leaf_6_u_core.slicer_clk/A
+
+Setup is met after the trees on placement parasitics, where ``r20`` missed by
+0.420 ns (TNS -1.8 ns), and hold is met at both corners as before. The
+core_clk skew is 0.054 ns larger and the worst clock slew rose from 0.257 ns
+to 0.391 ns. The taps macro's 32 read outputs now reach their capture
+registers through other cells, where ``r20`` had one such load.
+
 Not run
 -------
 
-Clock trees, global and detailed route and sign-off of the guided placement
-were not run in this record, and neither was the final revision's placement
+Global and detailed route and sign-off of the guided placement were not run
+in this record, and neither was the final revision's placement
 with the guides. ``r20``'s time for the global placement stage is read from
 the file times of its grid and placement logs (12:29:55 and 12:50:18), at
 twice the threads, so the cost of the two passes is known only roughly. Most
