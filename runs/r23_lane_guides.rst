@@ -40,8 +40,8 @@ the sparse spread between its clusters.
 
 The response builder's own paths are the second group. No path from the
 response builder to a lane is among the 400, and the 10 paths from lanes into
-the builder have a worst slack of -0.077 ns, so the builder's spread costs its
-internal paths but not its paths to the lanes. The worst of those internal
+the builder have a worst slack of -0.077 ns, so the builder's misses are in
+its own paths, not in its paths to the lanes. The worst of those internal
 paths passes 45 rebuffers chained at one spot, and the two worst paths of lane
 3 pass 30 each. These chains are left by the repair rounds, not by the
 placement.
@@ -49,7 +49,8 @@ placement.
 The worst group is the burst read select. It starts at ``chip_select`` by the
 south burst pair, climbs to the north pair and returns to
 ``broadcast_operand_q`` beside the lanes, 5.5 mm in all. That logic belongs
-to the array's buses, not to a lane, and no lane guide moves it.
+to the array's buses, not to a lane, so the guides below do not hold it. It
+moves only as the lanes move.
 
 Guides
 ------
