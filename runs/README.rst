@@ -271,6 +271,16 @@ the fix.
      - -
      - -
      - -
+   * - ``r23_lane_guides``
+     - ``69c9041``
+     - global route
+     - 122,525
+     - -0.335
+     - -4.6
+     - 0.007 fast
+     - 0
+     - -
+     - 2,741,243
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

@@ -202,11 +202,49 @@ core_clk skew is 0.054 ns larger and the worst clock slew rose from 0.257 ns
 to 0.391 ns. The taps macro's 32 read outputs now reach their capture
 registers through other cells, where ``r20`` had one such load.
 
+Global route
+------------
+
+``flow/scripts/global_route.tcl`` then routed the tree database at
+``FLOW_THREADS=4`` in 13.5 minutes. The first route has no overflow (Metal2
+54.0%, Metal3 52.1%, Metal4 22.4%, Metal5 16.9% of resources, 11.27 m of wire
+against 11.65 m in ``r20``), and after the stage's repairs::
+
+    global_route: 0 nets over the antenna ratio after repair
+    report: 7_1_global_route slow corner setup WNS -0.335 ns TNS -4.6 ns, hold WNS 0.057 ns
+    report: 7_1_global_route fast corner setup WNS 2.636 ns TNS 0.0 ns, hold WNS 0.007 ns
+    report: 7_1_global_route 169090 cells (22598 buffers), 2741243 um2 of standard cells without fill
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - ``r20``
+     - This run
+   * - Setup WNS (ns), slow corner
+     - -0.541
+     - -0.335
+   * - Setup TNS (ns), slow corner
+     - -8.1
+     - -4.6
+   * - Hold WNS (ns), fast corner
+     - -0.146
+     - 0.007
+   * - Overflow
+     - 0
+     - 0
+   * - Standard-cell area (um2)
+     - 2,762,839
+     - 2,741,243
+   * - Chained rebuffers left to the routed round
+     - 117
+     - 119
+
 Not run
 -------
 
-Global and detailed route and sign-off of the guided placement were not run
-in this record, and neither was the final revision's placement
+Detailed route, the ECO stages and sign-off of the guided placement were not
+run in this record, and neither was the final revision's placement
 with the guides. ``r20``'s time for the global placement stage is read from
 the file times of its grid and placement logs (12:29:55 and 12:50:18), at
 twice the threads, so the cost of the two passes is known only roughly. Most
