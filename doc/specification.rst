@@ -144,21 +144,21 @@ macro is not accessed.
 Unit sizes
 ----------
 
-The plan gives the block about 31,000 logic cells. The budgets below share
-out 32,800, which allows 1,800 for the logic that review rows 12 to 15 added
-(midamble edge removal, least-squares floor); that logic has not been
-measured on its own. The measured figures come from ``make
-module-table`` (synthesis with the hierarchy kept, the flow's settings) on
-the RTL of the freeze, and the last column says what holds each unit above
-its budget. The design as a whole is over the specification's ceiling of
-62,000 cells.
+The plan gave the block about 31,000 logic cells, shared out below as a first
+estimate of 32,800, which allows 1,800 for the logic that review rows 12 to 15
+added (midamble edge removal, least-squares floor). The planned size is now the
+per-unit table of the freeze: 132,540 cells with the hierarchy kept (``make
+module-table``, run ``r19``) and 122,525 cells flat (run ``r20``). It is over
+the specification's ceiling of 62,000 cells, and that row stays open in
+``signoff/pending``, so the block is not signed off while it stands. The last
+column says what holds each unit above its first estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Budget
-     - Measured
+     - First estimate
+     - Planned at the freeze
      - What sets the size
    * - MAC lane, each of five
      - 3,000
@@ -341,9 +341,11 @@ remodulator and the output stage. Every macro's pins face the logic. The
 channels between macros are at least 40 um wide or hold a soft blockage. The
 bus pins and ``core_clk`` enter through a gap in the north macro row.
 
-Signals route on Metal1 to Metal5. The power grid is Metal1 rails, Metal5
-horizontal straps that also cross each macro's Metal4 supply pins, and
-TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left
+Signals route on Metal1 to Metal5. The power grid is Metal1 rails joined
+directly to TopMetal1 vertical straps, which are the block's supply pins, and
+Metal5 horizontal straps over each macro that cross its Metal4 supply pins and
+join the TopMetal1 straps above. Metal5 straps across the standard-cell rows
+left rails unconnected to TopMetal1, so the rows have none. TopMetal2 is left
 to the modem. The static IR-drop limit is 3% per rail, with the feed points
 where the modem's TopMetal2 grid crosses the TopMetal1 straps.
 

@@ -34,7 +34,7 @@ ORFS_RUN = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/
            FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: synth floorplan scan pdn global-place scan-chains resize detail-place place ci-flow check-floorplan check-constraints test-flow-checks flow-image
-.PHONY: cts global-route detail-route eco gds views FORCE
+.PHONY: cts global-route detail-route eco gds views check-views test-view-checks FORCE
 
 # Stage stamps
 # Each stage is judged by the content of its inputs, not by their dates. Its
@@ -74,7 +74,7 @@ $(eval $(call content_stamp,8_3_eco_size,8_2_eco_route,flow/scripts/eco_size.tcl
 $(eval $(call content_stamp,8_4_eco_route,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,final,8_4_eco_route,flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
-$(eval $(call content_stamp,views,final,flow/scripts/views.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,views,final,flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/pin_order.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
 
 ifeq ($(FLOW_ENTRY),netlist)
@@ -217,39 +217,150 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.sha256 | $(FLOW_BUILD)/final.odb
 	@echo "gds: $@ written"
 
 # Hand-off views
-views: $(FLOW_BUILD)/views/doline_jd.lef
+# The model, netlist, abstract and pin order come from one session a corner,
+# the resolved constraints from one session a mode and corner.
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+
+views: $(FLOW_BUILD)/views/doline_jd.lef $(FLOW_BUILD)/views/doline_jd.gds
+
+$(FLOW_BUILD)/views/doline_jd.gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(FLOW_BUILD)/views
+	cp $< $@
 
 $(FLOW_BUILD)/views/doline_jd.lef: $(FLOW_STAMPS)/views.sha256 | $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/views
-	cp flow/constraints/doline_jd_func.sdc flow/constraints/doline_jd_shift.sdc flow/constraints/doline_jd_crossings.sdc $(FLOW_BUILD)/views/
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_slow.log flow/scripts/views.tcl
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_fast.log flow/scripts/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_$$corner.log flow/scripts/views.tcl > /dev/null \
+	    || { rm -f $@; exit 1; }; \
+	  grep -E "^(views|pin_order):" $(FLOW_BUILD)/logs/10_views_$$corner.log; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/10_views_$${mode}_$$corner.log \
+	      flow/scripts/views_sdc.tcl > /dev/null || { rm -f $@; exit 1; }; \
+	    grep "^views:" $(FLOW_BUILD)/logs/10_views_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# Views against the layout
+# The abstract's pins and obstructions against the database, and the model's
+# port timing against the flat layout with its parasitics at each corner.
+VIEW_CHECKS = $(FLOW_BUILD)/view_checks
+CHECK_LIBERTY = CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_OUT=$(VIEW_CHECKS) $(OPENROAD_RUN)
+
+check-views: | $(FLOW_BUILD)/views/doline_jd.lef
+	mkdir -p $(VIEW_CHECKS)
+	set -o pipefail; openroad -python -no_init -no_splash scripts/handoff/check_lef.py $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/views/doline_jd.lef | tee $(VIEW_CHECKS)/lef.log
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_VIEW=layout CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_BUILD)/final_$$corner.spef \
+	    $(CHECK_LIBERTY) -log $(VIEW_CHECKS)/liberty_layout_$$corner.log scripts/handoff/check_liberty.tcl > /dev/null \
+	    || { tail -5 $(VIEW_CHECKS)/liberty_layout_$$corner.log; exit 1; }; \
+	  CHECK_VIEW=model CHECK_CORNER=$$corner CHECK_LIB=$(FLOW_BUILD)/views/doline_jd_$$corner.lib CHECK_OUT=$(VIEW_CHECKS) \
+	    sta -threads $(FLOW_THREADS) -no_init -exit scripts/handoff/check_liberty.tcl > $(VIEW_CHECKS)/liberty_model_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^check_liberty: (MISMATCH|FAIL|PASS|.* corner,)" $(VIEW_CHECKS)/liberty_model_$$corner.log \
+	    || { tail -5 $(VIEW_CHECKS)/liberty_model_$$corner.log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Show the view checks and the pinout comparison failing on broken views
+VIEW_CASES = $(FLOW_BUILD)/view_cases
+
+test-view-checks: | $(FLOW_BUILD)/views/doline_jd.lef
+	test -f $(VIEW_CHECKS)/ports_layout_slow.txt || { echo "test-view-checks: run make check-views first"; exit 1; }
+	mkdir -p $(VIEW_CASES)
+	$(PYTHON) tests/cases/handoff/broken_views.py $(FLOW_BUILD)/views $(VIEW_CASES)
+	! $(PYTHON) scripts/handoff/pinout_compare.py --base $(FLOW_BUILD)/views --final $(VIEW_CASES) > $(VIEW_CASES)/pinout_compare.log
+	grep "pin order bus_req: base north .* final north" $(VIEW_CASES)/pinout_compare.log
+	grep "pin order scan_out\[7\]: only in the base revision" $(VIEW_CASES)/pinout_compare.log
+	grep "LEF pin sym_ready: base INPUT .* final OUTPUT" $(VIEW_CASES)/pinout_compare.log
+	! openroad -python -no_init -no_splash scripts/handoff/check_lef.py $(FLOW_BUILD)/final.odb $(VIEW_CASES)/doline_jd.lef \
+	  > $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH pin bus_req: abstract" $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH pin sym_ready is OUTPUT in the abstract" $(VIEW_CASES)/check_lef.log
+	grep "MISMATCH Metal3 is used but only 0.0% of its extent is obstructed" $(VIEW_CASES)/check_lef.log
+	cp $(VIEW_CHECKS)/ports_layout_slow.txt $(VIEW_CHECKS)/doline_jd_wrapper.v $(VIEW_CASES)/
+	! CHECK_VIEW=model CHECK_CORNER=slow CHECK_LIB=$(VIEW_CASES)/doline_jd_slow.lib CHECK_OUT=$(VIEW_CASES) \
+	  sta -threads $(FLOW_THREADS) -no_init -exit scripts/handoff/check_liberty.tcl > $(VIEW_CASES)/check_liberty.log 2>&1
+	grep "MISMATCH tap_re\[0\] setup: model" $(VIEW_CASES)/check_liberty.log
+	@echo "test-view-checks: the pinout comparison and both view checks fail on their broken views"
 
 # Checks on the placed design
-check-constraints: $(FLOW_BUILD)/5_4_detail_place.odb
-	CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_func.log flow/scripts/check_constraints.tcl
-	CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_shift.log flow/scripts/check_constraints.tcl
-
 # CHECK_STAGE=4_pdn checks the floorplan before placement, where the chains,
 # placement and keep-out items of the cells must fail.
 CHECK_STAGE ?= 5_4_detail_place
+CHECK_DB = $(FLOW_BUILD)/$(CHECK_STAGE).odb
 
-check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	CHECK_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_SETTINGS) \
+check-constraints: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_func.log flow/scripts/check_constraints.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/check_constraints_shift.log flow/scripts/check_constraints.tcl
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(FLOW_SETTINGS) \
 	  openroad -threads 1 -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/check_floorplan_$(CHECK_STAGE).log scripts/check_floorplan.tcl
 
-# Show both checks failing on broken inputs
-test-flow-checks: $(FLOW_BUILD)/5_4_detail_place.odb
-	! CHECK_DB=$(FLOW_BUILD)/5_4_detail_place.odb CHECK_SETTINGS=tests/cases/flow/wrong_targets.tcl \
-	  openroad -threads 1 -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/case_wrong_targets.log scripts/check_floorplan.tcl > /dev/null
-	grep "FAIL maximum routing layer TopMetal1" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL core_clk has 5 chains" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL final revision at" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	grep "FAIL this netlist at" $(FLOW_BUILD)/logs/case_wrong_targets.log
-	! CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
-	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/case_unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
-	grep "matches nothing" $(FLOW_BUILD)/logs/case_unmatched_port.log
-	@echo "test-flow-checks: both checks fail on their broken cases"
+# Continuous integration through global placement and the scan chains
+# Resize and detailed placement change nothing that the checks read, so CI
+# stops once the chains are stitched and judges the globally placed design.
+CI_DB = $(FLOW_BUILD)/5_2_scan_chains.odb
+CI_CHECK_ENV = CHECK_DB=$(CI_DB) CHECK_PLACEMENT=global
+
+.PHONY: ci-checks ci-shift ci-early
+
+ci-flow: $(CI_DB)
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-checks ci-shift ci-early
+
+# Floorplan, scan and functional constraints in one session on one read of the database
+ci-checks: $(CI_DB)
+	$(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) CHECK_MODE=func CHECK_SDC=flow/constraints/doline_jd_func.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/ci_checks.log flow/scripts/check_placed.tcl > /dev/null \
+	  || { tail -40 $(FLOW_BUILD)/logs/ci_checks.log; exit 1; }
+	@grep -E "^check_floorplan: [0-9]+ passed|^constraints: |^check_placed: (FAIL|floorplan)" $(FLOW_BUILD)/logs/ci_checks.log
+
+# Shift constraints in a session of their own, because read_sdc adds to the constraints already read
+ci-shift: $(CI_DB)
+	$(CI_CHECK_ENV) CHECK_MODE=shift CHECK_SDC=flow/constraints/doline_jd_shift.sdc \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/ci_shift.log flow/scripts/check_constraints.tcl > /dev/null \
+	  || { tail -40 $(FLOW_BUILD)/logs/ci_shift.log; exit 1; }
+	@grep "^constraints: " $(FLOW_BUILD)/logs/ci_shift.log
+
+ci-early: $(CI_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out build/signoff-early -j $(FLOW_THREADS)
+
+# Show the checks failing on broken inputs
+# Each case runs on the CI database in one thread and must fail with the lines grepped for.
+CASE_LOGS = $(FLOW_BUILD)/logs/cases
+CASE_RUN = $(FLOW_ENV) openroad -threads 1 -no_init -no_splash -exit
+
+test-flow-checks: $(CI_DB)
+	mkdir -p $(CASE_LOGS)
+	@echo "test-flow-checks: floorplan check with wrong targets"
+	! $(CI_CHECK_ENV) CHECK_SETTINGS=tests/cases/flow/wrong_targets.tcl \
+	  $(CASE_RUN) -log $(CASE_LOGS)/wrong_targets.log scripts/check_floorplan.tcl > /dev/null
+	grep "FAIL maximum routing layer TopMetal1" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL core_clk has 5 chains" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL final revision at" $(CASE_LOGS)/wrong_targets.log
+	grep "FAIL this netlist at" $(CASE_LOGS)/wrong_targets.log
+	@echo "test-flow-checks: floorplan check on an illegal macro, an open supply and a broken chain"
+	! $(CI_CHECK_ENV) CHECK_SETTINGS=$(FLOW_SETTINGS) $(CASE_RUN) -log $(CASE_LOGS)/broken_layout.log tests/cases/flow/broken_layout.tcl > /dev/null
+	grep "FAIL u_burst1.u_macro is inside the core, on the grid and fixed" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every supply pin is on a supply net (9 unconnected)" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every chain runs from scan_in to scan_out" $(CASE_LOGS)/broken_layout.log
+	grep "FAIL every scan flop is on a chain" $(CASE_LOGS)/broken_layout.log
+	@echo "test-flow-checks: constraint check on a port that the design does not have"
+	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/unmatched_port.sdc" \
+	  $(CASE_RUN) -log $(CASE_LOGS)/unmatched_port.log flow/scripts/check_constraints.tcl > /dev/null
+	grep "matches nothing" $(CASE_LOGS)/unmatched_port.log
+	@echo "test-flow-checks: constraint check with the bus clock left undefined"
+	! $(CI_CHECK_ENV) CHECK_MODE=func CHECK_SDC="flow/constraints/doline_jd_func.sdc tests/cases/flow/missing_clock.sdc" \
+	  $(CASE_RUN) -log $(CASE_LOGS)/missing_clock.log flow/scripts/check_constraints.tcl > /dev/null
+	grep "unconstrained endpoints" $(CASE_LOGS)/missing_clock.log
+	grep "unclocked register" $(CASE_LOGS)/missing_clock.log
+	grep "FAIL check_setup found problems in func mode" $(CASE_LOGS)/missing_clock.log
+	@echo "test-flow-checks: every check fails on its broken cases"
 
 # Worst setup paths by unit and the lanes' clusters
 # A routed stage is timed on a fresh global route with the stage's layers.
@@ -274,7 +385,3 @@ flow-image: $(IMAGE_FILE)
 $(IMAGE_FILE): $(IMAGE_DB) flow/scripts/layout_units.py flow/scripts/layout_image.py
 	openroad -python -no_init -no_splash flow/scripts/layout_units.py $(IMAGE_DB) $(basename $@).shapes
 	klayout -zz -r flow/scripts/layout_image.py -rd shapes_file=$(basename $@).shapes -rd image_file=$@
-
-# Continuous integration through placement
-ci-flow: place check-constraints check-floorplan test-flow-checks
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_4_detail_place.odb --out build/signoff-early -j $(FLOW_THREADS)

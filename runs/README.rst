@@ -251,7 +251,57 @@ the fix.
      - -
      - -
      - -
-   * - ``r23_lane_guides``
+   * - ``r22_soft_slicer_timing``
+     - final revision on ``3407c95``, patch of the record's commit
+     - global placement in the base's floorplan
+     - 142,549
+     - -0.273
+     - -9.0
+     - -0.277 fast (ideal clocks)
+     - -
+     - -
+     - 2,815,134 (scan-replaced), 54.4% utilization
+   * - ``r23_handoff_views``
+     - ``6e6e649``, layout of ``r15``
+     - hand-off views and their checks; pinout of the freeze's two revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r24_ci_restructure``
+     - ``7af7824``
+     - CI from a clean clone, global placement and scan chains
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r25_clock_tree``
+     - ``6612c56``
+     - clock trees
+     - 122,525
+     - -0.416
+     - -1.8
+     - 0.030 fast
+     - -
+     - -
+     - 2,750,150
+   * - ``r25_clock_tree``
+     - ``6612c56``
+     - global route
+     - 122,525
+     - -0.472
+     - -19.7
+     - -0.113 fast
+     - 0
+     - -
+     - 2,766,559
+   * - ``r27_lane_guides``
      - ``69c9041``
      - global placement
      - 122,525
@@ -261,7 +311,7 @@ the fix.
      - -
      - -
      - -
-   * - ``r23_lane_guides``
+   * - ``r27_lane_guides``
      - ``69c9041``
      - detailed placement
      - 122,525
@@ -271,7 +321,7 @@ the fix.
      - -
      - -
      - -
-   * - ``r23_lane_guides``
+   * - ``r27_lane_guides``
      - ``69c9041``
      - global route
      - 122,525

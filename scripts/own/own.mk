@@ -30,8 +30,8 @@ OWN_ENV = OWN_BUILD=$(OWN_BUILD) OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN
 OWN_CASES = $(OWN_BUILD)/cases
 OWN_RUN = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 
-.PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power
-.PHONY: own-cases own-cases-layout own-case-idle-power
+.PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power clock-report
+.PHONY: own-cases own-cases-layout own-case-idle-power own-grid-compare own-case-grid
 
 # Every check, with a summary
 own-checks:
@@ -55,6 +55,41 @@ own-topmetal2:
 
 own-idle-power:
 	$(OWN_ENV) scripts/own/own_checks.sh idle_power
+
+# Final revision's power grid against the base's
+OWN_GRID_START ?= build/flow/4_pdn.odb
+OWN_GRID_LAYOUT ?= build/eco/layout/final.odb
+OWN_GRID_LAYERS ?= Metal5 TopMetal1
+
+own-grid-compare:
+	@for path in $(OWN_GRID_START) $(OWN_GRID_LAYOUT); do test -f $$path || { echo "grid_compare: database missing: $$path"; echo "grid_compare: FAIL"; exit 1; }; done
+	OWN_GRID_START=$(OWN_GRID_START) OWN_GRID_LAYOUT=$(OWN_GRID_LAYOUT) OWN_GRID_LAYERS="$(OWN_GRID_LAYERS)" \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/own/grid_compare.tcl | grep "^grid_compare:"; test $${PIPESTATUS[0]} -eq 0
+# Skew and insertion delay of every clock, a session for each mode and corner
+OWN_CLOCK_CORNERS ?= slow fast
+OWN_CLOCK_MODES ?= func:flow/constraints/doline_jd_func.sdc shift:flow/constraints/doline_jd_shift.sdc
+OWN_CLOCK_NAMES ?= core_clk fe_clk bus_clk
+OWN_CLOCK_OUT ?= $(OWN_BUILD)/clock_tree
+
+clock-report:
+	@mkdir -p $(OWN_CLOCK_OUT)
+	@failed=0; \
+	for entry in $(OWN_CLOCK_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(OWN_CLOCK_CORNERS); do \
+	    echo "clock_tree: $$mode $$corner session"; \
+	    log=$(OWN_CLOCK_OUT)/$${mode}_$$corner.log; \
+	    OWN_MODE=$$mode OWN_SDC=$$sdc OWN_CORNER=$$corner OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) \
+	      OWN_CLOCK_NAMES="$(OWN_CLOCK_NAMES)" OWN_SRAM_NAMES="$(SRAM_NAMES)" \
+	      $(OWN_RUN) scripts/own/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	    grep "^clock_tree:" $$log | tail -n +2; \
+	    if [ $$status -ne 0 ] || ! grep -q "^clock_tree: $$mode $$corner PASS" $$log; then \
+	      echo "clock_tree: $$mode $$corner failed, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock_tree: FAIL"; exit 1; fi; \
+	echo "clock_tree: PASS"
 
 # Show each check failing on its bad input
 own-cases: own-cases-layout own-case-idle-power
@@ -87,7 +122,19 @@ own-cases-layout:
 	! $(PYTHON_EXE) scripts/own/topmetal2.py --gds $(OWN_CASES)/topmetal2_lines.gds > $(OWN_CASES)/topmetal2_lines.log 2>&1
 	grep "1 TM2.bR violations" $(OWN_CASES)/topmetal2_lines.log
 	$(PYTHON_EXE) scripts/own/topmetal2.py --gds $(OWN_CASES)/topmetal1_only.gds > $(OWN_CASES)/topmetal1_only.log 2>&1
-	@echo "own-cases-layout: five checks fail on their bad inputs"
+	! $(MAKE) --no-print-directory clock-report OWN_DB=$(OWN_DB) OWN_SPEF_DIR=$(OWN_CASES)/no_parasitics \
+	  OWN_CLOCK_OUT=$(OWN_CASES)/clock_tree > $(OWN_CASES)/clock_tree_no_parasitics.log 2>&1
+	grep "parasitics missing: $(OWN_CASES)/no_parasitics/slow.spef" $(OWN_CASES)/clock_tree_no_parasitics.log
+	grep "^clock_tree: FAIL" $(OWN_CASES)/clock_tree_no_parasitics.log
+	@echo "own-cases-layout: six checks fail on their bad inputs"
+
+# A copy of the layout's grid with one strap moved
+own-case-grid:
+	mkdir -p $(OWN_CASES)
+	OWN_DB=$(OWN_GRID_LAYOUT) OWN_CASE_DB=$(OWN_CASES)/grid_moved_strap.odb $(OWN_RUN) tests/cases/own/grid_moved_strap.tcl \
+	  > $(OWN_CASES)/grid_moved_strap_make.log
+	! $(MAKE) --no-print-directory own-grid-compare OWN_GRID_LAYOUT=$(OWN_CASES)/grid_moved_strap.odb > $(OWN_CASES)/grid_moved_strap.log 2>&1
+	grep "1 only in start, 1 only in layout" $(OWN_CASES)/grid_moved_strap.log
 
 # The power case needs a netlist on which the bench runs
 own-case-idle-power:

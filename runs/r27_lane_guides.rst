@@ -127,7 +127,7 @@ the two steps of ``make lane-paths`` on both databases::
      - about 20 min, 8 threads
      - 36 min 44 s, 4 threads
 
-``runs/r23_global_place.png`` shows this placement, each lane whole. The
+``runs/r27_global_place.png`` shows this placement, each lane whole. The
 lanes drift from their squares in the free pass (lane 1 to the east, lane 4
 to the north) but none splits. The worst groups are now elsewhere::
 
