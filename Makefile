@@ -10,7 +10,7 @@ THREADS ?= 8
 
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutant sign-off checks beside the flow to global placement and its checks"
-	@echo "make test-flow-checks  the flow's checks on their broken inputs, outside CI"
+	@echo "make test-flow-checks  the flow's checks on their broken inputs, outside CI; add GLOBAL_PLACE_TIMING=0 to reuse the CI placement"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      run every bench run on the RTL with Verilator"
 	@echo "make core-bench run the core bench against the model's intermediate results"
@@ -46,16 +46,17 @@ include scripts/own/own.mk
 
 # continuous integration
 # The sign-off subset and the flow need nothing from each other, so they run
-# side by side and share THREADS. The flow gets the larger part, because
-# global placement is the longest step of CI.
+# side by side and share THREADS. The sign-off subset gets two thirds, because
+# its mutant runs are the longest step once the flow places without timing.
 CI_LOGS ?= build/ci
-CI_SIGNOFF_THREADS ?= $(shell expr $(THREADS) \* 3 / 8 \| 1)
+CI_SIGNOFF_THREADS ?= $(shell expr $(THREADS) \* 2 / 3 \| 1)
 CI_FLOW_THREADS ?= $(shell expr $(THREADS) - $(CI_SIGNOFF_THREADS) \| 1)
 
 test: ci
 
 ci:
-	MAKE="$(MAKE)" scripts/ci_parts.sh $(CI_LOGS) "signoff-ci THREADS=$(CI_SIGNOFF_THREADS)" "ci-flow FLOW_THREADS=$(CI_FLOW_THREADS)"
+	MAKE="$(MAKE)" scripts/ci_parts.sh $(CI_LOGS) "signoff-ci THREADS=$(CI_SIGNOFF_THREADS)" \
+	  "ci-flow FLOW_THREADS=$(CI_FLOW_THREADS) GLOBAL_PLACE_TIMING=0"
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)

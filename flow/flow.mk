@@ -52,6 +52,18 @@ endef
 
 FORCE:
 
+# Global placement mode
+# The value goes into a file that the stage stamp hashes, because a variable
+# alone is not an input that the stamp can see.
+GLOBAL_PLACE_TIMING ?= 1
+GLOBAL_PLACE_MODE = $(FLOW_STAMPS)/5_1_global_place.mode
+
+$(GLOBAL_PLACE_MODE): FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@echo "GLOBAL_PLACE_TIMING=$(GLOBAL_PLACE_TIMING)" > $@
+
+$(FLOW_STAMPS)/5_1_global_place.sha256: $(GLOBAL_PLACE_MODE)
+
 # The final revision enters at the power grid from the base's frozen database,
 # and eco/eco.mk gives its first stages when FLOW_ENTRY is frozen.
 FLOW_ENTRY ?= netlist
@@ -61,7 +73,7 @@ $(eval $(call content_stamp,2_floorplan,1_synth,flow/scripts/floorplan.tcl flow/
 $(eval $(call content_stamp,3_scan,2_floorplan,flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,4_pdn,3_scan,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 endif
-$(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl flow/scripts/lane_guides.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl flow/scripts/lane_guides.tcl $(GLOBAL_PLACE_MODE) $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_2_scan_chains,5_1_global_place,flow/scripts/scan_chains.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,5_3_resize,5_2_scan_chains,flow/scripts/resize.tcl flow/scripts/rebuffers.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_place.tcl $(TIMING_COMMON)))
@@ -127,7 +139,7 @@ detail-place: $(FLOW_BUILD)/5_4_detail_place.odb
 place: $(FLOW_BUILD)/5_4_detail_place.odb $(FLOW_BUILD)/reports/5_1_global_place.rpt $(FLOW_BUILD)/reports/5_4_detail_place.rpt
 
 $(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/5_1_global_place.sha256 | $(FLOW_BUILD)/4_pdn.odb
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/5_1_global_place.log flow/scripts/global_place.tcl
+	GLOBAL_PLACE_TIMING=$(GLOBAL_PLACE_TIMING) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/5_1_global_place.log flow/scripts/global_place.tcl
 
 $(FLOW_BUILD)/5_2_scan_chains.odb: $(FLOW_STAMPS)/5_2_scan_chains.sha256 | $(FLOW_BUILD)/5_1_global_place.odb
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/5_2_scan_chains.log flow/scripts/scan_chains.tcl

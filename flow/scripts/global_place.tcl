@@ -20,6 +20,22 @@ foreach {region group} $guides {
 }
 
 # Place for timing at the slow corner, with the fast corner loaded
-global_placement -timing_driven -skip_initial_place -density $place_density
+# CI sets GLOBAL_PLACE_TIMING to 0 and leaves out the timing-driven rounds,
+# which take most of the stage's time. Its checks judge the structure of the
+# placed design (constraints, macros, supplies, chains, floorplan targets), not
+# its slack, and the stage stamp holds the value, so neither placement is ever
+# reused for the other.
+set timing_driven 1
+if {[info exists ::env(GLOBAL_PLACE_TIMING)]} {
+  set timing_driven $::env(GLOBAL_PLACE_TIMING)
+}
+if {$timing_driven eq "1"} {
+  global_placement -timing_driven -skip_initial_place -density $place_density
+} elseif {$timing_driven eq "0"} {
+  puts "global_place: placing without the timing-driven rounds"
+  global_placement -skip_initial_place -density $place_density
+} else {
+  error "global_place: GLOBAL_PLACE_TIMING is $timing_driven, not 0 or 1"
+}
 
 write_db $build/5_1_global_place.odb
