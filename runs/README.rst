@@ -331,6 +331,16 @@ the fix.
      - 0
      - -
      - 2,741,243
+   * - ``r28_ci_guides``
+     - ``ea4b00a``
+     - CI from a clean clone, guided global placement without timing and scan chains
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

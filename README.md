@@ -87,7 +87,7 @@ Each figure names its run; runs name their commits in `runs/README.rst`.
 | DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (old RTL `88c1cc2`) | `r17_signoff` |
 | Hand-off views | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own, without port drivers or output loads), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database, the models match the flat layout within 50 ps at every port but `fe_rst_n` (66 ps at the slow corner) (old RTL `88c1cc2`); the two revisions of the freeze have the same pin order and abstract pins | `make views`, `make check-views`, `make pinout-compare`, `r23_handoff_views` |
 | Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` (old RTL `88c1cc2`) | `make own-idle-power`, `r17_signoff` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 25.7 minutes on a busy machine with 6 threads (open); global placement takes 17.3 of them, and a trial without its timing-driven rounds passed in 14.6; the bench runs take 24 s | `r24_ci_restructure`, `r21_ci_time` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 13.0 minutes on a busy machine with 6 threads, with global placement guided but without its timing-driven rounds; the sign-off subset's mutant runs hold it (781 s); the bench runs take 24 s | `r28_ci_guides`, `r24_ci_restructure`, `r21_ci_time` |
 | Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass (old RTL `88c1cc2`) | own checks in `r15_timing_eco` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
@@ -120,7 +120,7 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run signoff/doline_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, whose checks and `signoff run --early` then run side by side; logs in `build/ci` |
+| `make test` | The CI test: `signoff run signoff/doline_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (without its timing-driven rounds, `GLOBAL_PLACE_TIMING=0`) and scan stitching, whose checks and `signoff run --early` then run side by side; logs in `build/ci` |
 | `make test-flow-checks` | The flow's floorplan and constraint checks on their broken inputs in `tests/cases/flow`, which each must fail |
 | `make bench` | Every bench run on the RTL with Verilator |
 | `make core-bench`, `make response-bench` | The core testbench against the model's intermediate results; the response builder's unit bench |
