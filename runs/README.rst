@@ -301,6 +301,46 @@ the fix.
      - 0
      - -
      - 2,766,559
+   * - ``r27_lane_guides``
+     - ``69c9041``
+     - global placement
+     - 122,525
+     - -0.373
+     - -6.6
+     - -0.271 (ideal clocks)
+     - -
+     - -
+     - -
+   * - ``r27_lane_guides``
+     - ``69c9041``
+     - detailed placement
+     - 122,525
+     - -0.195
+     - -1.5
+     - -0.246 (ideal clocks)
+     - -
+     - -
+     - -
+   * - ``r27_lane_guides``
+     - ``69c9041``
+     - global route
+     - 122,525
+     - -0.335
+     - -4.6
+     - 0.007 fast
+     - 0
+     - -
+     - 2,741,243
+   * - ``r28_ci_guides``
+     - ``ea4b00a``
+     - CI from a clean clone, guided global placement without timing and scan chains
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
