@@ -341,6 +341,56 @@ the fix.
      - -
      - -
      - -
+   * - ``r26_base_eco``
+     - ``e3ba0a1``
+     - detailed route of ``r20``, extracted
+     - 122,525
+     - -0.991
+     - -14.2
+     - -0.044 fast
+     - -
+     - 0 (router)
+     - -
+   * - ``r26_base_eco``
+     - ``e3ba0a1``
+     - full route after the repair round (``8_2_eco_route``), extracted
+     - 122,525
+     - -2.052
+     - -32.9
+     - -0.041 fast
+     - -
+     - 0 (router)
+     - 2,769,121
+   * - ``r26_base_eco``
+     - ``e3ba0a1``
+     - full route after the sizing round (``8_4_eco_route``), extracted
+     - 122,525
+     - -1.714
+     - -25.6
+     - 0.030 fast
+     - -
+     - 0 (router)
+     - -
+   * - ``r26_base_eco``
+     - ``d66dba4``
+     - timing ECO in place, fourth pass (layout of record), extracted
+     - 122,525
+     - -0.201
+     - -0.5
+     - 0.055 fast
+     - -
+     - 0 (router)
+     - 2,776,489
+   * - ``r29_final_layout``
+     - ``40a80ae``, ``d66dba4``
+     - final revision, detailed route, extracted
+     - 142,549
+     - -1.955
+     - -61.0
+     - -0.052 fast
+     - -
+     - 0 (router)
+     - -
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
