@@ -67,7 +67,10 @@ sign-off run, an early DRC run of the base, an unintended rebuild of the
 base's last stage and this route shared the machine's 47 GB. The ECO stages
 were started again from ``8_1_eco`` with four threads and a raised
 out-of-memory score, so that this run would be stopped before the base's
-sign-off. They had not finished when this record was written: the sizing
-round, the second full route, the timing ECO in place, the GDS, the views,
-the own checks and the sign-off of ``signoff/doline_jd_final.toml`` were not
-run on the final revision in this session.
+sign-off. At 20:03 the restarted route was stopped by hand, in its
+first iteration, to leave memory and cores to the base's sign-off run, since
+the remaining stages could not end within the session. The full route after
+the repair round, the sizing round, the second full route, the timing ECO in
+place, the GDS, the views, the own checks and the sign-off of
+``signoff/doline_jd_final.toml`` were not run on the final revision. The
+final revision's idle-to-full power ratio was not measured.
