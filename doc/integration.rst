@@ -252,44 +252,47 @@ block by its models you clock it at its pin as usual.
      - 0 to 16.0
      - 0 to 16.0
 
-The insertion delay at the port registers sets where the block's port timing
-sits against your clock. The table will be filled from the final run of each
-revision. Until then no figure of the frozen RTL exists at the port
-registers. The clock tree of the frozen base (run ``r20``, before routing)
-reached all ``core_clk`` registers between 2.836 and 3.413 ns at the slow
-corner.
+The insertion delay at the registers sets where the block's port timing
+sits against your clock. The constraints measure each port's delay from the
+register nearest the clock's mean arrival, so what a port budget loses is a
+port register's distance from that mean, not the insertion delay itself. The
+table gives every register of each clock on the base's layout of record (run
+``r26``, ``make clock-report`` on the sign-off run's parasitics); the port
+registers lie within it. The final revision's layout did not reach its last
+stage in run ``r29``; after its detailed route ``core_clk`` read 2.809 to
+3.540 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Base, mean and spread at the port registers
-     - Final, mean and spread at the port registers
+     - Base, min / mean / max (ns)
+     - Base skew (ns)
    * - ``core_clk``
      - slow
-     - to be measured
-     - to be measured
+     - 2.798 / 3.068 / 3.564
+     - 0.766
    * - ``core_clk``
      - fast
-     - to be measured
-     - to be measured
+     - 1.246 / 1.341 / 1.600
+     - 0.354
    * - ``fe_clk``
      - slow
-     - to be measured
-     - to be measured
+     - 0.917 / 1.266 / 1.590
+     - 0.673
    * - ``fe_clk``
      - fast
-     - to be measured
-     - to be measured
+     - 0.412 / 0.573 / 0.736
+     - 0.324
    * - ``bus_clk``
      - slow
-     - to be measured
-     - to be measured
+     - 1.109 / 1.148 / 1.173
+     - 0.063
    * - ``bus_clk``
      - fast
-     - to be measured
-     - to be measured
+     - 0.490 / 0.513 / 0.536
+     - 0.045
 
 Test
 ----

@@ -180,3 +180,49 @@ it extracts itself from the routed wires it read ``core_clk`` at 1.839 to
 2.677 ns at the slow corner, about 0.9 ns below the flow's own stage report on
 the flow's extraction (2.791 to 3.594 ns). On the parasitics of the sign-off
 run it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion delay, min / mean / max (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - slow
+     - 20,851
+     - 2.798 / 3.068 / 3.564
+     - 0.766
+   * - ``core_clk``
+     - fast
+     - 20,851
+     - 1.246 / 1.341 / 1.600
+     - 0.354
+   * - ``fe_clk``
+     - slow
+     - 253
+     - 0.917 / 1.266 / 1.590
+     - 0.673
+   * - ``fe_clk``
+     - fast
+     - 253
+     - 0.412 / 0.573 / 0.736
+     - 0.324
+   * - ``bus_clk``
+     - slow
+     - 380
+     - 1.109 / 1.148 / 1.173
+     - 0.063
+   * - ``bus_clk``
+     - fast
+     - 380
+     - 0.490 / 0.513 / 0.536
+     - 0.045
+
+The ``func`` and ``shift`` modes read the same trees. The nine ``core_clk``
+SRAM clock pins sit at 2.063 to 2.366 ns at the slow corner, 0.7 to 1.0 ns
+ahead of the register mean as ``cts.tcl`` intends. The self-extracted figures
+are a fault of the report when no parasitics are given, and the own clock-slew
+check, which extracts the same way, was run again on the sign-off run's
+parasitics.
