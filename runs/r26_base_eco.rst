@@ -226,3 +226,10 @@ ahead of the register mean as ``cts.tcl`` intends. The self-extracted figures
 are a fault of the report when no parasitics are given, and the own clock-slew
 check, which extracts the same way, was run again on the sign-off run's
 parasitics.
+
+The clock-slew check, run on the same parasitics, passes at every corner and
+in both modes::
+
+    clock_slew: 29670 clock pins, 0 over their limit, the SDC limit binds on 0
+    clock_slew: worst u_burst1.u_macro/A_CLK (slew 0.29 ns, limit 0.60 ns)
+    clock_slew: func slow PASS
