@@ -53,6 +53,26 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# A tenth of the way from a driver pin to the centre of its loads, in um
+proc near_driver {block driver} {
+  lassign [$driver getAvgXY] found pin_x pin_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach other [[$driver getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lassign [$other getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($pin_x + 0.1 * ($sum_x / $count - $pin_x)) / $dbu}]
+  set y [expr {($pin_y + 0.1 * ($sum_y / $count - $pin_y)) / $dbu}]
+  return [list $x $y]
+}
+
 # Buffer heavy SRAM outputs
 # Sign-off read 69.63 fF on u_core.u_taps.u_macro/A_DOUT[6] against the
 # SRAMs' output limit of 64 fF in their slow Liberty (run r13). repair_design
@@ -76,21 +96,7 @@ foreach inst [$block getInsts] {
     if {$load <= 56e-15} {
       continue
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isInputSignal]} {
-        lassign [$other getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {($pin_x + 0.1 * ($sum_x / $count - $pin_x)) / $dbu}]
-    set y [expr {($pin_y + 0.1 * ($sum_y / $count - $pin_y)) / $dbu}]
+    lassign [near_driver $block $iterm] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
       -buffer_name eco_sram_buffer_$sram_buffers -net_name eco_sram_buffer_${sram_buffers}_net
     puts [format "eco_timing: %s carries %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $x $y]
@@ -131,23 +137,8 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
 }
 dict for {name entry} $weak_nets {
   lassign $entry pin load slew
-  set db_net [$block findNet $name]
   set driver [$block findITerm [get_full_name $pin]]
-  lassign [$driver getAvgXY] found pin_x pin_y
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach other [$db_net getITerms] {
-    if {[$other isInputSignal]} {
-      lassign [$other getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {($pin_x + 0.1 * ($sum_x / $count - $pin_x)) / $dbu}]
-  set y [expr {($pin_y + 0.1 * ($sum_y / $count - $pin_y)) / $dbu}]
+  lassign [near_driver $block $driver] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
     -buffer_name eco_weak_buffer_$weak_buffers -net_name eco_weak_buffer_${weak_buffers}_net
   puts [format "eco_timing: %s drives %.1f fF at %.3f ns slew, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $slew $x $y]
