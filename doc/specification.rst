@@ -341,6 +341,13 @@ remodulator and the output stage. Every macro's pins face the logic. The
 channels between macros are at least 40 um wide or hold a soft blockage. The
 bus pins and ``core_clk`` enter through a gap in the north macro row.
 
+Global placement starts each MAC lane whole. A first pass without timing
+places every lane's own logic inside a square guide between the macros that
+it reads, and the timing-driven placement then starts from that arrangement
+with the guides removed. Without the guides, two of the five lanes fell into
+three clusters each and their internal paths were among the worst after
+global route (run ``r27``).
+
 Signals route on Metal1 to Metal5. The power grid is Metal1 rails joined
 directly to TopMetal1 vertical straps, which are the block's supply pins, and
 Metal5 horizontal straps over each macro that cross its Metal4 supply pins and

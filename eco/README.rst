@@ -500,3 +500,12 @@ Open items
   own-grid-compare``.
 * The patch and the base must be rebased together whenever ``rtl/`` changes.
   ``make final-rtl`` fails on the first hunk that no longer applies.
+
+Layout in the base's floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``r29_final_layout`` took this placement through the base's stages to a
+detailed route with no router violation: clock trees at -0.178 ns, global
+route -1.138 ns, and -1.955 ns on extracted parasitics, worst into the lanes'
+pivot registers. Its ECO stages did not end in that session, so the final
+revision has no GDS, views or sign-off run yet.
