@@ -233,3 +233,21 @@ in both modes::
     clock_slew: 29670 clock pins, 0 over their limit, the SDC limit binds on 0
     clock_slew: worst u_burst1.u_macro/A_CLK (slew 0.29 ns, limit 0.60 ns)
     clock_slew: func slow PASS
+
+Sign-off runs
+-------------
+
+The first whole run (``signoff run signoff/doline_jd.toml --record -j 8``,
+started at 19:08) was stopped at 19:36 by the kernel's out-of-memory killer,
+after lock, design, size, structure, bench, crossings, equivalence,
+placement, coverage, grid and antenna had passed. Beside it ran an early DRC
+and LVS run on the first pass's GDS (its LVS passed, 14 of 14 items, and its
+antenna check passed), the final revision's route, and, by mistake, a rebuild
+of the ECO stage: ``make check-views`` names the abstract as an order-only
+prerequisite, so after the two-pass stage was committed it started the stage
+again in the main build folder. That rebuild was stopped before it wrote a
+database, the early DRC run was stopped, and the check was rerun with ``make
+-o`` on the written abstract. The whole run was started again at 19:56 with
+ten jobs, the own checks and the final revision's runs given a higher
+out-of-memory score. The idle-power check, whose netlist model needs about
+6 GB to compile, was stopped twice by the out-of-memory killer beside it.
