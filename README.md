@@ -8,19 +8,24 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Placed layout of the frozen RTL, base revision, run r20: cells coloured by unit](runs/layout_placed.png)
+![Routed layout of the frozen RTL, base revision, run r26: cells coloured by unit](runs/layout_routed.png)
 
-**The design is not signed off.** The report of the whole sign-off run `r17`
-(on the layout of run `r15`, RTL of `88c1cc2`) left two classes open, the cell
-ceiling and the slot throughput, and reopened the RTL for a redesign of the
-datapath (runs `r18` and `r19`). The redesigned RTL is frozen at commit
-`3407c95`. It matches the bit-accurate model in every run of the top-level and
-core testbenches, in both revisions, and runs a slot in 66,128 cycles instead
-of 77,473. The outline is fixed from its final revision. Its layout has
-reached a detailed route with no router violation (run `r20`); the
-extracted-timing, GDS and sign-off figures below are those of the old RTL
-(runs `r15` and `r17`) and are marked
-so. `signoff/pending` lists every open item with its figure.
+**The design is not signed off.** Two targets of the specification stay open
+after three attempts each (first synthesis, two area rounds, and the redesign
+of runs `r18` to `r20`): the cell ceiling and the slot throughput. While their
+rows stand in `signoff/pending`, no sign-off run can pass. The whole sign-off
+run on the layout of record (run `r26`) had not ended when this README was
+written: of its checks so far, setup slack and the RTL comparison fail and are
+listed in `signoff/pending`; DRC, gate-level simulation and the constraint
+checks were still running.
+
+The RTL is frozen at commit `3407c95`. The base layout of record is run `r26`:
+the routed database of run `r20` taken through extraction, the ECO stages and
+four passes of the timing ECO in place, with the flow scripts of commit
+`d66dba4` (the ECO stage's passes are described in the record). Commits after
+`d66dba4` add lane guides to global placement (run `r27`), which the layout of
+record does not have; `make eco` from a later checkout builds a different
+layout.
 
 What is open, and why:
 
@@ -35,15 +40,28 @@ What is open, and why:
   single-port factor macro. Four and six lanes give 83,978 and 68,864 cycles,
   so the schedule does not scale with the lane count as the requirements
   expect.
-- Final revision: its extra logic is 14.4% of scan-replaced cell area, not 8%,
-  so in the outline fixed from its netlist at 54.4% the base fills 47.6%
-  (own utilization check, open). Its slot latency is 66,506 cycles, 14.7%
-  under the limit.
-- Layout of the frozen RTL: placed within 5% of the period (-0.333 ns), clock
-  trees with hold met (setup -0.420 ns), global route with no overflow and no
-  antenna, setup -0.541 ns and fast hold -0.146 ns on global-route parasitics
-  (run `r20`); a detailed route with no router violation; extraction, the
-  ECO stages, GDS and sign-off are not run.
+- Base utilization: the base fills 47.6% of the outline that the final
+  revision fixes at 54.4%, because the final revision's extra logic is 14.4%
+  of scan-replaced cell area, not 8% (own utilization check).
+- Setup at sign-off: -0.126 ns at the slow corner in `func`, on the layout
+  of record, at the burst read select into the MAC array's broadcast operand
+  (pending row with its cause). The four burst banks sit in two corners of
+  the west edge, so the select and the chosen word cross the die in the one
+  cycle from the read register. Four passes of the timing ECO brought it from
+  -0.991 ns; a register after the bank select (frozen RTL) or both bank pairs
+  on one side (frozen macro placement) would remove it. Hold is met.
+- RTL comparison: the final netlist of the layout of record fails the
+  sign-off's comparison with the RTL (2,641 of 20,062 registers' next states
+  and 8 burst macro enables differ, 2,166 RTL registers unpaired). The old
+  RTL passed it; registers that the redesign made equal or complementary,
+  merged by synthesis, are the likely cause, not yet proven.
+- The whole sign-off run on the layout of record did not finish within the
+  session (see the sign-off rows below and record `r26_base_eco`), and
+  `make signoff` from a clean clone was not run.
+- Final revision: routed in the frozen floorplan with no router violation,
+  -1.955 ns on extracted parasitics (run `r29`); its ECO stages, GDS, views,
+  own checks and sign-off were not run to the end in this session, so no
+  release was made and neither revision is signed off.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
@@ -52,43 +70,39 @@ What is open, and why:
 ## Targets and results
 
 Each figure names its run; runs name their commits in `runs/README.rst`.
+Figures of the old RTL (`88c1cc2`, runs `r06` to `r17`) are kept in their
+records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 pass, from random initial state with assertions; the runs take about 20 s | `scripts/run_bench.sh` at `3407c95`; `signoff run --only design,bench` at `d5e45be` |
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | pass, 17 of 17 items of the sign-off bench check | `r29_signoff` (bench) |
 | Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | bench `workload` at `3407c95` |
 | Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | bench `workload` at `3407c95`, `r19_redesign` |
 | Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench recurrence check at `3407c95`, 14 of 14 runs |
-| Logic cells | at most 62,000 (about 31,000 planned) | 122,525 in the flow's synthesis (open; 146,139 before the redesign); 132,540 with the hierarchy kept | `r20_freeze_placement`; `r19_redesign`, `make module-table` |
-| Setup, slow corner, 5% OCV, placed | trial within about 5% of the period | -0.333 ns, TNS -5.0 ns after detailed placement (old RTL: -0.166 ns in `r06`) | `r20_freeze_placement` |
-| Setup, slow corner, after the clock tree | slack at least 0 | -0.420 ns, TNS -1.8 ns (open; old RTL `88c1cc2`: -0.128 ns in `r13`) | `r20_freeze_placement` |
-| Setup, slow corner, global route | slack at least 0 | -0.541 ns, TNS -8.1 ns (open; old RTL: -0.145 ns in `r13`) | `r20_freeze_placement` |
-| Hold, both corners, after the clock tree | slack at least 0 | +0.052 ns slow, +0.030 ns fast | `r20_freeze_placement` |
-| Global-route overflow | none | 0, after repair and antenna rounds; 0 nets over the antenna ratio | `r20_freeze_placement` |
-| Setup, slow corner, sign-off on the final layout | slack at least 0 | +0.098 ns in `func`, met in `shift` and at every corner (`r13` -0.174 ns at 7 endpoints) (old RTL `88c1cc2`) | `r17_signoff` |
-| Hold, sign-off on the final layout | slack at least 0 | +0.041 ns at the fast corner in both modes (`r13` -0.068 ns at 74 endpoints) (old RTL `88c1cc2`) | `r17_signoff` |
-| Antenna | no net over the ratio | 0 nets (3 repaired on the routed wires of the last stage) (old RTL `88c1cc2`) | `r15_timing_eco`, `r17_signoff` |
-| Electrical limits (slew, capacitance, fanout) | none over | 19 of 19 items pass (`r13` had one SRAM output at 69.63 fF against 64 fF, now buffered) (old RTL `88c1cc2`) | `r17_signoff` |
-| Crossings listed | every crossing | every crossing under its entry, pass (old RTL `88c1cc2`) | `r17_signoff` |
-| Structure, placement, grid, routing, macros, equivalence, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, clocks | pass | pass (old RTL `88c1cc2`) | `r17_signoff` |
-| Clock-pin slew at the typical corner | at most 150 ps | every register pin within the limit, pass (old RTL `88c1cc2`) | `r17_signoff` (clocks) |
-| Detailed-route violations | none | 0 after the detailed route of the freeze (timing and ECO stages not run on it) | `r20_freeze_placement` |
-| Utilization, plan's definition | 54% final, about 50% base | final 54.3%, base 47.6% (open) | `r20_freeze_placement`, `make final-outline` |
-| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2); in `flow/settings.tcl` from `d7ccee4` (reason in `2be220b`) | `r20_freeze_placement` |
+| Logic cells | at most 62,000 (about 31,000 planned) | 122,525 in the flow's synthesis (open); 132,540 with the hierarchy kept | `r20_freeze_placement`; `r19_redesign`, `make module-table` |
+| Setup, slow corner, 5% OCV, placed | trial within about 5% of the period | -0.333 ns, TNS -5.0 ns after detailed placement; -0.195 ns with lane guides | `r20_freeze_placement`; `r27_lane_guides` |
+| Setup and hold, flow's extracted timing of the layout of record | slack at least 0 | setup -0.201 ns, TNS -0.5 ns at the slow corner; hold +0.055 ns fast, +0.146 ns slow | `r26_base_eco` |
+| Sign-off, whole run on the layout of record | SIGNOFF PASS | no verdict: the run had not ended; so far lock, design, structure, bench, crossings, equivalence, coverage, grid, antenna, placement, parasitics, electrical, corners, power, macros, routing, IR, mutants and LVS pass, size is open, slack and the RTL comparison fail | `signoff run signoff/doline_jd.toml --record`, `r26_base_eco` |
+| Setup, sign-off, 5% OCV, every mode and corner | slack at least 0 | -0.126 ns in `func` at the slow corner (open); 38 of 39 slack items pass, hold included | same run (slack) |
+| Electrical limits (slew, capacitance, fanout) | none over | 19 of 19 items pass | same run (electrical) |
+| Structure, crossings, equivalence, placement, grid, antenna, parasitics, corners, coverage | pass | pass | same run |
+| LVS, final GDS against the database | pass | 14 of 14 items pass (SRAMs as the kit's black boxes) | same run (lvs) |
+| RTL comparison, final netlist against the RTL | pass | fails: 2,641 of 20,062 registers' next states differ and 8 burst macro enables, with 2,166 RTL and 1,884 netlist registers unpaired (open, cause not proven; the old RTL passed in `r17`) | same run (rtl) |
+| Static IR drop | 3% per rail | 0.06% on `VDD`, 0.05% on `VSS` at 121 mW, static, fed over the 41 TopMetal1 straps of each rail | same run (ir) |
+| Mutants, design's bench alone | 26 of 30 over all modules, 14 of 20 in control | pass; survivors 7 and 8 are registers without reset (chapter Verification) | same run (mutants) |
+| Macros, routing, power | pass | 23 of 23, 6 of 6 and 5 of 5 items pass | same run |
+| DRC, gate-level simulation, clocks, SDC, constrained, exceptions | pass | not finished when the session ended | same run |
+| Clock trees, `core_clk`, routed layout | reported | insertion delay 2.798 to 3.564 ns at the slow corner (mean 3.068), skew 0.766 ns; 1.246 to 1.600 ns and 0.354 ns at the fast corner; the same in `func` and `shift`; `fe_clk` skew 0.673 ns, `bus_clk` 0.063 ns (slow) | `make clock-report`, `r26_base_eco` |
+| Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
+| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
 | Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` in `r22_soft_slicer_timing` |
-| Final revision, setup at global placement in the base's floorplan | within about 5% of the period | -0.273 ns, TNS -9.0 ns, worst in the remodulator; soft slicer +0.628 ns (`r20`: -1.088 ns in the slicer) | `r22_soft_slicer_timing` |
-| Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open; 14.1% in `r20`, 16.7% before the redesign) | `r22_soft_slicer_timing` |
-| Coverage, lines and branches | at least 90% | 99.41% and 97.41%, the design's bench alone | `signoff run --only lock,design,bench,coverage,mutants` at `4009206` (`r21_ci_time`) |
-| Mutants, design's bench alone as a release counts | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20; the survivors and why no port shows them are in the chapter Verification | same run |
-| Static IR drop | 3% per rail | passes, fed over all TopMetal1 straps (old RTL `88c1cc2`) | `r17_signoff` |
-| Gate-level simulation, synthesized and final netlists | every run passes | passes, 24 of 24 items (old RTL `88c1cc2`) | `r17_signoff` |
-| LVS, final GDS against the database; final netlist against the RTL | pass | LVS passes; RTL comparison passes (6 of 6 items) (old RTL `88c1cc2`) | `r17_signoff` |
-| Power, workload, typical corner | reported | 137.1 mW (old RTL `88c1cc2`) | `r17_signoff` (`runs/signoff.csv`) |
-| DRC, kit decks with the extra rules | no marker | no marker in any deck, extra rules included; density not checked (old RTL `88c1cc2`) | `r17_signoff` |
-| Hand-off views | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own, without port drivers or output loads), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database, the models match the flat layout within 50 ps at every port but `fe_rst_n` (66 ps at the slow corner) (old RTL `88c1cc2`); the two revisions of the freeze have the same pin order and abstract pins | `make views`, `make check-views`, `make pinout-compare`, `r23_handoff_views` |
-| Idle power / full load, standard cells | at most 15% | 12.12% (idle 14.336 mW, full load 118.246 mW) on the routed netlist of run `r15`; 12.13% on `r13` (old RTL `88c1cc2`) | `make own-idle-power`, `r17_signoff` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 13.0 minutes on a busy machine with 6 threads, with global placement guided but without its timing-driven rounds; the sign-off subset's mutant runs hold it (781 s); the bench runs take 24 s | `r28_ci_guides`, `r24_ci_restructure`, `r21_ci_time` |
-| Scan chains | 6 core_clk, 1 fe_clk, 1 bus_clk | 8 chains, all 21,967 flops shifted on the final netlist; four-state, clock slew and TopMetal2 checks pass (old RTL `88c1cc2`) | own checks in `r15_timing_eco` |
+| Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
+| Final revision, layout in the frozen floorplan | sign-off | detailed route with no router violation; setup -1.955 ns, hold -0.052 ns on extracted parasitics before the ECO stages (open); clock trees -0.178 ns | `r29_final_layout` |
+| Hand-off views of the base | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database (210 pins, every routing layer under obstructions), the models match the flat layout within 29 ps (slow) and 8 ps (fast) at all 203 ports | `make views`, `make check-views`, `r26_base_eco` |
+| Pinout of the two revisions | equal | same pin order and abstract pins, read from the two power-grid databases | `make pinout-compare`, `r23_handoff_views` |
+| Idle power / full load, standard cells | at most 15% | not measured on the freeze: the netlist model was stopped twice by the out-of-memory killer beside the sign-off run (open); 12.12% on the old RTL (`r17_signoff`) | `make own-idle-power`, `r26_base_eco` |
+| Own checks on the layout of record | pass | scan shift through all 8 chains (21,484 flops), four-state after reset, clock slew at every corner and mode on the sign-off parasitics (29,670 clock pins), TopMetal2 spacing: pass; utilization 47.7% of the free core, outside 50% within 2 points (open, pending `own_utilization`) | `make own-checks`, `r26_base_eco` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 13.0 minutes on a busy machine with 6 threads, with global placement guided but without its timing-driven rounds; the sign-off subset's mutant runs hold it | `r28_ci_guides`, `r24_ci_restructure` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
@@ -132,6 +146,8 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views (`doc/integration.rst`) |
 | `make check-views`, `make pinout-compare`, `make test-view-checks` | The abstract and the timing models against the layout; the two revisions' pin order and abstract pins; both shown failing on broken views |
 | `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
+| `make clock-report` | Skew and insertion delay of every clock in each mode and corner, one session each (give `OWN_SPEF_DIR` with `slow.spef` and `fast.spef`: without it the report extracts the routed wires itself and reads about 0.9 ns low) |
+| `make lane-paths` | The worst setup paths grouped by unit and each lane's placement clusters |
 | `make own-grid-compare` | The final revision's Metal5 and TopMetal1 grid with its vias against the base's power-grid database |
 | `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS, its own sign-off (`signoff/doline_jd_final.toml`) and the grid comparison, then the checks of both revisions' views and the pinout comparison |
 
