@@ -75,7 +75,7 @@ records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | pass, 17 of 17 items of the sign-off bench check | `r29_signoff` (bench) |
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | pass, 17 of 17 items of the sign-off bench check | sign-off run of `r26_base_eco` (bench) |
 | Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | bench `workload` at `3407c95` |
 | Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | bench `workload` at `3407c95`, `r19_redesign` |
 | Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench recurrence check at `3407c95`, 14 of 14 runs |
