@@ -251,3 +251,41 @@ database, the early DRC run was stopped, and the check was rerun with ``make
 ten jobs, the own checks and the final revision's runs given a higher
 out-of-memory score. The idle-power check, whose netlist model needs about
 6 GB to compile, was stopped twice by the out-of-memory killer beside it.
+
+What the restarted run printed before this record was written (20:52)::
+
+    OPEN  size         1 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.12624 ns (at least 0), u_burst1.read_data[13]$_DFF_P_/Q
+            to u_core.u_mac_array.broadcast_operand_q[20]$_DFF_P_/D; 6 of 43463 endpoints miss, by 0.428 ns in all
+    PASS  corners      12 of 12 items passed
+    PASS  power        5 of 5 items passed
+    PASS  macros       23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          14 of 14 items passed
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 2641 of 20062 registers' next states differ from the RTL
+            fail macros: 8 of 2280 macro inputs differ from the RTL
+
+Sign-off reads the setup miss 0.075 ns smaller than the flow, at six
+endpoints, and every hold item passes. The static drop is 0.06% on ``VDD``
+and 0.05% on ``VSS`` at 121 mW. The RTL comparison failed on this layout
+where the old RTL had passed (run ``r17``): 2,166 registers of the RTL and
+1,884 of the final netlist found no partner, among them the MAC array's lane
+operation pipeline and each lane's ``scale_select`` pair, which holds a value
+and its complement. Registers that synthesis merges where the comparison
+expects one each are the likely cause; it was not proven. Both misses are in
+``signoff/pending``. DRC, gate-level simulation and the constraint checks
+were still running.
