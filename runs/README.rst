@@ -381,6 +381,16 @@ the fix.
      - -
      - 0 (router)
      - 2,776,489
+   * - ``r26_base_eco``
+     - ``cd23d40``
+     - whole sign-off run on the layout of record, not ended at landing
+     - 122,525
+     - -0.126
+     - -
+     - met
+     - -
+     - running
+     - -
    * - ``r29_final_layout``
      - ``40a80ae``, ``d66dba4``
      - final revision, detailed route, extracted
