@@ -382,7 +382,7 @@ the fix.
      - 0 (router)
      - 2,776,489
    * - ``r26_base_eco``
-     - ``cd23d40``
+     - ``e397973``
      - whole sign-off run on the layout of record, not ended at landing
      - 122,525
      - -0.126
