@@ -252,7 +252,7 @@ ten jobs, the own checks and the final revision's runs given a higher
 out-of-memory score. The idle-power check, whose netlist model needs about
 6 GB to compile, was stopped twice by the out-of-memory killer beside it.
 
-What the restarted run printed before this record was written (20:52)::
+What the restarted run (started at 19:56 on commit ``e397973``) printed before this record was written (20:52)::
 
     OPEN  size         1 of 2 items passed
     PASS  structure    6 of 6 items passed
