@@ -287,5 +287,8 @@ where the old RTL had passed (run ``r17``): 2,166 registers of the RTL and
 operation pipeline and each lane's ``scale_select`` pair, which holds a value
 and its complement. Registers that synthesis merges where the comparison
 expects one each are the likely cause; it was not proven. Both misses are in
-``signoff/pending``. DRC, gate-level simulation and the constraint checks
-were still running.
+``signoff/pending``. At 21:10 DRC, gate-level simulation and the constraint
+checks were still running. Of the DRC decks, five extra decks and the front
+and well decks had written marker files with no item; the kit's main deck
+(tiled) and one extra deck had not finished. The run therefore gave no verdict
+and wrote no row to ``runs/signoff.csv`` before the session ended.

@@ -91,7 +91,7 @@ records only.
 | Static IR drop | 3% per rail | 0.06% on `VDD`, 0.05% on `VSS` at 121 mW, static, fed over the 41 TopMetal1 straps of each rail | same run (ir) |
 | Mutants, design's bench alone | 26 of 30 over all modules, 14 of 20 in control | pass; survivors 7 and 8 are registers without reset (chapter Verification) | same run (mutants) |
 | Macros, routing, power | pass | 23 of 23, 6 of 6 and 5 of 5 items pass | same run |
-| DRC, gate-level simulation, clocks, SDC, constrained, exceptions | pass | not finished when the session ended | same run |
+| DRC, gate-level simulation, clocks, SDC, constrained, exceptions | pass | not finished when the session ended; seven DRC decks had written empty marker files, the kit's main deck and one extra deck were still running | same run |
 | Clock trees, `core_clk`, routed layout | reported | insertion delay 2.798 to 3.564 ns at the slow corner (mean 3.068), skew 0.766 ns; 1.246 to 1.600 ns and 0.354 ns at the fast corner; the same in `func` and `shift`; `fe_clk` skew 0.673 ns, `bus_clk` 0.063 ns (slow) | `make clock-report`, `r26_base_eco` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
