@@ -28,3 +28,4 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_INSBUF = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_memories.tcl

@@ -68,7 +68,7 @@ $(FLOW_STAMPS)/5_1_global_place.sha256: $(GLOBAL_PLACE_MODE)
 # and eco/eco.mk gives its first stages when FLOW_ENTRY is frozen.
 FLOW_ENTRY ?= netlist
 ifeq ($(FLOW_ENTRY),netlist)
-$(eval $(call content_stamp,1_synth,,$(RTL_FILES) $(DESIGN_JSON) flow/config.mk flow/macros.mk flow/constraints/doline_jd_func.sdc flow/scripts/cell_count.tcl))
+$(eval $(call content_stamp,1_synth,,$(RTL_FILES) $(DESIGN_JSON) flow/config.mk flow/macros.mk flow/constraints/doline_jd_func.sdc flow/scripts/cell_count.tcl flow/scripts/synth_memories.tcl))
 $(eval $(call content_stamp,2_floorplan,1_synth,flow/scripts/floorplan.tcl flow/scripts/netlist_setup.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,3_scan,2_floorplan,flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,4_pdn,3_scan,flow/scripts/pdn.tcl $(FLOW_COMMON)))
