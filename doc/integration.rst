@@ -304,9 +304,10 @@ clock shifts its own chains and no chain mixes clocks. ``scan_in[n]`` and
 
 ``scan_en`` is the shift enable and also the test enable of every clock gate.
 ``scan_mode`` bypasses the reset synchronizers so that the tester drives the
-resets directly. Hold both at 0 in functional use. In scan shift, hold both at
-1 and run all three clock ports at 25 MHz at most. Capture is not a separate
-sign-off mode.
+resets directly. Hold both at 0 in functional use. In scan shift, hold
+``scan_mode`` at 1 and run all three clock ports at 25 MHz at most. ``scan_en``
+is timed in shift against each of the three clocks, with the same budget as
+the scan inputs in the table above. Capture is not a separate sign-off mode.
 
 Revisions
 ---------

@@ -44,8 +44,10 @@ Clocks and modes
 
 The clocks are mutually asynchronous. The timing modes are ``func`` (normal
 operation) and ``shift`` (scan shift at 25 MHz on all three clock ports, with
-``scan_en`` and ``scan_mode`` held at 1). Capture is not a separate sign-off
-mode.
+``scan_mode`` held at 1). In ``shift`` the ``scan_en`` port is timed like the
+scan inputs, against each clock whose flops it reaches, so its buffer tree to
+every scan enable pin is checked for setup and hold. Capture is not a separate
+sign-off mode.
 
 Units
 -----

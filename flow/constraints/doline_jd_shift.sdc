@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fe_clk bus_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold scan enable and scan mode active, so every flop shifts and the tester owns the resets
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan mode active, so the tester owns the resets
+# Scan enable is left free and timed below, so its tree to every SE pin is checked.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port electrical environment
@@ -55,6 +55,23 @@ set_input_delay {*}$bus_outside -max $tester_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_outside -max $tester_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# Scan enable, against each clock whose flops it reaches
+set_input_delay {*}$core_outside -max $tester_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$fe_outside -max $tester_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$fe_outside -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$bus_outside -max $tester_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$bus_outside -min 0.0 -add_delay [get_ports scan_en]
+
+# Skip scan enable from each clock's delay into the other two domains
+# Every domain checks scan_en against its own clock's delay above. A delay taken
+# from another clock's mean arrival would mix the two trees' latencies, and the
+# crossing bound below would hold the 16 ns tester budget to 8.333 ns.
+foreach clock {core_clk fe_clk bus_clk} {
+  set others [lsearch -all -inline -not -exact {core_clk fe_clk bus_clk} $clock]
+  set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
+}
 
 # Functional ports, held or ignored by the tester during shift
 set core_inputs [get_ports {tap_valid tap_re[*] tap_im[*] tap_index[*] sym_ready}]
