@@ -378,6 +378,12 @@ test-flow-checks: $(CI_DB)
 	grep "unconstrained endpoints" $(CASE_LOGS)/missing_clock.log
 	grep "unclocked register" $(CASE_LOGS)/missing_clock.log
 	grep "FAIL check_setup found problems in func mode" $(CASE_LOGS)/missing_clock.log
+	@echo "test-flow-checks: shift constraint check with scan_en left without input delays"
+	! $(CI_CHECK_ENV) CHECK_MODE=shift CHECK_SDC="flow/constraints/doline_jd_shift.sdc tests/cases/flow/untimed_scan_en.sdc" \
+	  $(CASE_RUN) -log $(CASE_LOGS)/untimed_scan_en.log flow/scripts/check_constraints.tcl > /dev/null
+	grep -A1 "input port missing set_input_delay" $(CASE_LOGS)/untimed_scan_en.log | grep "scan_en"
+	grep "unconstrained endpoints" $(CASE_LOGS)/untimed_scan_en.log
+	grep "FAIL check_setup found problems in shift mode" $(CASE_LOGS)/untimed_scan_en.log
 	@echo "test-flow-checks: every check fails on its broken cases"
 
 # Worst setup paths by unit and the lanes' clusters
