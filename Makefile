@@ -11,6 +11,7 @@ THREADS ?= 8
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutant sign-off checks beside the flow to global placement and its checks"
 	@echo "make test-flow-checks  the flow's checks on their broken inputs, outside CI; add GLOBAL_PLACE_TIMING=0 to reuse the CI placement"
+	@echo "make test-meter the resource meter on small commands and on a table that it cannot write"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      run every bench run on the RTL with Verilator"
 	@echo "make core-bench run the core bench against the model's intermediate results"
@@ -64,6 +65,14 @@ signoff-ci:
 include flow/flow.mk
 include eco/eco.mk
 
+# Resource meter on its cases
+.PHONY: test-meter
+
+test-meter:
+	tests/cases/meter/meter_cases.sh build/meter_cases
+
+test-flow-checks: test-meter
+
 # One outline and one pinout for both revisions
 BASE_VIEWS ?= build/flow/views
 FINAL_VIEWS ?= build/eco/layout/views
@@ -74,8 +83,11 @@ pinout-compare:
 	$(PYTHON) scripts/handoff/pinout_compare.py --base $(BASE_VIEWS) --final $(FINAL_VIEWS)
 
 # Full sign-off from a clean checkout
+# The meter records each sign-off run's wall time and peak memory.
+SIGNOFF_METER = scripts/meter.py --table build/resources.tsv
+
 signoff: gds views
-	$(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
+	$(SIGNOFF_METER) --label signoff-full -- $(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) final-signoff
 	$(MAKE) own-grid-compare

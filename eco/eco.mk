@@ -133,7 +133,7 @@ final-place final-cts final-global-route final-detail-route final-eco final-gds 
 # GDS, views and the whole sign-off of the final revision
 final-signoff: $(ECO_START)
 	$(MAKE) $(FINAL_ARGS) gds views
-	$(SIGNOFF) run $(FINAL_CONFIG) --out build/signoff-final -j $(THREADS)
+	$(SIGNOFF_METER) --label signoff-final -- $(SIGNOFF) run $(FINAL_CONFIG) --out build/signoff-final -j $(THREADS)
 
 # Write the patches from the base copies in build/eco/a and the edited copies in build/eco/b
 final-patch:

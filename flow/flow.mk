@@ -28,8 +28,11 @@ GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW_SETTINGS=$(CURDIR)/$(FLOW_SETTINGS) \
            SYNTH_NETLIST=$(CURDIR)/$(FLOW_BUILD)/1_synth.v SRAM_NAMES="$(SRAM_NAMES)" FLOW_THREADS=$(FLOW_THREADS)
-OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
-ORFS_RUN = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+
+# Wall time and peak memory of each tool run, labelled by its log
+FLOW_METER = $(CURDIR)/scripts/meter.py --table $(CURDIR)/$(FLOW_BUILD)/logs/resources.tsv
+OPENROAD_RUN = $(FLOW_ENV) $(FLOW_METER) -- openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+ORFS_RUN = TMPDIR=/tmp $(FLOW_METER) -- $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) WORK_HOME=$(CURDIR)/$(SYNTH_HOME) \
            FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
@@ -226,7 +229,7 @@ gds: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.sha256 | $(FLOW_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $(FLOW_BUILD)/final.lyt \
 	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD) --map-files $(KIT_MAP)
-	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=doline_jd -rd in_def=final.def \
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(FLOW_METER) --label 9_gds -- klayout -zz -rd design_name=doline_jd -rd in_def=final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=final.partial.gds \
 	  -rd tech_file=final.lyt -rd layer_map=$(KIT_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/9_gds.log 2>&1 || { tail -20 logs/9_gds.log; exit 1; }
