@@ -108,9 +108,22 @@ def append_row(path, row):
     return True
 
 
+# Tell whether a make -n above runs this recursive make only to print
+def make_dry_run():
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    return bool(flags) and not flags[0].startswith("-") and "n" in flags[0]
+
+
 def main():
     arguments = parse_arguments()
     label = "_".join((arguments.label or default_label(arguments.command)).split())
+
+    # A make that only prints its commands would give a false row
+    if make_dry_run():
+        try:
+            os.execvp(arguments.command[0], arguments.command)
+        except OSError as error:
+            fail(f"cannot start {arguments.command[0]}: {error}")
     check_proc()
     check_table(arguments.table)
 

@@ -40,6 +40,13 @@ status=$?
 [ $status -eq 143 ] || miss "termination: meter exited with $status, not 143"
 grep -qP '^stopped\t\S+\t[0-9]\t[0-9.]+\t143$' "$table" || miss "termination: no row stopped with exit 143 within 10 s"
 
+# Leave no row for a make -n above
+echo "meter_cases: no row under make -n"
+MAKEFLAGS="kn -j2" "$meter" --label dry_run --table "$table" -- bash -c 'exit 4'
+status=$?
+[ $status -eq 4 ] || miss "make -n: meter exited with $status, not 4"
+! grep -q "^dry_run" "$table" || miss "make -n: a row was written"
+
 # Fail before the command runs when the table cannot be written
 echo "meter_cases: table that cannot be written"
 mkdir -p "$work/table_folder"
