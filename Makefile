@@ -20,7 +20,10 @@ help:
 	@echo "make views      hand-off views of the base revision; make final-views for the final revision"
 	@echo "make check-views  the abstract and the timing models against the layout"
 	@echo "make pinout-compare  the two revisions' pin order and abstract pins"
-	@echo "make signoff    everything to GDS, then the full sign-off and the project's own checks, then the final revision's layout, sign-off and grid comparison, then the view checks"
+	@echo "make signoff    both revisions to GDS side by side, then both sign-off runs, the own checks, the idle power and the view checks, side by side where memory allows"
+	@echo "make signoff-plan  the figures that make signoff schedules from, and its expected timeline"
+	@echo "make resource-table  wall time and peak memory of the latest runs as runs/resources.rst"
+	@echo "make test-schedule  the scheduler on small steps, and the steps of make signoff read with make -n"
 
 # reference model and test cases
 model:
@@ -83,12 +86,41 @@ pinout-compare:
 	$(PYTHON) scripts/handoff/pinout_compare.py --base $(BASE_VIEWS) --final $(FINAL_VIEWS)
 
 # Full sign-off from a clean checkout
-# The meter records each sign-off run's wall time and peak memory.
+# scripts/schedule/signoff_steps.toml gives the steps, their thread counts and
+# the memory figures that decide which steps run side by side.
+SCHEDULE = scripts/schedule/signoff_steps.toml
+SIGNOFF_THREADS ?= 7
+SIGNOFF_RECORD ?= --record
 SIGNOFF_METER = scripts/meter.py --table build/resources.tsv
 
-signoff: gds views
-	$(SIGNOFF_METER) --label signoff-full -- $(SIGNOFF) run $(CONFIG) --out build/signoff-full -j $(THREADS)
-	$(MAKE) own-checks
-	$(MAKE) final-signoff
-	$(MAKE) own-grid-compare
-	$(MAKE) -k check-views final-check-views pinout-compare
+.PHONY: signoff-plan signoff-base-run check-built-views test-schedule resource-table
+
+signoff:
+	$(PYTHON) scripts/schedule/run_steps.py $(SCHEDULE)
+
+signoff-plan:
+	$(PYTHON) scripts/schedule/run_steps.py --dry-run $(SCHEDULE)
+
+# Sign-off run of the base on what is built
+signoff-base-run:
+	$(SIGNOFF_METER) --label signoff-full -- $(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff-full -j $(SIGNOFF_THREADS)
+
+# View checks on the written views
+# The abstract is taken as built, so that no stage of the flow starts here
+# beside another make that walks the same stamps.
+check-built-views:
+	$(MAKE) --no-print-directory -o $(BASE_VIEWS)/doline_jd.lef check-views
+
+# Scheduler on small steps, and the steps of make signoff read without running
+test-schedule:
+	tests/cases/schedule/schedule_cases.sh build/schedule_test
+
+# Wall time and peak memory of the latest runs, for runs/
+RESOURCE_TABLES = steps=build/steps.tsv signoff=build/resources.tsv base=build/flow/logs/resources.tsv \
+                  final=build/eco/layout/logs/resources.tsv
+RESOURCE_RST ?= runs/resources.rst
+
+resource-table:
+	$(PYTHON) scripts/schedule/resource_table.py --skip-missing $(RESOURCE_TABLES) > $(RESOURCE_RST).new
+	mv $(RESOURCE_RST).new $(RESOURCE_RST)
+	@echo "resource-table: $(RESOURCE_RST) written"

@@ -741,8 +741,8 @@ expected message.
      - A shape is on one side only, a net or layer count differs, or the start database has no Metal5 or TopMetal1 shape
 
 The grid comparison is not part of ``make own-checks``, because it needs the
-final revision's layout. ``make signoff`` runs it after the final revision's
-sign-off, and ``make own-case-grid`` runs it on a copy of the final layout with
+final revision's layout. ``make signoff`` runs it once that layout is built,
+and ``make own-case-grid`` runs it on a copy of the final layout with
 one VDD strap on Metal5 moved by 2 um (``tests/cases/own/grid_moved_strap.tcl``),
 where it must fail.
 

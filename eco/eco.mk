@@ -12,7 +12,8 @@ FINAL_CASES = final_full16 final_qpsk4 final_idle_mix final_midamble_edge final_
 
 .PHONY: final-rtl final-bench final-core final-cases-check final-synth final-scan final-base-scan final-outline final-patch
 .PHONY: final-pdn final-global-place final-place final-cts final-global-route final-detail-route final-eco final-gds final-views
-.PHONY: final-check-floorplan final-check-views final-signoff
+.PHONY: final-check-floorplan final-check-views final-signoff final-signoff-run final-layout final-own-checks final-idle-power
+.PHONY: final-check-built-views
 
 # Patched copies of the RTL and the core bench
 final-rtl:
@@ -40,10 +41,13 @@ final-core: final-rtl final-cases-check
 	CORE_REVISION=final THREADS=$(ECO_THREADS) scripts/core_bench.sh
 
 # Synthesis of the patched RTL through the project's ORFS settings
+# Its wall time and peak memory go to the final layout's table.
+ECO_METER = scripts/meter.py --table $(ECO_BUILD)/layout/logs/resources.tsv
+
 final-synth: final-rtl
-	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_JSON) \
+	TMPDIR=/tmp $(ECO_METER) --label final_clean_synth -- $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_JSON) \
 	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) FLOW_VARIANT=final NUM_CORES=$(ECO_THREADS) clean_synth
-	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_JSON) \
+	TMPDIR=/tmp $(ECO_METER) --label final_synth -- $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_JSON) \
 	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) FLOW_VARIANT=final NUM_CORES=$(ECO_THREADS) $(CURDIR)/$(ECO_NETLIST)
 	mkdir -p $(ECO_FLOW)
 	cp $(ECO_NETLIST) $(ECO_FLOW)/1_synth.v
@@ -133,7 +137,30 @@ final-place final-cts final-global-route final-detail-route final-eco final-gds 
 # GDS, views and the whole sign-off of the final revision
 final-signoff: $(ECO_START)
 	$(MAKE) $(FINAL_ARGS) gds views
-	$(SIGNOFF_METER) --label signoff-final -- $(SIGNOFF) run $(FINAL_CONFIG) --out build/signoff-final -j $(THREADS)
+	$(MAKE) --no-print-directory final-signoff-run
+
+final-signoff-run:
+	$(SIGNOFF_METER) --label signoff-final -- $(SIGNOFF) run $(FINAL_CONFIG) $(SIGNOFF_RECORD) --out build/signoff-final -j $(SIGNOFF_THREADS)
+
+# Final revision's layout from the base's power-grid database alone
+# The base's stages are not made here, so this can run beside the base's flow.
+final-layout:
+	test -f $(ECO_START) || { echo "final-layout: no base power-grid database $(ECO_START)"; exit 1; }
+	test -f $(FINAL_NETLIST) || { echo "final-layout: no final netlist $(FINAL_NETLIST), run make final-synth"; exit 1; }
+	$(MAKE) $(FINAL_ARGS) gds views
+
+# Own checks and view checks on the final layout as built
+FINAL_OWN_ARGS = FLOW_VARIANT=final OWN_BUILD=build/own-final OWN_DB=$(ECO_LAYOUT)/final.odb OWN_UTIL_DB=$(ECO_LAYOUT)/3_scan.odb \
+                 OWN_GDS=$(ECO_LAYOUT)/final.gds OWN_DESIGN_JSON=$(ECO_JSON)
+
+final-own-checks:
+	$(MAKE) --no-print-directory own-layout-checks $(FINAL_OWN_ARGS)
+
+final-idle-power:
+	$(MAKE) --no-print-directory own-idle-power $(FINAL_OWN_ARGS)
+
+final-check-built-views:
+	$(MAKE) $(FINAL_ARGS) -o $(ECO_LAYOUT)/views/doline_jd.lef check-views
 
 # Write the patches from the base copies in build/eco/a and the edited copies in build/eco/b
 final-patch:

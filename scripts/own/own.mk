@@ -30,12 +30,20 @@ OWN_ENV = OWN_BUILD=$(OWN_BUILD) OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN
 OWN_CASES = $(OWN_BUILD)/cases
 OWN_RUN = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 
-.PHONY: own-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power clock-report
+.PHONY: own-checks own-layout-checks own-scan own-four-state own-utilization own-clock-slew own-topmetal2 own-idle-power clock-report
 .PHONY: own-cases own-cases-layout own-case-idle-power own-grid-compare own-case-grid
 
 # Every check, with a summary
 own-checks:
 	$(OWN_ENV) scripts/own/own_checks.sh
+
+# Every check but the idle power
+# The idle power's netlist model needs about 6 GB to compile, so make signoff
+# schedules it on its own.
+OWN_LAYOUT_CHECKS = scan four_state utilization clock_slew topmetal2
+
+own-layout-checks:
+	$(OWN_ENV) scripts/own/own_checks.sh $(OWN_LAYOUT_CHECKS)
 
 # One check each
 own-scan:

@@ -145,11 +145,24 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
 | `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; the ECO stages on extracted parasitics (repair, full route with antenna repair, sizing, full route, then the timing ECO in place with an incremental route); the GDS; the hand-off views (`doc/integration.rst`) |
 | `make check-views`, `make pinout-compare`, `make test-view-checks` | The abstract and the timing models against the layout; the two revisions' pin order and abstract pins; both shown failing on broken views |
-| `make own-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power) |
+| `make own-checks`, `make own-layout-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power); the same without the idle power |
 | `make clock-report` | Skew and insertion delay of every clock in each mode and corner, one session each (give `OWN_SPEF_DIR` with `slow.spef` and `fast.spef`: without it the report extracts the routed wires itself and reads about 0.9 ns low) |
 | `make lane-paths` | The worst setup paths grouped by unit and each lane's placement clusters |
 | `make own-grid-compare` | The final revision's Metal5 and TopMetal1 grid with its vias against the base's power-grid database |
-| `make signoff` | Every stage to the GDS and the views, then the full sign-off and the own checks, then the final revision in the base's floorplan to its GDS, its own sign-off (`signoff/doline_jd_final.toml`) and the grid comparison, then the checks of both revisions' views and the pinout comparison |
+| `make signoff` | Both revisions to the GDS and the views side by side (the final revision starts from the base's power-grid database), then both sign-off runs with `--record`, the own checks and the idle power of each revision, the view checks, the pinout and the grid comparisons, each started once what it needs has passed and its memory fits beside the running steps; a failed step stops only the steps that need it, and a summary ends the run; logs in `build/schedule` |
+| `make signoff-plan` | The memory and time figures of every step of `make signoff` with their source, and the timeline that they give |
+| `make resource-table` | The wall time and peak memory of the latest runs of every stage, step and sign-off run, as `runs/resources.rst` |
+| `make test-meter`, `make test-schedule` | The resource meter and the scheduler on small commands and broken inputs, which must fail; the steps of `make signoff` read with `make -n` |
+
+The steps of `make signoff`, their thread counts and their memory figures are
+in `scripts/schedule/signoff_steps.toml`. Until a step has been measured, its
+figures are estimates from the run records. `scripts/meter.py` writes the wall
+time and peak memory of every flow stage to `build/flow/logs/resources.tsv`
+(`build/eco/layout/logs/resources.tsv` for the final revision), of each sign-off
+run to `build/resources.tsv` and of each step to `build/steps.tsv`, and the
+next `make signoff` schedules from the largest peak found there. Two sign-off
+runs run side by side only when their figures fit in the machine's memory
+less 3 GiB.
 
 `build/` holds every generated file and is never committed. Make it a link to
 a folder with room, for example under `/var/cache`.
