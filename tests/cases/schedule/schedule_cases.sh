@@ -62,6 +62,21 @@ printf 'big-a\t2026-01-01T00:00:00Z\t3\n' > "$work/short_row.tsv"
 python3 scripts/schedule/resource_table.py cases="$work/short_row.tsv" > "$work/short_row.log" 2>&1 && miss "short row: exit 0"
 expect "$work/short_row.log" "not a meter row"
 
+# Stop the running steps on a termination and start no more
+echo "schedule_cases: termination"
+rm -rf build/schedule_cases
+python3 $run_steps $cases/small_steps.toml --memory-gib 50 > "$work/stopped.log" 2>&1 &
+scheduler=$!
+sleep 2
+kill -TERM $scheduler
+wait $scheduler
+status=$?
+[ $status -eq 1 ] || miss "termination: exit $status, not 1"
+expect "$work/stopped.log" "^schedule: signal 15: stopping"
+expect "$work/stopped.log" "^schedule: big-a failed (exit 143)"
+expect "$work/stopped.log" "^schedule: big-b              not run"
+! grep -q "^big-a: end" build/schedule_cases/logs/big-a.log || miss "termination: big-a ran to its end"
+
 # Read every step of make signoff with make -n
 echo "schedule_cases: steps of make signoff with make -n"
 python3 - scripts/schedule/signoff_steps.toml > "$work/signoff_steps.txt" <<'PYTHON' || miss "signoff steps unreadable"
