@@ -14,7 +14,6 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 METER = os.path.join(ROOT, "scripts", "meter.py")
 
 
-
 def say(message):
     print(f"schedule: {message}", flush=True)
 
@@ -24,12 +23,15 @@ def fail(message):
     sys.exit(2)
 
 
-# Read the steps and check that every need is a step listed above or below
+# Read the steps and check their needs
 def read_steps(path):
     try:
         with open(path, "rb") as handle:
             config = tomllib.load(handle)
         machine = config["machine"]
+        for key in ("reserve_gib", "margin", "target_hours", "steps_table", "logs"):
+            if key not in machine:
+                fail(f"{path}: [machine] has no {key}")
         steps = config["step"]
         for step in steps:
             for key in ("name", "make", "needs", "memory_gib", "minutes", "source"):
