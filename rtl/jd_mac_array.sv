@@ -42,7 +42,8 @@ module jd_mac_array
 );
 
   // Delay operations to meet the read data: one request register, three macro cycles and the
-  // bus register below
+  // bus register below. The burst read skips the request register and takes its cycle in the
+  // register after the bank select instead.
   localparam int DELAY = 5;
 
   // The bus selects are decoded from the third stage, so the descriptor needs only three
@@ -104,19 +105,35 @@ module jd_mac_array
   always_ff @(posedge clk) begin
     source_select <= 8'd1 << delay_broadcast[BROADCAST_DELAY - 1].source;
     h12_select <= 16'd1 << delay_broadcast[BROADCAST_DELAY - 1].index[3:0];
-    chip_select <= 4'd1 << delay_broadcast[BROADCAST_DELAY - 1].index[1:0];
     high_half <= delay_broadcast[BROADCAST_DELAY - 1].index[0];
     edge_select <= delay_broadcast[BROADCAST_DELAY - 1].edge_valid;
   end
 
-  // Remove the edge term from a received chip
+  // Decode the bank select two cycles ahead, as the burst data arrives a cycle early
+  always_ff @(posedge clk) begin
+    chip_select <= 4'd1 << delay_broadcast[BROADCAST_DELAY - 2].index[1:0];
+  end
+
+  // Select the bank and register the chip
+  // The banks sit in two corners of the west edge, so the select and the edge
+  // subtraction get a cycle each to keep every cycle to one leg across the die.
+  logic [23:0]      chip_q;
+
   always_comb begin
     chip = 24'd0;
     for (int i = 0; i < 4; i++) begin
       chip = chip | (burst_data[32 * i +: 24] & {24{chip_select[i]}});
     end
-    chip_re = 13'($signed(chip[11:0]));
-    chip_im = 13'($signed(chip[23:12]));
+  end
+
+  always_ff @(posedge clk) begin
+    chip_q <= chip;
+  end
+
+  // Remove the edge term from a received chip
+  always_comb begin
+    chip_re = 13'($signed(chip_q[11:0]));
+    chip_im = 13'($signed(chip_q[23:12]));
     edge_re = edge_select ? $signed(taps_data[15:0]) : 16'sd0;
     edge_im = edge_select ? $signed(taps_data[31:16]) : 16'sd0;
     clean_re = 18'(chip_re) - 18'(edge_re);
