@@ -451,6 +451,7 @@ module jd_mac_lane
   // Decode the scale shift a stage early
   localparam logic [1:0][3:0] SCALE_SHIFTS = {4'(SP_D), 4'(SP_Z)};
   logic [1:0]  scale_select;
+  logic        scale_back;
 
   if (SP_F != SP_Z) begin : g_shift_check
     $error("the factor and forward pivot shifts must be equal");
@@ -458,8 +459,11 @@ module jd_mac_lane
 
   always_ff @(posedge clk) begin
     f2_op <= f1_op;
-    scale_select <= {f1_op.mode == MODE_BACK, f1_op.mode != MODE_BACK};
+    scale_back <= (f1_op.mode == MODE_BACK);
   end
+
+  // Derive the complement after the register, so that no register pair holds a bit and its complement
+  assign scale_select = {scale_back, !scale_back};
 
   // Add the partial products
   always_comb begin

@@ -14,19 +14,18 @@ module jd_sram_2p_512x32 (
   output logic [31:0] read_data
 );
 
-  logic        write_memory_enable;
-  logic        write_write_enable;
+  logic        write_enable_q;
   logic [8:0]  write_address_q;
   logic [31:0] write_data_q;
-  logic        read_memory_enable;
-  logic        read_read_enable;
+  logic        read_enable_q;
   logic [8:0]  read_address_q;
   logic [31:0] macro_read_data;
 
   // Register the write request
+  // One enable register drives both the memory and the write enable, since the
+  // port only writes and two equal registers would be merged in synthesis.
   always_ff @(posedge write_clk) begin
-    write_memory_enable <= write_enable;
-    write_write_enable <= write_enable;
+    write_enable_q <= write_enable;
   end
 
   always_ff @(posedge write_clk) begin
@@ -38,8 +37,7 @@ module jd_sram_2p_512x32 (
 
   // Register the read request
   always_ff @(posedge read_clk) begin
-    read_memory_enable <= read_enable;
-    read_read_enable <= read_enable;
+    read_enable_q <= read_enable;
   end
 
   always_ff @(posedge read_clk) begin
@@ -51,8 +49,8 @@ module jd_sram_2p_512x32 (
   // Macro, port A writes and port B reads
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_memory_enable),
-    .A_WEN       (write_write_enable),
+    .A_MEN       (write_enable_q),
+    .A_WEN       (write_enable_q),
     .A_REN       (1'b0),
     .A_ADDR      (write_address_q),
     .A_DIN       (write_data_q),
@@ -68,9 +66,9 @@ module jd_sram_2p_512x32 (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_memory_enable),
+    .B_MEN       (read_enable_q),
     .B_WEN       (1'b0),
-    .B_REN       (read_read_enable),
+    .B_REN       (read_enable_q),
     .B_ADDR      (read_address_q),
     .B_DIN       ('0),
     .B_DLY       (1'b1),
