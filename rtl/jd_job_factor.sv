@@ -196,6 +196,7 @@ module jd_job_factor
   logic [8:0]  prefetch_address;
   logic [3:0]  next_column;
   logic [2:0]  prefetch_next;
+  logic        issue;
 
   assign prefetch_index = prefetch_lane[INDEX_WIDTH-1:0];
   assign prefetch_next = prefetch_lane + 3'(prefetch_active && !stall);
@@ -221,7 +222,6 @@ module jd_job_factor
   end
 
   // Build the operations of the current state
-  logic        issue;
   logic        advance;
   lane_op_t    base_op;
 

@@ -51,9 +51,7 @@ say "elaborating ${#rtl[@]} RTL files with yosys"
     echo "read_liberty -lib $lib"
   done
   blackboxes=$( (jq -r '.macros[]' "$design"; grep -ho "sg13g2_[a-z0-9_]*" "${rtl[@]}") | sort -u | sed 's/^/--blackboxed-module /')
-  # Same language rules as the flow's synthesis, which accepts a use ahead of
-  # its declaration (jd_job_factor.sv) under VCS compatibility
-  echo "read_slang -D SYNTHESIS --compat=vcs --top doline_jd --ignore-assertions" $blackboxes "${rtl[*]}"
+  echo "read_slang -D SYNTHESIS --top doline_jd --ignore-assertions" $blackboxes "${rtl[*]}"
   echo "hierarchy -check -top doline_jd"
   echo "proc"
   echo "chformal -remove"
