@@ -26,14 +26,13 @@ factor buses and the solution bus once more before they fan out to the lanes.
 The array therefore delays every operation and its broadcast-bus descriptor by
 five cycles. A lane then runs the stages below.
 
-The burst read is the exception. Its request goes from the sequencer straight
-to the registers of the burst wrappers, so its data returns in cycle ``c + 3``.
-The array registers the chip of the selected bank in that cycle and removes the
-edge term in the next, so the chip meets the other buses at the same point.
-The burst banks sit in two corners of the west edge, and this keeps the bank
-select and the path to the broadcast register in separate cycles. A burst read
-is not dropped when stage A stalls, because the job holds its address, and the
-repeated data is not taken by any lane.
+The burst read is the exception. Its request register in ``jd_core`` drives
+the burst macro pins directly, because the burst wrappers have no request
+register, so its data returns in cycle ``c + 3``. The array registers the chip
+of the selected bank in that cycle and removes the edge term in the next, so
+the chip meets the other buses at the same point. The burst banks sit in two
+corners of the west edge, and this keeps the bank select and the path to the
+broadcast register in separate cycles.
 
 .. list-table::
    :header-rows: 1

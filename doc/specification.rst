@@ -137,9 +137,12 @@ Memories
 Every macro input comes from a register in its wrapper, and the read data is
 captured by a register at the macro pins with no logic between, because the
 512-word macros need about 6.6 ns from clock to data at the slow corner. The
-read data of a request is available three cycles later. The delay inputs are
-tied to 1, the BIST ports are inactive, and the macro enable is low whenever a
-macro is not accessed.
+read data of a request is available three cycles later. The read port of the
+burst buffer is the exception: its inputs come straight from the request
+register in ``jd_core``, so its data is available two cycles after that
+register, and the MAC array spends the third cycle on a register after the
+bank select. The delay inputs are tied to 1, the BIST ports are inactive, and
+the macro enable is low whenever a macro is not accessed.
 
 Unit sizes
 ----------

@@ -223,6 +223,8 @@ module jd_core
   logic [7:0]   pilots_address;
   logic [63:0]  pilots_write_data;
   logic [63:0]  pilots_read_data;
+  logic [3:0]   burst_read_enable_next;
+  logic [8:0]   burst_read_address_next;
 
   jd_sequencer #(
     .LANE_COUNT (LANE_COUNT)
@@ -287,8 +289,8 @@ module jd_core
     .slicer_write_valid      (slicer_write_valid),
     .slicer_write_address    (slicer_write_address),
     .slicer_write_data       (slicer_write_data),
-    .burst_read_enable       (burst_read_enable),
-    .burst_read_address      (burst_read_address),
+    .burst_read_enable       (burst_read_enable_next),
+    .burst_read_address      (burst_read_address_next),
     .mfsol_enable            (mfsol_enable),
     .mfsol_write             (mfsol_write),
     .mfsol_address           (mfsol_address),
@@ -543,10 +545,9 @@ module jd_core
   assign output_busy = output_active;
   assign slot_done = processing_done;
 
-  // Register every core macro request after the arbitration, so the wrapper inputs start from flops.
-  // The burst read request goes to the burst wrappers unregistered, one cycle ahead of the other
-  // reads, because its data takes a cycle more through the register after the bank select in the
-  // MAC array. Its path to the wrapper registers is the jobs' address logic and a 2-to-1 select.
+  // Register every macro request after the arbitration, so the wrapper inputs start from flops.
+  // The burst read request goes from these registers straight to the burst macro pins, since its
+  // data takes a cycle more through the register after the bank select in the MAC array.
   logic         mfsol_enable_q;
   logic         mfsol_write_q;
   logic [8:0]   mfsol_address_q;
@@ -571,12 +572,14 @@ module jd_core
       factor_enable_q[1] <= 1'b0;
       taps_enable_q <= 1'b0;
       pilots_enable_q <= 1'b0;
+      burst_read_enable <= 4'd0;
     end else begin
       mfsol_enable_q <= mfsol_enable;
       factor_enable_q[0] <= factor_enable[0];
       factor_enable_q[1] <= factor_enable[1];
       taps_enable_q <= taps_enable;
       pilots_enable_q <= pilots_port_enable;
+      burst_read_enable <= burst_read_enable_next;
     end
   end
 
@@ -593,6 +596,7 @@ module jd_core
     pilots_write_q <= pilots_write;
     pilots_address_q <= pilots_address;
     pilots_write_data_q <= pilots_write_data;
+    burst_read_address <= burst_read_address_next;
   end
 
   // Core memories

@@ -42,8 +42,8 @@ module jd_mac_array
 );
 
   // Delay operations to meet the read data: one request register, three macro cycles and the
-  // bus register below. The burst read skips the request register and takes its cycle in the
-  // register after the bank select instead.
+  // bus register below. The burst wrappers have no request register, and the burst read takes
+  // that cycle in the register after the bank select instead.
   localparam int DELAY = 5;
 
   // The bus selects are decoded from the third stage, so the descriptor needs only three

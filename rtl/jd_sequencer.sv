@@ -731,11 +731,9 @@ module jd_sequencer
 
   // Macro ports
   // A stalled stage-A read keeps its address and drops only its enable, so that the
-  // stall reaches no address select. The burst read ignores the stall: it leaves the
-  // core unregistered, so the stall logic stays off the long path to the burst wrappers,
-  // and a stalled read repeats the held address, whose data no lane takes.
+  // stall reaches no address select.
   always_comb begin
-    burst_read_enable = filter_burst_read | least_squares_burst_read;
+    burst_read_enable = stall_a ? 4'd0 : (filter_burst_read | least_squares_burst_read);
     burst_read_address = (step == SEGMENT_LEAST_SQUARES) ? least_squares_burst_address : filter_burst_address;
 
     mfsol_enable = 1'b0;

@@ -17,8 +17,6 @@ module jd_sram_2p_512x32 (
   logic        write_enable_q;
   logic [8:0]  write_address_q;
   logic [31:0] write_data_q;
-  logic        read_enable_q;
-  logic [8:0]  read_address_q;
   logic [31:0] macro_read_data;
 
   // Register the write request
@@ -35,18 +33,10 @@ module jd_sram_2p_512x32 (
     end
   end
 
-  // Register the read request
-  always_ff @(posedge read_clk) begin
-    read_enable_q <= read_enable;
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (read_enable) begin
-      read_address_q <= read_address;
-    end
-  end
-
   // Macro, port A writes and port B reads
+  // The read request arrives from the core's request register and drives the macro
+  // pins directly. A register here would add a cycle to the burst read, which the
+  // bank select register in the MAC array takes instead.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
     .A_MEN       (write_enable_q),
@@ -66,10 +56,10 @@ module jd_sram_2p_512x32 (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_enable_q),
+    .B_MEN       (read_enable),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable_q),
-    .B_ADDR      (read_address_q),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_address),
     .B_DIN       ('0),
     .B_DLY       (1'b1),
     .B_DOUT      (macro_read_data),

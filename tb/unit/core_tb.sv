@@ -105,19 +105,18 @@ module core_tb #(
     .busy                       (busy)
   );
 
-  // Burst buffer read side: chip n of pair P in macro 2P + n%2 at n/2, three-cycle latency
+  // Burst buffer read side: chip n of pair P in macro 2P + n%2 at n/2, two-cycle latency
   logic [31:0]  burst [4][512];
-  logic [127:0] burst_pipe [3];
+  logic [127:0] burst_pipe [2];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       burst_pipe[0][32 * m +: 32] <= burst_read_enable[m] ? burst[m][burst_read_address] : burst_pipe[0][32 * m +: 32];
     end
     burst_pipe[1] <= burst_pipe[0];
-    burst_pipe[2] <= burst_pipe[1];
   end
 
-  assign burst_read_data = burst_pipe[2];
+  assign burst_read_data = burst_pipe[1];
 
   // Reference dumps
   logic [31:0] ref_d [256];

@@ -203,7 +203,7 @@ module jd_core (
         wait_cycles = 0;
       end
 
-      // Read both banks of the pair, and check the data three cycles later
+      // Read both banks of the pair, and check the data two cycles later
       read_pipe_valid <= {read_pipe_valid[8:0], processing && read_address < 432};
       read_pipe_address[0] <= read_address;
       for (int k = 1; k < 4; k++) begin
@@ -215,13 +215,13 @@ module jd_core (
         burst_read_address <= 9'(read_address);
         read_address++;
       end
-      if (read_pipe_valid[3]) begin
+      if (read_pipe_valid[2]) begin
         for (int m = 0; m < 2; m++) begin
-          if (burst_read_data[32 * (2 * current_pair + m) +: 32] !== {8'b0, chip_value(current_id, 2 * read_pipe_address[3] + m)}) begin
+          if (burst_read_data[32 * (2 * current_pair + m) +: 32] !== {8'b0, chip_value(current_id, 2 * read_pipe_address[2] + m)}) begin
             chip_errors++;
             if (chip_errors < 5) begin
-              $display("ERROR %0t: slot %0d chip %0d read %h, expected %h", $time, current_id, 2 * read_pipe_address[3] + m,
-                       burst_read_data[32 * (2 * current_pair + m) +: 32], {8'b0, chip_value(current_id, 2 * read_pipe_address[3] + m)});
+              $display("ERROR %0t: slot %0d chip %0d read %h, expected %h", $time, current_id, 2 * read_pipe_address[2] + m,
+                       burst_read_data[32 * (2 * current_pair + m) +: 32], {8'b0, chip_value(current_id, 2 * read_pipe_address[2] + m)});
             end
           end
         end

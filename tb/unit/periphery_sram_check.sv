@@ -80,12 +80,15 @@ module periphery_sram_check #(
   endfunction
 
   // Read side cycle count and latency check
+  // The two-port wrapper takes its read request registered from the core, so it returns a cycle sooner
+  localparam int READ_LATENCY = (KIND == 4) ? 2 : 3;
+
   always @(posedge read_clk) begin
     cycle <= cycle + 1;
   end
 
   always @(negedge read_clk) begin
-    if (issue_cycle.size() > 0 && cycle == issue_cycle[0] + 3) begin
+    if (issue_cycle.size() > 0 && cycle == issue_cycle[0] + READ_LATENCY) begin
       if (read_data !== expected[0]) begin
         $display("ERROR %s: read of address %0d issued in cycle %0d returned %h in cycle %0d, expected %h", NAME, issue_address[0], issue_cycle[0], read_data, cycle, expected[0]);
         errors++;
