@@ -240,13 +240,19 @@ module periphery_sram_check #(
   end
 
   // Memory enable low when idle
+  // The two-port read request drives the macro pins directly, so its enable follows the request in the same cycle.
 
   always @(posedge read_clk) begin
-    request_delayed <= (KIND == 4) ? read_enable : enable;
+    request_delayed <= enable;
   end
 
   always @(negedge read_clk) begin
-    if (cycle > 2 && macro_enable !== request_delayed) begin
+    if (KIND == 4) begin
+      if (cycle > 2 && macro_enable !== read_enable) begin
+        $display("ERROR %s: MEN %b in cycle %0d with read request %b", NAME, macro_enable, cycle, read_enable);
+        errors++;
+      end
+    end else if (cycle > 2 && macro_enable !== request_delayed) begin
       $display("ERROR %s: MEN %b in cycle %0d with request %b one cycle before", NAME, macro_enable, cycle, request_delayed);
       errors++;
     end
