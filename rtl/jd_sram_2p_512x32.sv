@@ -14,16 +14,16 @@ module jd_sram_2p_512x32 (
   output logic [31:0] read_data
 );
 
-  logic        write_enable_q;
+  logic        write_memory_enable;
+  logic        write_write_enable;
   logic [8:0]  write_address_q;
   logic [31:0] write_data_q;
   logic [31:0] macro_read_data;
 
   // Register the write request
-  // One enable register drives both the memory and the write enable, since the
-  // port only writes and two equal registers would be merged in synthesis.
   always_ff @(posedge write_clk) begin
-    write_enable_q <= write_enable;
+    write_memory_enable <= write_enable;
+    write_write_enable <= write_enable;
   end
 
   always_ff @(posedge write_clk) begin
@@ -39,8 +39,8 @@ module jd_sram_2p_512x32 (
   // bank select register in the MAC array takes instead.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_enable_q),
-    .A_WEN       (write_enable_q),
+    .A_MEN       (write_memory_enable),
+    .A_WEN       (write_write_enable),
     .A_REN       (1'b0),
     .A_ADDR      (write_address_q),
     .A_DIN       (write_data_q),
