@@ -545,7 +545,9 @@ module jd_core
   assign output_busy = output_active;
   assign slot_done = processing_done;
 
-  // Register every macro request after the arbitration, so the wrapper inputs start from flops
+  // Register every macro request after the arbitration, so the wrapper inputs start from flops.
+  // The burst read request goes from these registers straight to the burst macro pins, since its
+  // data takes a cycle more through the register after the bank select in the MAC array.
   logic         mfsol_enable_q;
   logic         mfsol_write_q;
   logic [8:0]   mfsol_address_q;

@@ -80,12 +80,15 @@ module periphery_sram_check #(
   endfunction
 
   // Read side cycle count and latency check
+  // The two-port wrapper takes its read request registered from the core, so it returns a cycle sooner
+  localparam int READ_LATENCY = (KIND == 4) ? 2 : 3;
+
   always @(posedge read_clk) begin
     cycle <= cycle + 1;
   end
 
   always @(negedge read_clk) begin
-    if (issue_cycle.size() > 0 && cycle == issue_cycle[0] + 3) begin
+    if (issue_cycle.size() > 0 && cycle == issue_cycle[0] + READ_LATENCY) begin
       if (read_data !== expected[0]) begin
         $display("ERROR %s: read of address %0d issued in cycle %0d returned %h in cycle %0d, expected %h", NAME, issue_address[0], issue_cycle[0], read_data, cycle, expected[0]);
         errors++;
@@ -237,13 +240,19 @@ module periphery_sram_check #(
   end
 
   // Memory enable low when idle
+  // The two-port read request drives the macro pins directly, so its enable follows the request in the same cycle.
 
   always @(posedge read_clk) begin
-    request_delayed <= (KIND == 4) ? read_enable : enable;
+    request_delayed <= enable;
   end
 
   always @(negedge read_clk) begin
-    if (cycle > 2 && macro_enable !== request_delayed) begin
+    if (KIND == 4) begin
+      if (cycle > 2 && macro_enable !== read_enable) begin
+        $display("ERROR %s: MEN %b in cycle %0d with read request %b", NAME, macro_enable, cycle, read_enable);
+        errors++;
+      end
+    end else if (cycle > 2 && macro_enable !== request_delayed) begin
       $display("ERROR %s: MEN %b in cycle %0d with request %b one cycle before", NAME, macro_enable, cycle, request_delayed);
       errors++;
     end
