@@ -15,6 +15,8 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SDC = flow/constraints/doline_jd_func.sdc flow/constraints/doline_jd_shift.sdc flow/constraints/doline_jd_crossings.sdc /opt/signoff/sdc.tcl
 FLOW_COMMON = $(FLOW_SETTINGS) flow/macros.mk flow/scripts/libraries.tcl
 TIMING_COMMON = $(FLOW_COMMON) flow/scripts/timing_setup.tcl $(FLOW_SDC)
+ECO_ROUND_INPUTS = flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/eco_report.tcl \
+                   flow/scripts/stage_report.tcl $(TIMING_COMMON)
 
 # Kit views for the stream
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -80,11 +82,10 @@ $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_plac
 $(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scripts/rebuffers.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/rebuffers.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_2_route,7_1_global_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,8_1_eco,7_2_route,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/rebuffers.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
-$(eval $(call content_stamp,8_2_eco_route,8_1_eco,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,8_3_eco_size,8_2_eco_route,flow/scripts/eco_size.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
-$(eval $(call content_stamp,8_4_eco_route,8_3_eco_size,flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,final,8_4_eco_route,flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,8_1_eco,7_2_route,$(ECO_ROUND_INPUTS)))
+$(eval $(call content_stamp,8_2_eco,8_1_eco,$(ECO_ROUND_INPUTS)))
+$(eval $(call content_stamp,8_3_eco,8_2_eco,$(ECO_ROUND_INPUTS)))
+$(eval $(call content_stamp,final,8_3_eco,$(ECO_ROUND_INPUTS)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
 $(eval $(call content_stamp,views,final,flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/pin_order.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
@@ -173,50 +174,55 @@ detail-route: $(FLOW_BUILD)/7_2_route.odb
 $(FLOW_BUILD)/7_2_route.odb: $(FLOW_STAMPS)/7_2_route.sha256 | $(FLOW_BUILD)/7_1_global_route.odb
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/7_2_route.log flow/scripts/detail_route.tcl
 
-# Repair on extracted parasitics and incremental route
+# ECO rounds on extracted parasitics
+# Each round edits the routed design in place and routes only the nets that it
+# touched, then its database is extracted at both corners and reported. The
+# rounds are fixed in number; a round stops the chain early, passing its input
+# on, when the round before it gained nothing or found nothing to change.
 define extract
 EXTRACT_CORNER=$(2) EXTRACT_DB=$(FLOW_BUILD)/$(1).odb EXTRACT_SPEF=$(FLOW_BUILD)/$(1)_$(2).spef \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract_$(1)_$(2).log flow/scripts/extract.tcl
 endef
 
+# A failed step removes the round's database given as the second argument,
+# because the stamp alone would otherwise let it stand without parasitics.
+define extract_report
+$(call extract,$(1),slow) || { rm -f $(2); exit 1; }
+	$(call extract,$(1),fast) || { rm -f $(2); exit 1; }
+	mkdir -p $(FLOW_BUILD)/reports
+	ECO_REPORT_STAGE=$(1) $(OPENROAD_RUN) -log $(FLOW_BUILD)/reports/$(1).rpt flow/scripts/eco_report.tcl > /dev/null \
+	  || { rm -f $(2); exit 1; }
+	@grep "^report: $(1) .*WNS" $(FLOW_BUILD)/reports/$(1).rpt || { rm -f $(2); exit 1; }
+endef
+
+# A try that stops on a pin without an access point names that pin's net and
+# exits with 3, and the next try tears that net too. Four tries at most. The
+# round's nets file and mark are removed first, so that nothing from an
+# earlier build of the round reaches its first try.
+define eco_round
+rm -f $(FLOW_BUILD)/$(2)_nets.txt $(FLOW_BUILD)/$(2).round
+	for try in 1 2 3 4; do \
+	  ECO_INPUT=$(1) ECO_ROUND=$(2) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/$(2)_try$$try.log flow/scripts/eco_round.tcl; rc=$$?; \
+	  [ $$rc -eq 3 ] || break; \
+	done; [ $$rc -eq 0 ] || { rm -f $(FLOW_BUILD)/$(2).odb; exit 1; }
+	@grep -h "^eco_round:" $(FLOW_BUILD)/logs/$(2)_try*.log | grep -v " buffered at \| repeated at " || true
+	$(call extract_report,$(2),$(FLOW_BUILD)/$(2).odb)
+endef
+
 eco: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/8_1_eco.odb: $(FLOW_STAMPS)/8_1_eco.sha256 | $(FLOW_BUILD)/7_2_route.odb
-	$(call extract,7_2_route,slow)
-	$(call extract,7_2_route,fast)
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_1_eco.log flow/scripts/eco.tcl
+	$(call extract_report,7_2_route)
+	$(call eco_round,7_2_route,8_1_eco)
 
-# Route again, with antenna repair on the routed nets
-$(FLOW_BUILD)/8_2_eco_route.odb: $(FLOW_STAMPS)/8_2_eco_route.sha256 | $(FLOW_BUILD)/8_1_eco.odb
-	ECO_ROUTE_FROM=8_1_eco ECO_ROUTE_TO=8_2_eco_route $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_2_eco_route.log flow/scripts/eco_route.tcl
+$(FLOW_BUILD)/8_2_eco.odb: $(FLOW_STAMPS)/8_2_eco.sha256 | $(FLOW_BUILD)/8_1_eco.odb
+	$(call eco_round,8_1_eco,8_2_eco)
 
-# Size on extracted parasitics, then route once more
-$(FLOW_BUILD)/8_3_eco_size.odb: $(FLOW_STAMPS)/8_3_eco_size.sha256 | $(FLOW_BUILD)/8_2_eco_route.odb
-	$(call extract,8_2_eco_route,slow) & slow=$$!; $(call extract,8_2_eco_route,fast) && wait $$slow
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_3_eco_size.log flow/scripts/eco_size.tcl
+$(FLOW_BUILD)/8_3_eco.odb: $(FLOW_STAMPS)/8_3_eco.sha256 | $(FLOW_BUILD)/8_2_eco.odb
+	$(call eco_round,8_2_eco,8_3_eco)
 
-$(FLOW_BUILD)/8_4_eco_route.odb: $(FLOW_STAMPS)/8_4_eco_route.sha256 | $(FLOW_BUILD)/8_3_eco_size.odb
-	ECO_ROUTE_FROM=8_3_eco_size ECO_ROUTE_TO=8_4_eco_route $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/8_4_eco_route.log flow/scripts/eco_route.tcl
-	$(call extract,8_4_eco_route,slow) & slow=$$!; $(call extract,8_4_eco_route,fast) && wait $$slow
-
-define eco_timing_pass
-rm -f $(FLOW_BUILD)/final_eco_nets.txt
-	for try in 1 2 3 4; do \
-	  ECO_TIMING_FROM=$(1) $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/9_eco_timing_pass$(2)_$$try.log flow/scripts/eco_timing.tcl; rc=$$?; \
-	  [ $$rc -eq 3 ] || break; \
-	done; [ $$rc -eq 0 ]
-	$(call extract,final,slow) & slow=$$!; $(call extract,final,fast) && wait $$slow
-endef
-
-# Timing ECO in place on the routed design, routing only what it touched
-# A try that stops on a pin without an access point names that pin's net and
-# exits with 3; the next try tears that net too. Four tries at most.
-# The second pass starts from the first pass's database and parasitics.
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_4_eco_route.odb
-	$(call eco_timing_pass,8_4_eco_route,1)
-	$(call eco_timing_pass,final,2)
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/reports/final.rpt flow/scripts/final_report.tcl > /dev/null
-	@grep "^report: final .*WNS" $(FLOW_BUILD)/reports/final.rpt
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_3_eco.odb
+	$(call eco_round,8_3_eco,final)
 
 # GDS from the final DEF
 # KLayout finds the LEFs named in the layer technology relative to the DEF, so
