@@ -401,6 +401,26 @@ the fix.
      - -
      - 0 (router)
      - -
+   * - ``r30_eco_stages``
+     - ``bb1019b``
+     - first ECO round in place (``8_1_eco``) on the route of ``r20``, extracted
+     - 122,525
+     - -0.325
+     - -2.1
+     - -0.093 fast
+     - -
+     - 0 (router)
+     - 2,774,033
+   * - ``r30_eco_stages``
+     - ``bb1019b``
+     - second ECO round in place (``8_2_eco``), extracted
+     - 122,525
+     - -0.266
+     - -1.3
+     - 0.050 fast
+     - -
+     - 0 (router)
+     - 2,775,675
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
