@@ -218,8 +218,15 @@ Not run
 
 The third round and ``final`` were not run: the first two rounds took over
 an hour and about 50 minutes at four threads, and the trial was stopped after
-the second round to report. So ``make eco`` was not run to ``final.odb``, the
-stop rule (no gain, no cell changed) and the pass-through branch were never
-taken, and no GDS, views or sign-off run read a trial database. The final
+the second round to report. So ``make eco`` was not run to ``final.odb``, and
+no GDS, views or sign-off run read a trial database. The stop rule was taken
+only outside ``make``, in a scratch folder with a round mark that named
+``8_2_eco`` as the start of ``8_1_eco``::
+
+    eco_round: 8_2_eco misses by 0.266 ns (TNS -1.3 ns), 8_1_eco by 0.419 ns (TNS -2.1 ns)
+    eco_round: 9_stop_test stops, 8_1_eco gained nothing over 8_2_eco, and passes 8_2_eco on
+
+Its DEF matched ``8_2_eco.def`` line for line after the header, and a round
+after it stopped on the mark. A round that changes no cell was not seen. The final
 revision's use of the same rules (``make final-eco``) was not run either.
 No second build checked that the rounds give the same wires again.
