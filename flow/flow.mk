@@ -86,9 +86,7 @@ $(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scr
 $(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/rebuffers.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_2_route,7_1_global_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,8_1_eco,7_2_route,$(ECO_ROUND_INPUTS)))
-$(eval $(call content_stamp,8_2_eco,8_1_eco,$(ECO_ROUND_INPUTS)))
-$(eval $(call content_stamp,8_3_eco,8_2_eco,$(ECO_ROUND_INPUTS)))
-$(eval $(call content_stamp,final,8_3_eco,$(ECO_ROUND_INPUTS)))
+$(eval $(call content_stamp,final,8_1_eco,$(ECO_ROUND_INPUTS)))
 $(eval $(call content_stamp,gds,final,$(KIT_LYT) $(KIT_MAP) $(GDS_FILES)))
 $(eval $(call content_stamp,views,final,flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/pin_order.tcl $(TIMING_COMMON)))
 $(foreach stage,5_1_global_place 5_4_detail_place,$(eval $(call content_stamp,$(stage)_report,$(stage),flow/scripts/report.tcl $(TIMING_COMMON))))
@@ -182,6 +180,9 @@ $(FLOW_BUILD)/7_2_route.odb: $(FLOW_STAMPS)/7_2_route.sha256 | $(FLOW_BUILD)/7_1
 # touched, then its database is extracted at both corners and reported. The
 # rounds are fixed in number; a round stops the chain early, passing its input
 # on, when the round before it gained nothing or found nothing to change.
+# Two rounds: on the routed design of run r20 the first took setup from -0.991
+# to -0.325 ns and the second to -0.266 ns with hold met (run r30), each 45 to
+# 70 minutes at four threads; later rounds were not measured.
 define extract
 EXTRACT_CORNER=$(2) EXTRACT_DB=$(FLOW_BUILD)/$(1).odb EXTRACT_SPEF=$(FLOW_BUILD)/$(1)_$(2).spef \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/extract_$(1)_$(2).log flow/scripts/extract.tcl
@@ -218,14 +219,8 @@ $(FLOW_BUILD)/8_1_eco.odb: $(FLOW_STAMPS)/8_1_eco.sha256 | $(FLOW_BUILD)/7_2_rou
 	$(call extract_report,7_2_route)
 	$(call eco_round,7_2_route,8_1_eco)
 
-$(FLOW_BUILD)/8_2_eco.odb: $(FLOW_STAMPS)/8_2_eco.sha256 | $(FLOW_BUILD)/8_1_eco.odb
-	$(call eco_round,8_1_eco,8_2_eco)
-
-$(FLOW_BUILD)/8_3_eco.odb: $(FLOW_STAMPS)/8_3_eco.sha256 | $(FLOW_BUILD)/8_2_eco.odb
-	$(call eco_round,8_2_eco,8_3_eco)
-
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_3_eco.odb
-	$(call eco_round,8_3_eco,final)
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha256 | $(FLOW_BUILD)/8_1_eco.odb
+	$(call eco_round,8_1_eco,final)
 
 # GDS from the final DEF
 # KLayout finds the LEFs named in the layer technology relative to the DEF, so

@@ -230,3 +230,13 @@ Its DEF matched ``8_2_eco.def`` line for line after the header, and a round
 after it stopped on the mark. A round that changes no cell was not seen. The final
 revision's use of the same rules (``make final-eco``) was not run either.
 No second build checked that the rounds give the same wires again.
+
+Two rounds
+----------
+
+After this trial the chain was cut to two rounds, ``8_1_eco`` and ``final``
+(commit after ``27b3fe9``). The two rounds measured here took setup from
+-0.991 to -0.266 ns and met hold, while each round took 45 to 70 minutes at
+four threads, so four rounds would hold the flow for two to three hours. The
+third and fourth rounds were never measured. The rebuilt layouts of run
+``r33`` are the first to use the two-round chain.

@@ -143,7 +143,7 @@ changed chapters had a second review (rows 17 to 26 of the design review).
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement, stitching, repair |
 | `make cts`, `make global-route` | Clock trees, then global route with antenna repair |
-| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; up to four ECO rounds in place on extracted parasitics, each routing only the nets that it touched; the GDS; the hand-off views (`doc/integration.rst`) |
+| `make detail-route`, `make eco`, `make gds`, `make views` | Fill and detailed route; two ECO rounds in place on extracted parasitics, each routing only the nets that it touched; the GDS; the hand-off views (`doc/integration.rst`) |
 | `make check-views`, `make pinout-compare`, `make test-view-checks` | The abstract and the timing models against the layout; the two revisions' pin order and abstract pins; both shown failing on broken views |
 | `make own-checks`, `make own-layout-checks` | The project's own checks (scan shift, four-state, utilization, clock slew, TopMetal2, idle power); the same without the idle power |
 | `make clock-report` | Skew and insertion delay of every clock in each mode and corner, one session each (give `OWN_SPEF_DIR` with `slow.spef` and `fast.spef`: without it the report extracts the routed wires itself and reads about 0.9 ns low) |
