@@ -1,0 +1,118 @@
+Both revisions rebuilt from one commit
+======================================
+
+Both revisions were built again from synthesis with the changes of this
+series: register arrays mapped word by word in synthesis (run ``r31``), the
+register after the burst bank select, one scale-select register a lane and the
+factor job's declaration order (RTL of commit ``ca406e5``), ``scan_en`` timed
+in shift (run ``r32``), the lane guides of run ``r27`` in global placement,
+and the ECO stages of run ``r30`` cut to two rounds.
+
+Commits and order
+-----------------
+
+The flows started at commit ``ca406e5`` at 22:33 UTC: the base from synthesis
+to its power grid with 8 threads beside the final revision's synthesis with 4,
+then the base to its detailed route with 8 threads beside the final revision
+with 6, from the base's power-grid database. The ECO stages, the GDS and the
+views ran from commit ``9be24f4`` on the routed databases. The commits in
+between changed only the ECO stages' scripts and rules (``flow/flow.mk``
+stamp lines of ``8_1_eco`` and ``final``), pending rows and records, so the
+stamps of every earlier stage stayed valid and ``make`` at the later commit
+takes those databases as built (it printed no stamp change before
+``8_1_eco``). The base's sign-off run started at commit ``f32536d``, whose
+only change over ``9be24f4`` is ``signoff/pending``.
+
+Stages
+------
+
+Setup WNS and TNS at the slow corner in ``func``, hold at both corners, from
+each stage's own report (extracted parasitics from ``7_2_route`` on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base WNS / TNS (ns)
+     - Base hold slow / fast (ns)
+     - Final WNS / TNS (ns)
+     - Final hold slow / fast (ns)
+   * - clock trees
+     - -0.146 / -1.4
+     - 0.034 / 0.030
+     - -1.442 / -269.6
+     - 0.047 / 0.030
+   * - global route
+     - -0.315 / -6.5
+     - -0.006 / 0.000
+     - -0.431 / -9.4
+     - -0.010 / -0.067
+   * - detailed route, extracted
+     - -0.605 / -8.6
+     - 0.002 / -0.035
+     - -0.653 / -23.3
+     - -0.184 / -0.130
+   * - ECO round 1 (``8_1_eco``)
+     - -0.125 / -1.0
+     - 0.002 / -0.028
+     - see below
+     - see below
+   * - ECO round 2 (``final``)
+     - -0.123 / -0.9
+     - 0.002 / -0.014
+     - see below
+     - see below
+
+The base's global route had no overflow on any layer, and the detailed route
+and both ECO rounds left no router violation. The burst read select, the
+worst path of run ``r26`` (-0.991 ns on the routed database), is no longer
+among the worst: the routed base reads -0.605 ns at the pivot unit's
+``power`` register, and after the first ECO round the misses are in the
+sequencer's control logic. The second round gained only 2 ps of setup and
+14 ps of hold; its only setup repair is sizing.
+
+The worst path of the base after both rounds, ``u_core.u_writer.waiting[0]``
+to ``u_core.u_sequencer.u_factor.column[3]``, has 35 gate levels and is
+launched by a register clocked at 3.460 ns and captured by one at 2.760 ns
+(slow corner), so the ``core_clk`` tree costs it 0.70 ns. Its skew at the
+registers is 0.783 ns slow and 0.347 ns fast, insertion delay 2.783 to 3.567
+ns slow. Sizing cannot recover that; a later round needs a delay on the
+capture register's clock leaf (useful skew) or buffering on the path.
+
+Logic cells in the flow's synthesis: 120,931 for the base (21,463 flops),
+with 134,973 synthesis buffers removed before placement. Standard-cell area
+without fill: 2,732,900 um2 routed, 2,746,651 um2 after the ECO rounds (base),
+3,169,187 um2 routed (final revision).
+
+Wall time and peak memory
+-------------------------
+
+Every tool run of both flows was metered (``scripts/meter.py``), and
+``runs/resources.rst`` lists them. The base took 3 min for synthesis, 35 min
+for global placement with its two timing-driven passes (2.0 GiB), 14 min for
+global route (3.4 GiB), 33 min for detailed route (7.3 GiB) and 28 and 31
+minutes for the two ECO rounds (11.4 and 11.0 GiB), from 22:33 to 01:31 with
+the GDS and the views. The final revision, at 6 threads beside the base, took
+45 min for global placement, 41 min for global route and 52 min for detailed
+route (7.8 GiB).
+
+Sign-off of the base
+--------------------
+
+A run of the ``slack`` check alone (folder ``build/r33/slack-base``, 385 s)
+came first, so that ``signoff/pending`` could name what fails::
+
+    fail setup/func/slow_1p08V_125C: -0.13421 ns, u_core.u_writer.waiting[0]$_DFFE_PN0P_/Q to
+         u_core.u_sequencer.u_factor.column[3]$_DFFE_PN0P_/D; 14 of 43422 endpoints miss
+    fail setup/shift/slow_1p08V_125C: -14.666 ns, scan_en to u_burst3.read_data[4]$_DFF_P_/SCE;
+         7954 of 64929 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.012703 ns, u_core.u_mfsol.write_data_q[61]$_DFFE_PP_/Q to
+         u_core.u_mfsol.u_macro/A_DIN[61]; 2 of 43316 endpoints miss
+
+The shift miss is new. ``scan_en`` reaches its pins through a hold delay cell
+at the port and a chain of about 70 ``sg13g2_buf_1`` cells, each driving seven
+scan enable pins and the next buffer, 32 ns at the slow corner. The flow keeps
+setup from ``scan_en`` false (run ``r32``), so neither placement's repair nor
+the ECO rounds judged the chain; the fanout repair of placement built it. In
+run ``r26`` the same net was 12 stages. Each miss stands in
+``signoff/pending`` with its cause (commit ``f32536d``).
