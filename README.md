@@ -8,60 +8,54 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the frozen RTL, base revision, run r26: cells coloured by unit](runs/layout_routed.png)
+![Routed layout of the base revision, run r33: cells coloured by unit](runs/layout_routed.png)
 
-**The design is not signed off.** Two targets of the specification stay open
-after three attempts each (first synthesis, two area rounds, and the redesign
-of runs `r18` to `r20`): the cell ceiling and the slot throughput. While their
-rows stand in `signoff/pending`, no sign-off run can pass. The whole sign-off
-run on the layout of record (run `r26`) had not ended when this README was
-written: of its checks so far, setup slack and the RTL comparison fail and are
-listed in `signoff/pending`; DRC, gate-level simulation and the constraint
-checks were still running.
-
-The RTL is frozen at commit `3407c95`. The base layout of record is run `r26`:
-the routed database of run `r20` taken through extraction, the ECO stages and
-four passes of the timing ECO in place, with the flow scripts of commit
-`d66dba4` (the ECO stage's passes are described in the record). Commits after
-`d66dba4` add lane guides to global placement (run `r27`), which the layout of
-record does not have; `make eco` from a later checkout builds a different
-layout.
+**The design is not signed off.** Both revisions were rebuilt from one commit
+in run `r33` (RTL of commit `ca406e5`, flow scripts of commit `9be24f4`). The
+whole sign-off run of the base was started at commit `f32536d`; its verdict
+is given below as far as the run had got when this README was written. The
+final revision's layout was still in its ECO rounds, and its whole sign-off
+run was not started. Two targets of the specification stay open after three
+attempts each (the cell ceiling and the slot throughput), so no sign-off run
+can pass while their rows stand in `signoff/pending`.
 
 What is open, and why:
 
-- Size: 122,525 logic cells at the freeze (146,139 before the redesign)
-  against the ceiling of 62,000. Each lane keeps about 12,800 cells
-  (its pivot multiply, a 32-word register file in flops, the complex
-  products), the response builder about 32,000 (one 16-term correlation entry
-  a cycle, the despreader) and the pivot unit 9,000 (its register file). The
-  cuts that remain change several units and the schedule (run `r19`).
-- Throughput: 66,128 cycles a slot against the 63,000 goal. In each pass-2
-  factor step the factor job's reads and the result writer's writes share one
-  single-port factor macro. Four and six lanes give 83,978 and 68,864 cycles,
-  so the schedule does not scale with the lane count as the requirements
-  expect.
-- Base utilization: the base fills 47.6% of the outline that the final
-  revision fixes at 54.4%, because the final revision's extra logic is 14.4%
-  of scan-replaced cell area, not 8% (own utilization check).
-- Setup at sign-off: -0.126 ns at the slow corner in `func`, on the layout
-  of record, at the burst read select into the MAC array's broadcast operand
-  (pending row with its cause). The four burst banks sit in two corners of
-  the west edge, so the select and the chosen word cross the die in the one
-  cycle from the read register. Four passes of the timing ECO brought it from
-  -0.991 ns; a register after the bank select (frozen RTL) or both bank pairs
-  on one side (frozen macro placement) would remove it. Hold is met.
-- RTL comparison: the final netlist of the layout of record fails the
-  sign-off's comparison with the RTL (2,641 of 20,062 registers' next states
-  and 8 burst macro enables differ, 2,166 RTL registers unpaired). The old
-  RTL passed it; registers that the redesign made equal or complementary,
-  merged by synthesis, are the likely cause, not yet proven.
-- The whole sign-off run on the layout of record did not finish within the
-  session (see the sign-off rows below and record `r26_base_eco`), and
-  `make signoff` from a clean clone was not run.
-- Final revision: routed in the frozen floorplan with no router violation,
-  -1.955 ns on extracted parasitics (run `r29`); its ECO stages, GDS, views,
-  own checks and sign-off were not run to the end in this session, so no
-  release was made and neither revision is signed off.
+- Size: 120,931 logic cells in the flow's synthesis (run `r33`; 122,525 at
+  the earlier freeze) against the ceiling of 62,000. Each lane keeps about
+  12,800 cells (its pivot multiply, a 32-word register file in flops, the
+  complex products), the response builder about 32,000 and the pivot unit
+  9,000 (run `r19`). Three attempts missed it.
+- Throughput: 66,128 cycles a slot against the 63,000 goal (bench `workload`
+  at `ca406e5`, unchanged by the burst read register). In each pass-2 factor
+  step the factor job's reads and the result writer's writes share one
+  single-port factor macro. Three attempts missed it.
+- Base utilization: 47.6% of the outline that the final revision fixes at
+  54.4%, because the final revision's extra logic is 14.4% of scan-replaced
+  cell area, not 8% (own utilization check).
+- Setup in `func`: -0.134 ns at the slow corner (14 endpoints, slack-only run
+  of `r33`) in the sequencer's control logic. The worst path has 35 gate
+  levels and loses 0.70 ns to the `core_clk` tree (launched late, captured
+  early). The ECO rounds repair setup by sizing alone, which cannot recover
+  it. The burst read select of run `r26` is gone.
+- Setup in `shift`: -14.666 ns at the slow corner. The flow builds `scan_en`
+  as a chain of about 70 buffers (32 ns), because it keeps setup from the
+  test inputs false and the fanout repair of placement chains the 21,484
+  loads. A buffer tree built against the shift budget is the fix; it was
+  trialled on the placed database of `r33` but is not in a layout yet.
+- Hold: -0.0127 ns at the fast corner at two data pins of the `mfsol` macro
+  in both modes; the ECO rounds read these pins met on their own estimate.
+- Shift-mode crossing bound on `scan_en`: the specification caps a crossing
+  bound at 8.333 ns in every mode while it gives every shift input a 16 ns
+  tester budget, so the cross-clock combinations through `scan_en` are false
+  paths and the `constrained` check flags them. The limit misstates the shift
+  mode, and the item stands as pending (run `r32`).
+- Final revision: routed in the frozen floorplan from the same commit
+  (-0.653 ns on extracted parasitics, hold -0.184 ns slow); its ECO rounds,
+  views, own checks and sign-off had not ended when this README was written.
+- Idle-to-full power ratio of both revisions: not measured on the new
+  layouts.
+- `make signoff` from a clean clone and release 1.0 were not run.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
@@ -70,39 +64,28 @@ What is open, and why:
 ## Targets and results
 
 Each figure names its run; runs name their commits in `runs/README.rst`.
-Figures of the old RTL (`88c1cc2`, runs `r06` to `r17`) are kept in their
-records only.
+Figures of earlier layouts are kept in their records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | pass, 17 of 17 items of the sign-off bench check | sign-off run of `r26_base_eco` (bench) |
-| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | bench `workload` at `3407c95` |
-| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | bench `workload` at `3407c95`, `r19_redesign` |
-| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench recurrence check at `3407c95`, 14 of 14 runs |
-| Logic cells | at most 62,000 (about 31,000 planned) | 122,525 in the flow's synthesis (open); 132,540 with the hierarchy kept | `r20_freeze_placement`; `r19_redesign`, `make module-table` |
-| Setup, slow corner, 5% OCV, placed | trial within about 5% of the period | -0.333 ns, TNS -5.0 ns after detailed placement; -0.195 ns with lane guides | `r20_freeze_placement`; `r27_lane_guides` |
-| Setup and hold, flow's extracted timing of the layout of record | slack at least 0 | setup -0.201 ns, TNS -0.5 ns at the slow corner; hold +0.055 ns fast, +0.146 ns slow | `r26_base_eco` |
-| Sign-off, whole run on the layout of record | SIGNOFF PASS | no verdict: the run had not ended; so far lock, design, structure, bench, crossings, equivalence, coverage, grid, antenna, placement, parasitics, electrical, corners, power, macros, routing, IR, mutants and LVS pass, size is open, slack and the RTL comparison fail | `signoff run signoff/doline_jd.toml --record`, `r26_base_eco` |
-| Setup, sign-off, 5% OCV, every mode and corner | slack at least 0 | -0.126 ns in `func` at the slow corner (open); 38 of 39 slack items pass, hold included | same run (slack) |
-| Electrical limits (slew, capacitance, fanout) | none over | 19 of 19 items pass | same run (electrical) |
-| Structure, crossings, equivalence, placement, grid, antenna, parasitics, corners, coverage | pass | pass | same run |
-| LVS, final GDS against the database | pass | 14 of 14 items pass (SRAMs as the kit's black boxes) | same run (lvs) |
-| RTL comparison, final netlist against the RTL | pass | fails: 2,641 of 20,062 registers' next states differ and 8 burst macro enables, with 2,166 RTL and 1,884 netlist registers unpaired (open, cause not proven; the old RTL passed in `r17`) | same run (rtl) |
-| Static IR drop | 3% per rail | 0.06% on `VDD`, 0.05% on `VSS` at 121 mW, static, fed over the 41 TopMetal1 straps of each rail | same run (ir) |
-| Mutants, design's bench alone | 26 of 30 over all modules, 14 of 20 in control | pass; survivors 7 and 8 are registers without reset (chapter Verification) | same run (mutants) |
-| Macros, routing, power | pass | 23 of 23, 6 of 6 and 5 of 5 items pass | same run |
-| DRC, gate-level simulation, clocks, SDC, constrained, exceptions | pass | not finished when the session ended; seven DRC decks had written empty marker files, the kit's main deck and one extra deck were still running | same run |
-| Clock trees, `core_clk`, routed layout | reported | insertion delay 2.798 to 3.564 ns at the slow corner (mean 3.068), skew 0.766 ns; 1.246 to 1.600 ns and 0.354 ns at the fast corner; the same in `func` and `shift`; `fe_clk` skew 0.673 ns, `bus_clk` 0.063 ns (slow) | `make clock-report`, `r26_base_eco` |
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs; sign-off bench check 17 of 17 items | `make bench` at `3f0ac94`; CI clone of `9be24f4` |
+| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | bench `workload` at `3f0ac94` |
+| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | bench `workload` at `3f0ac94`, `r19_redesign` |
+| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench at `3f0ac94`, 14 of 14 runs |
+| Logic cells | at most 62,000 (about 31,000 planned) | 120,931 in the flow's synthesis (open) | `r33_rebuild` |
+| Setup and hold, flow's extracted timing of the base | slack at least 0 | setup -0.123 ns, TNS -0.9 ns at the slow corner after two ECO rounds (-0.605 ns routed); hold +0.002 ns slow, -0.014 ns fast | `r33_rebuild` |
+| Setup and hold, sign-off, every mode and corner | slack at least 0 | `func` setup -0.134 ns slow; `shift` setup -14.666 ns slow (`scan_en` chain); hold -0.0127 ns fast at two `mfsol` data pins; 32 of 39 items pass (open, pending rows with causes) | slack-only run of `r33_rebuild` |
+| RTL comparison, final netlist against the RTL | pass | passes every register and macro input on the new RTL's synthesized netlist; gate-level simulation of the `r26` netlists passed 24 of 24 items | `r31_rtl_pairing` |
+| Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
+| Clock trees, base, flow's extraction | reported | `core_clk` insertion delay 2.783 to 3.567 ns slow (skew 0.783 ns), 1.076 to 1.423 ns fast (0.347 ns); `fe_clk` skew 0.578 ns, `bus_clk` 0.134 ns (slow) | `r33_rebuild` (final report) |
+| `scan_en` in shift | setup and hold met | r26 layout: setup 15.87 ns, hold 0.184 ns fast; r33 layout: setup -14.666 ns (open) | `r32_scan_enable`, `r33_rebuild` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
-| Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` in `r22_soft_slicer_timing` |
+| Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` at `3f0ac94` |
 | Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
-| Final revision, layout in the frozen floorplan | sign-off | detailed route with no router violation; setup -1.955 ns, hold -0.052 ns on extracted parasitics before the ECO stages (open); clock trees -0.178 ns | `r29_final_layout` |
-| Hand-off views of the base | written and checked against the layout | GDS, abstract LEF, slow and fast Liberty models (each in a session of its own), netlist, SPEF, resolved SDC of each mode and corner, pin order; the abstract matches the database (210 pins, every routing layer under obstructions), the models match the flat layout within 29 ps (slow) and 8 ps (fast) at all 203 ports | `make views`, `make check-views`, `r26_base_eco` |
-| Pinout of the two revisions | equal | same pin order and abstract pins, read from the two power-grid databases | `make pinout-compare`, `r23_handoff_views` |
-| Idle power / full load, standard cells | at most 15% | not measured on the freeze: the netlist model was stopped twice by the out-of-memory killer beside the sign-off run (open); 12.12% on the old RTL (`r17_signoff`) | `make own-idle-power`, `r26_base_eco` |
-| Own checks on the layout of record | pass | scan shift through all 8 chains (21,484 flops), four-state after reset, clock slew at every corner and mode on the sign-off parasitics (29,670 clock pins), TopMetal2 spacing: pass; utilization 47.7% of the free core, outside 50% within 2 points (open, pending `own_utilization`) | `make own-checks`, `r26_base_eco` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 13.0 minutes on a busy machine with 6 threads, with global placement guided but without its timing-driven rounds; the sign-off subset's mutant runs hold it | `r28_ci_guides`, `r24_ci_restructure` |
+| Final revision, layout in the frozen floorplan | sign-off | detailed route from the same commit as the base: -0.653 ns, hold -0.184 ns slow on extracted parasitics before its ECO rounds (open) | `r33_rebuild` |
+| Idle power / full load, standard cells | at most 15% | not measured on the new layouts (open) | - |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 27.2 minutes with 3 threads on a machine busy with both flows | CI clone of `9be24f4`, `r33_rebuild` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
@@ -111,16 +94,17 @@ error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
 
 ## RTL freeze
 
-The RTL is frozen at commit `3407c95`: the files of `rtl/` and `design.json`
-that run `r20` synthesized and placed. The earlier freeze at `88c1cc2`
-(runs `r06` to `r17`) was reopened by the report of run `r17` (146,139 logic
-cells against 62,000, and 77,473 cycles a slot against 63,000) for the
-redesign of runs `r18` and `r19`. A later change to the RTL needs a reason
-from a report, a review or a failing test, written in its commit and in the
-run record. Since `3407c95`, only the bench (`tb/`) and its documents have
-changed. The outline is fixed from the frozen RTL's final revision at
-3,082.3 x 2,054.9 um (final 54.3%, base 47.6%), in `flow/settings.tcl`. The
-changed chapters had a second review (rows 17 to 26 of the design review).
+The RTL is frozen at commit `ca406e5`: the files of `rtl/` and `design.json`
+that run `r33` synthesized and laid out. It differs from the earlier freeze
+at `3407c95` by a register after the burst bank select (the sign-off slack of
+run `r26` at the burst read select), one scale-select register a lane instead
+of a bit and its complement, and the factor job's `issue` declared before
+its use (strict elaboration); the burst wrappers' read request register moved
+into the core's request register, so the schedule and every cycle figure are
+unchanged. A later change to the RTL needs a reason from a report, a review or
+a failing test, written in its commit and in the run record. The outline is
+fixed from the final revision at 3,082.3 x 2,054.9 um (final 54.3%, base
+47.6%), in `flow/settings.tcl`.
 
 ## Required tools
 
