@@ -421,6 +421,116 @@ the fix.
      - -
      - 0 (router)
      - 2,775,675
+   * - ``r31_rtl_pairing``
+     - ``a17b03a``
+     - synthesis with arrays mapped word by word; RTL comparison on its unplaced database
+     - 121,251
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r32_scan_enable``
+     - ``50f040d``
+     - sign-off timing groups on the layout of ``r26`` with ``scan_en`` timed in shift
+     - -
+     - -0.126
+     - -
+     - 0.184 fast (``scan_en``)
+     - -
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - base, clock trees
+     - 120,931
+     - -0.146
+     - -1.4
+     - 0.030 fast
+     - -
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - base, global route
+     - 120,931
+     - -0.315
+     - -6.5
+     - 0.000 fast
+     - 0
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - base, detailed route, extracted
+     - 120,931
+     - -0.605
+     - -8.6
+     - -0.035 fast
+     - -
+     - 0 (router)
+     - 2,732,900
+   * - ``r33_rebuild``
+     - ``9be24f4``
+     - base, ECO round 1, extracted
+     - 120,931
+     - -0.125
+     - -1.0
+     - -0.028 fast
+     - -
+     - 0 (router)
+     - -
+   * - ``r33_rebuild``
+     - ``9be24f4``
+     - base, ECO round 2, extracted
+     - 120,931
+     - -0.123
+     - -0.9
+     - -0.014 fast
+     - -
+     - 0 (router)
+     - 2,746,651
+   * - ``r33_rebuild``
+     - ``f32536d``
+     - base, sign-off slack alone
+     - 120,931
+     - -0.134
+     - -
+     - -0.0127 fast
+     - -
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - final revision, clock trees
+     - -
+     - -1.442
+     - -269.6
+     - 0.030 fast
+     - -
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - final revision, global route
+     - -
+     - -0.431
+     - -9.4
+     - -0.067 fast
+     - -
+     - -
+     - -
+   * - ``r33_rebuild``
+     - ``ca406e5``
+     - final revision, detailed route, extracted
+     - -
+     - -0.653
+     - -23.3
+     - -0.184 slow
+     - -
+     - 0 (router)
+     - 3,169,187
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
@@ -432,5 +542,8 @@ The RTL was frozen at commit ``88c1cc2`` (``rtl/`` and ``design.json``), the
 RTL of runs ``r06`` to ``r17``. The report of run ``r17`` (size 146,139 logic
 cells against 62,000, and 77,473 cycles a slot against 63,000) reopened that
 freeze for a redesign of the datapath (``r18_unit_table``, ``r19_redesign``).
-The RTL is frozen again at commit ``3407c95``, from run ``r20`` on. A change to the RTL needs a reason from a report, a review or a
-failing test, written in its commit and in its run record.
+The RTL was frozen again at commit ``3407c95``, from run ``r20`` to ``r29``, and
+is frozen at commit ``ca406e5`` from run ``r33`` on: a register after the burst
+bank select for the sign-off slack of ``r26``, one scale-select register a lane,
+and the factor job's declaration order. A change to the RTL needs a reason from
+a report, a review or a failing test, written in its commit and in its run record.
