@@ -80,7 +80,7 @@ $(eval $(call content_stamp,4_pdn,3_scan,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 endif
 $(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl flow/scripts/lane_guides.tcl $(GLOBAL_PLACE_MODE) $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_2_scan_chains,5_1_global_place,flow/scripts/scan_chains.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,5_3_resize,5_2_scan_chains,flow/scripts/resize.tcl flow/scripts/rebuffers.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,5_3_resize,5_2_scan_chains,flow/scripts/resize.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/rebuffers.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_place.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scripts/rebuffers.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/rebuffers.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))

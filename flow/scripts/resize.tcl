@@ -5,6 +5,13 @@ set build $::env(FLOW_BUILD)
 read_db $build/5_2_scan_chains.odb
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/scripts/timing_setup.tcl
+
+# Rebuild scan_en as a tree
+# The fanout repair of global placement strings its 21,493 pins into a chain,
+# because the flow leaves scan_en untimed for setup. On the layout of run r33
+# that chain took 32 ns at the slow corner against the 22.8 ns that shift
+# leaves after the tester's delay.
+source $::env(FLOW_DIR)/scripts/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # Buffer every port that switches
