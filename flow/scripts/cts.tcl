@@ -254,7 +254,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair hold at both corners with a small margin
-repair_timing -hold -hold_margin 0.03
+source $::env(FLOW_DIR)/scripts/scan_enable_trunk.tcl
+repair_hold_below_scan_enable_trunk -hold_margin 0.03
 
 # Repair setup at the slow corner only where sizing can close it
 set worst [worst_slack -max]

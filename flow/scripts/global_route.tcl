@@ -122,7 +122,8 @@ repair_timing -setup -skip_last_gasp
 # in GlobalRouter::removeNet (run r13).
 source $::env(FLOW_DIR)/scripts/rebuffers.tcl
 puts "global_route: [llength [chained_rebuffers]] chained rebuffers left to the routed round"
-repair_timing -hold -hold_margin 0.03
+source $::env(FLOW_DIR)/scripts/scan_enable_trunk.tcl
+repair_hold_below_scan_enable_trunk -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_1_congestion_repair_timing.rpt
