@@ -423,14 +423,14 @@ the fix.
      - 2,775,675
    * - ``r34_scan_enable_tree``
      - ``878fc34``, ``54eb4b2``
-     - clock tree (``6_cts``) from the scan chains database of ``r33``, placement estimates
+     - global route (``7_1_global_route``) from the scan chains database of ``r33``
      - 120,931 (``r33``)
-     - -0.146
-     - -1.4
-     - 0.030 fast
+     - -0.372
+     - -4.0
+     - -0.045 fast
+     - 0
      - -
-     - -
-     - 2,720,943
+     - 2,730,872
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.

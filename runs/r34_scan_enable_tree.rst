@@ -47,7 +47,8 @@ Trial
 
 The changed resize stage ran on the scan chains database of run r33 in
 ``/var/cache/doline-jd/scantree`` at 4 threads (84 s), followed by the
-detailed placement (126 s) and clock tree (303 s) stages of the branch::
+detailed placement (126 s), clock tree (303 s) and global route (1,014 s)
+stages of the branch::
 
     scan_enable_tree: 3305 repeaters on scan_en removed
     scan_enable_tree: 21493 scan enable pins on the port net
@@ -58,12 +59,16 @@ detailed placement (126 s) and clock tree (303 s) stages of the branch::
     scan_enable_tree: level 4 has 1 buffers
     hold: 387 scan_en trunk nets held
     report: 6_cts slow corner setup WNS -0.146 ns TNS -1.4 ns, hold WNS 0.044 ns
+    report: 7_1_global_route slow corner setup WNS -0.372 ns TNS -4.0 ns, hold WNS -0.017 ns
+    report: 7_1_global_route fast corner setup WNS 2.626 ns TNS 0.0 ns, hold WNS -0.045 ns
 
 The resize stage run twice gave byte-identical databases. The figures below
 were read with OpenSTA in sessions of their own, on placement estimates, with
 the shift constraints after the resize stage (ideal clocks) and after the
-clock tree (propagated clocks), and with the flow's own constraints for
-``func``. Setup is at the slow corner and hold at the fast corner.
+clock tree and global route (propagated clocks), and with the flow's own
+constraints for ``func``, whose global route figures are the stage's own
+report on global-route parasitics. Setup is at the slow corner and hold at the
+fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +91,9 @@ clock tree (propagated clocks), and with the flow's own constraints for
    * - Shift setup from ``scan_en``, clock tree (ns)
      - -14.583
      - 17.804
+   * - Shift setup from ``scan_en``, global route (ns)
+     - -14.441
+     - 17.779
    * - Shift hold from ``scan_en``, clock tree (ns)
      - 0.240
      - 0.730
@@ -98,6 +106,12 @@ clock tree (propagated clocks), and with the flow's own constraints for
    * - Flow ``func`` setup WNS and TNS, clock tree (ns)
      - -0.146, -1.4
      - -0.146, -1.4
+   * - Flow ``func`` setup WNS and TNS, global route (ns)
+     - -0.315, -6.5
+     - -0.372, -4.0
+   * - Flow ``func`` hold, global route, fast (ns)
+     - 0.000
+     - -0.045
    * - Hold cells, clock tree
      - 552
      - 462
@@ -107,10 +121,23 @@ clock tree (propagated clocks), and with the flow's own constraints for
    * - Wire length (HPWL) after detailed placement (um)
      - 6,988,008
      - 7,057,936
+   * - Global route wire length (um), overflow
+     - 11,272,939, 0
+     - 11,409,588, 0
 
-The tree costs 4,808 um2 of cell area (0.18%) and 1.0% more wire length. With
-the functional constraints alone, worst setup slack read 0.0002 ns on both
-resize databases.
+The tree costs 4,808 um2 of cell area (0.18%) at the clock tree and 1.2% more
+routed wire. With the functional constraints alone, worst setup slack read
+0.0002 ns on both resize databases. The tree came through detailed placement,
+the clock tree and global route unchanged (3,073 buffers, 6 levels, no delay
+cell and no antenna diode on it).
+
+The ``func`` figures after global route moved both ways: setup WNS 57 ps worse
+and TNS 2.5 ns better. The worst setup endpoints are in the MAC lanes and the
+fast hold misses are at the ``u_burst1`` SRAM address pins (``A_ADDR[4]``,
+-0.045 ns), none of them on ``scan_en``. The hold repair of that stage
+inserted no cell in either run (RSZ-0064), and its misses are left to the ECO
+rounds. These differences come with the new placement of some 3,000 buffers
+and were not traced further.
 
 The held trunk was tried on the clock tree database of this run with the
 minimum ``scan_en`` delay pulled in by 0.75 ns, so that 7 scan enable pins
@@ -122,8 +149,9 @@ scan enable pin needed hold repair (0.730 ns worst).
 Not run
 -------
 
-Detailed route, extraction and sign-off were not run on this layout, so the
-shift row in ``signoff/pending`` stays until a whole sign-off run reads it.
+Detailed route, the ECO rounds, extraction and sign-off were not run on this
+layout, so the shift row in ``signoff/pending`` stays until a whole sign-off
+run reads it.
 The hold repair of the ECO rounds (``eco_round.tcl``) does not hold the trunk.
 Global placement still builds the chain, so the CI database after the scan
 chains carries it. CI judges no slack there.
