@@ -11,13 +11,20 @@ outline and one pinout.
 ![Routed layout of the base revision, run r33: cells coloured by unit](runs/layout_routed.png)
 
 **The design is not signed off.** Both revisions were rebuilt from one commit
-in run `r33` (RTL of commit `ca406e5`, flow scripts of commit `9be24f4`). The
-whole sign-off run of the base was started at commit `f32536d`; its verdict
-is given below as far as the run had got when this README was written. The
-final revision's layout was still in its ECO rounds, and its whole sign-off
-run was not started. Two targets of the specification stay open after three
-attempts each (the cell ceiling and the slot throughput), so no sign-off run
-can pass while their rows stand in `signoff/pending`.
+in run `r33` (RTL of commit `ca406e5`, ECO stages of commit `9be24f4`). The
+whole sign-off run of the base was started at commit `f32536d`; its results
+below are those that it had printed when this README was written. The final
+revision's first ECO round was stopped by the out-of-memory killer beside that
+run and started again, and its whole sign-off run was not started. Two targets
+of the specification stay open after three attempts each (the cell ceiling and
+the slot throughput), so no sign-off run can pass while their rows stand in
+`signoff/pending`.
+
+The flow scripts changed after the layouts of `r33` were built: the
+placement repair now builds `scan_en` as a buffer tree and hold repair keeps
+off its trunk (run `r34`, commit `78efe95`). `make` at a later commit rebuilds
+both revisions from the placement repair on, so the layouts of `r33` are not
+what `make` builds there.
 
 What is open, and why:
 
@@ -41,8 +48,10 @@ What is open, and why:
 - Setup in `shift`: -14.666 ns at the slow corner. The flow builds `scan_en`
   as a chain of about 70 buffers (32 ns), because it keeps setup from the
   test inputs false and the fanout repair of placement chains the 21,484
-  loads. A buffer tree built against the shift budget is the fix; it was
-  trialled on the placed database of `r33` but is not in a layout yet.
+  loads. A buffer tree of six levels, built in the placement repair, took the
+  worst `scan_en` arrival from 35.5 to 3.2 ns after the tester delay on the
+  placed database of `r33` and kept shift setup at +17.8 ns through global
+  route (run `r34`); it is in the flow but not yet in a routed layout.
 - Hold: -0.0127 ns at the fast corner at two data pins of the `mfsol` macro
   in both modes; the ECO rounds read these pins met on their own estimate.
 - Shift-mode crossing bound on `scan_en`: the specification caps a crossing
@@ -50,9 +59,19 @@ What is open, and why:
   tester budget, so the cross-clock combinations through `scan_en` are false
   paths and the `constrained` check flags them. The limit misstates the shift
   mode, and the item stands as pending (run `r32`).
+- Slew: two burst address pins (`B_ADDR[4]` of `u_burst2` and `u_burst3`,
+  0.694 ns against 0.595 ns) and two burst capture clock pins (224.79 ps
+  against 150 ps at the typical corner), from the whole sign-off run of
+  `r33`. The burst read address now goes from the core's request register
+  straight to the four banks.
+- The ECO rounds name their new cells and nets after the round
+  (`8_1_eco_sram_buffer_1`), and a Verilog name must not begin with a digit,
+  so the written netlist of `r33` does not read back: the own scan shift check
+  stops at it.
 - Final revision: routed in the frozen floorplan from the same commit
-  (-0.653 ns on extracted parasitics, hold -0.184 ns slow); its ECO rounds,
-  views, own checks and sign-off had not ended when this README was written.
+  (-0.653 ns on extracted parasitics, hold -0.184 ns slow); its ECO rounds
+  had to start again after an out-of-memory stop, and its views, own checks
+  and sign-off had not run when this README was written.
 - Idle-to-full power ratio of both revisions: not measured on the new
   layouts.
 - `make signoff` from a clean clone and release 1.0 were not run.
