@@ -116,3 +116,31 @@ setup from ``scan_en`` false (run ``r32``), so neither placement's repair nor
 the ECO rounds judged the chain; the fanout repair of placement built it. In
 run ``r26`` the same net was 12 stages. Each miss stands in
 ``signoff/pending`` with its cause (commit ``f32536d``).
+
+The whole run of the base (``signoff run signoff/doline_jd.toml --record``,
+folder ``build/signoff-full``, started 01:33 UTC at ``f32536d``, 7 jobs)
+printed, in order of finishing::
+
+    PASS  lock, design, bench (17 of 17), placement, antenna, coverage, grid (7 of 7),
+          parasitics, corners (12 of 12), exceptions, sdc (24 of 24), macros (23 of 23),
+          routing (6 of 6), lvs (14 of 14), mutants (2 of 2)
+    OPEN  size, slack (32 of 39), constrained (18 of 19)
+    FAIL  electrical (17 of 19): u_burst3.u_macro/B_ADDR[4] 0.6938 ns (at most 0.5952),
+          u_burst2.u_macro/B_ADDR[4] 0.6932 ns, both modes, slow corner
+    FAIL  clocks (20 of 22): slew 224.79 ps (at most 150) at u_burst3.read_data[4]/CLK,
+          2 of 21463 pins, typical corner, both modes
+    ERROR rtl, structure, crossings, equiv, power, ir, gatesim (12 of 13):
+          yosys exited with 1: .../layout/final.v:1723: ERROR: syntax error, unexpected TOK_CONSTVAL
+
+The ``ERROR`` rows share one cause. The ECO rounds named their new cells and
+nets after the round (``8_1_eco_sram_buffer_1``, ``8_1_eco_clock_split_0_net84410``),
+and a Verilog name must not begin with a digit, so the netlist that the run
+writes from the database does not read back. The project's own scan shift
+check had stopped at the same line. The rounds now name them
+``eco_8_1_...`` (commit ``bba5670``), which takes effect in the next layout.
+
+To see what those checks say on this layout, a copy of the final database
+with the 31 cells and 31 nets renamed (a diagnostic session, not a flow
+stage; nothing else changed) was judged by the same checks alone (folder
+``build/r33/signoff-renamed``, ``-D flow=build/r33/renamed``). Its results
+are below.
