@@ -49,8 +49,15 @@ from = ["u_ingest.event_toggle", "u_core_port.release_toggle", "u_core_port.take
 reason = "slot event, bank release, descriptor-taken, status-update and commit toggles, and CTRL.ENABLE as a level, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_rst_n", "bus_rst_n"]
+modes = ["shift"]
+reason = "in scan shift, scan_mode selects the reset bypass of every synchronizer and the tester holds the reset ports still for the whole shift sequence, so no reset changes while the flops shift; with scan_en free in shift, the reset ports reach clock-gate and data pins through the functional logic"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fe_rst_n", "bus_rst_n"]
+modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through a two-flop synchronizer in its own domain and in both partner domains"
 
 [[crossing]]
