@@ -3,6 +3,10 @@
 source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
 set round $::env(ECO_ROUND)
+
+# Name new cells and nets after the round with a leading letter, since a
+# Verilog name must not begin with a digit (8_1_eco_sram_buffer_1 did not read back)
+set prefix eco_[string map {_eco {}} $round]
 set input $::env(ECO_INPUT)
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
 
@@ -131,7 +135,7 @@ foreach net $clock_nets {
     set x [expr {$sum_x / double([llength $members]) / $dbu}]
     set y [expr {$sum_y / double([llength $members]) / $dbu}]
     insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location [list $x $y] \
-      -buffer_name ${round}_clock_split_$split -net_name ${round}_clock_split_${split}_net
+      -buffer_name ${prefix}_clock_split_$split -net_name ${prefix}_clock_split_${split}_net
     incr split
   }
   puts "eco_round: [$net getName] with [llength $loads] loads split into $groups branches"
@@ -201,7 +205,7 @@ foreach inst [$block getInsts] {
     }
     lassign [near_driver $block $iterm] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
-      -buffer_name ${round}_sram_buffer_$sram_buffers -net_name ${round}_sram_buffer_${sram_buffers}_net
+      -buffer_name ${prefix}_sram_buffer_$sram_buffers -net_name ${prefix}_sram_buffer_${sram_buffers}_net
     puts [format "eco_round: %s carries %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $x $y]
     incr sram_buffers
   }
@@ -274,7 +278,7 @@ foreach name [lsort [dict keys $weak_nets]] {
   set driver [$block findITerm [string map {"\\" ""} $pin_name]]
   lassign [near_driver $block $driver] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
-    -buffer_name ${round}_weak_buffer_$weak_buffers -net_name ${round}_weak_buffer_${weak_buffers}_net
+    -buffer_name ${prefix}_weak_buffer_$weak_buffers -net_name ${prefix}_weak_buffer_${weak_buffers}_net
   puts [format "eco_round: %s drives %.1f fF at %.3f ns slew, buffered at (%.1f, %.1f)" $pin_name [expr {$load * 1e15}] $slew $x $y]
   incr weak_buffers
 }
@@ -293,7 +297,7 @@ foreach load_name [lsort [dict keys $repeated]] {
   set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
   set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $load_name] -location [list $x $y] \
-    -buffer_name ${round}_wire_repeater_$repeaters -net_name ${round}_wire_repeater_${repeaters}_net
+    -buffer_name ${prefix}_wire_repeater_$repeaters -net_name ${prefix}_wire_repeater_${repeaters}_net
   puts [format "eco_round: %s to %s takes %.3f ns of wire, repeated at (%.1f, %.1f)" $driver_name $load_name $delay $x $y]
   incr repeaters
 }
