@@ -287,8 +287,8 @@ puts "eco_round: $weak_buffers weak drivers buffered"
 set repeaters 0
 foreach load_name [lsort [dict keys $repeated]] {
   lassign [dict get $repeated $load_name] driver_name delay
-  set driver_iterm [$block findITerm [string map {"\\" ""} $driver_name]]
-  set load_iterm [$block findITerm [string map {"\\" ""} $load_name]]
+  set driver_iterm [sta::sta_to_db_pin [get_pins $driver_name]]
+  set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
   if {$driver_iterm eq "NULL" || $load_iterm eq "NULL"} {
     error "eco_round: $driver_name or $load_name is not in the database"
   }
