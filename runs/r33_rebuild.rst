@@ -144,3 +144,39 @@ with the 31 cells and 31 nets renamed (a diagnostic session, not a flow
 stage; nothing else changed) was judged by the same checks alone (folder
 ``build/r33/signoff-renamed``, ``-D flow=build/r33/renamed``). Its results
 are below.
+
+::
+
+    PASS  structure    6 of 6 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    FAIL  crossings    8 of 9 items passed, 188 s
+          fail reset/core_rst_n: in mode shift, bus_rst_n reaches
+          u_regs.u_codes_gate.u_gate.GATE, which is no flip-flop, ... and 801 more
+    PASS  power        5 of 5 items passed, 986 s     (119.88 mW)
+    PASS  gatesim      24 of 24 items passed, 1242 s
+    PASS  ir           2 of 2 items passed, 1407 s
+    PASS  rtl          6 of 6 items passed, 1995 s
+
+The RTL comparison passes on the routed, scanned layout, so the cause found in
+run ``r31`` was the whole of it. The crossings miss is new with ``scan_en``
+free in shift: the reset ports reach clock gates and data pins through the
+functional logic in that mode. The reset entry now holds for ``func`` only,
+and shift has an entry of its own (scheme ``other``: the tester owns the
+resets through the ``scan_mode`` bypass); with both, ``crossings`` passed 10
+of 10 items on the same copy (folder ``build/r33/signoff-crossings``, commit
+``a4e269d``).
+
+Final revision after the detailed route
+---------------------------------------
+
+Its first ECO round was stopped by the out-of-memory killer at 01:56, 43
+minutes in, beside the base's sign-off run (the round held 12.5 GB; the
+sign-off run with four DRC decks and an LVS extraction about 28 GB). Started
+again alone with the run, it took setup from -0.653 to -0.059 ns (TNS -0.1
+ns) and hold to -0.013 ns slow and -0.020 ns fast. The second round stopped
+at its long-wire rule (``place86366/X or u_burst2.read_data[13]$_DFF_P_/D is
+not in the database``): the final revision's database keeps the backslashes
+of escaped names (``u_burst2.read_data\[13\]$_DFF_P_``), and the rule looked
+the name up without them. The rule now takes its pins from the timer (commit
+``03c340d``). The final revision has no GDS, views, own checks or sign-off run
+from this session.
