@@ -13,9 +13,13 @@ outline and one pinout.
 **The design is not signed off.** Both revisions were rebuilt from one commit
 in run `r33` (RTL of commit `ca406e5`, ECO stages of commit `9be24f4`). The
 whole sign-off run of the base was started at commit `f32536d`; its results
-below are those that it had printed when this README was written. The final
-revision's first ECO round was stopped by the out-of-memory killer beside that
-run and started again, and its whole sign-off run was not started. Two targets
+below are those that it had printed when this README was written (its last
+DRC deck was still running). Seven of its checks stopped at ECO cell names
+that begin with a digit; on a copy of the database with those 31 names
+changed, the RTL comparison, gate-level simulation, equivalence, power and IR
+drop passed. The final revision's ECO rounds stopped twice (out of memory
+beside that run, then a name lookup in the second round), so it has no GDS
+and no sign-off run from this session. Two targets
 of the specification stay open after three attempts each (the cell ceiling and
 the slot throughput), so no sign-off run can pass while their rows stand in
 `signoff/pending`.
@@ -64,14 +68,17 @@ What is open, and why:
   against 150 ps at the typical corner), from the whole sign-off run of
   `r33`. The burst read address now goes from the core's request register
   straight to the four banks.
-- The ECO rounds name their new cells and nets after the round
+- The ECO rounds named their new cells and nets after the round
   (`8_1_eco_sram_buffer_1`), and a Verilog name must not begin with a digit,
-  so the written netlist of `r33` does not read back: the own scan shift check
-  stops at it.
+  so the netlist written from the `r33` database does not read back: the
+  sign-off run's RTL comparison, gate-level simulation, equivalence,
+  structure, crossings, power and IR checks stopped with an error, and so did
+  the own scan shift check. The rounds name them `eco_8_1_...` from commit
+  `bba5670` on.
 - Final revision: routed in the frozen floorplan from the same commit
-  (-0.653 ns on extracted parasitics, hold -0.184 ns slow); its ECO rounds
-  had to start again after an out-of-memory stop, and its views, own checks
-  and sign-off had not run when this README was written.
+  (-0.653 ns on extracted parasitics), -0.059 ns after its first ECO round;
+  the second round stopped at a name lookup of the long-wire rule (fixed in
+  commit `03c340d`), so it has no GDS, views, own checks or sign-off run.
 - Idle-to-full power ratio of both revisions: not measured on the new
   layouts.
 - `make signoff` from a clean clone and release 1.0 were not run.
@@ -94,7 +101,9 @@ Figures of earlier layouts are kept in their records only.
 | Logic cells | at most 62,000 (about 31,000 planned) | 120,931 in the flow's synthesis (open) | `r33_rebuild` |
 | Setup and hold, flow's extracted timing of the base | slack at least 0 | setup -0.123 ns, TNS -0.9 ns at the slow corner after two ECO rounds (-0.605 ns routed); hold +0.002 ns slow, -0.014 ns fast | `r33_rebuild` |
 | Setup and hold, sign-off, every mode and corner | slack at least 0 | `func` setup -0.134 ns slow; `shift` setup -14.666 ns slow (`scan_en` chain); hold -0.0127 ns fast at two `mfsol` data pins; 32 of 39 items pass (open, pending rows with causes) | slack-only run of `r33_rebuild` |
-| RTL comparison, final netlist against the RTL | pass | passes every register and macro input on the new RTL's synthesized netlist; gate-level simulation of the `r26` netlists passed 24 of 24 items | `r31_rtl_pairing` |
+| RTL comparison, final netlist against the RTL | pass | 6 of 6 items pass on the routed base (a copy with 31 ECO names changed); gate-level simulation 24 of 24, equivalence 6 of 6 on the same copy | `r33_rebuild`, `r31_rtl_pairing` |
+| Whole sign-off run of the base | SIGNOFF PASS | lock, design, bench, placement, antenna, coverage, grid, parasitics, corners, exceptions, SDC, macros, routing, LVS and mutants pass; size, slack and constrained open; electrical and clocks fail (burst slew); seven checks stopped at ECO names; DRC still running when this README was written | `r33_rebuild` |
+| Power and static IR drop, base | IR at most 3% per rail | 119.88 mW; IR check 2 of 2 items pass (copy with 31 ECO names changed) | `r33_rebuild` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
 | Clock trees, base, flow's extraction | reported | `core_clk` insertion delay 2.783 to 3.567 ns slow (skew 0.783 ns), 1.076 to 1.423 ns fast (0.347 ns); `fe_clk` skew 0.578 ns, `bus_clk` 0.134 ns (slow) | `r33_rebuild` (final report) |
 | `scan_en` in shift | setup and hold met | r26 layout: setup 15.87 ns, hold 0.184 ns fast; r33 layout: setup -14.666 ns (open) | `r32_scan_enable`, `r33_rebuild` |
