@@ -26,9 +26,11 @@ the slot throughput), so no sign-off run can pass while their rows stand in
 
 The flow scripts changed after the layouts of `r33` were built: the
 placement repair now builds `scan_en` as a buffer tree and hold repair keeps
-off its trunk (run `r34`, commit `78efe95`). `make` at a later commit rebuilds
-both revisions from the placement repair on, so the layouts of `r33` are not
-what `make` builds there.
+off its trunk (run `r34`, commit `78efe95`), and the ECO rounds name their
+cells with a letter first and take the long-wire rule's pins from the timer
+(commits `bba5670`, `03c340d`). `make` at a later commit rebuilds both
+revisions from the placement repair on, so the layouts of `r33` are not what
+`make` builds there.
 
 What is open, and why:
 
