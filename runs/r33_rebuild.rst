@@ -119,7 +119,14 @@ run ``r26`` the same net was 12 stages. Each miss stands in
 
 The whole run of the base (``signoff run signoff/doline_jd.toml --record``,
 folder ``build/signoff-full``, started 01:33 UTC at ``f32536d``, 7 jobs)
-printed, in order of finishing::
+ended after 7,440 s with a peak of 35.06 GiB (``scripts/meter.py``) and
+wrote its figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL doline_jd (not signed off): 15 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, power, ir, drc, clocks, electrical; open: size, slack,
+    constrained, goals
+
+Its checks, in order of finishing::
 
     PASS  lock, design, bench (17 of 17), placement, antenna, coverage, grid (7 of 7),
           parasitics, corners (12 of 12), exceptions, sdc (24 of 24), macros (23 of 23),
@@ -131,6 +138,9 @@ printed, in order of finishing::
           2 of 21463 pins, typical corner, both modes
     ERROR rtl, structure, crossings, equiv, power, ir, gatesim (12 of 13):
           yosys exited with 1: .../layout/final.v:1723: ERROR: syntax error, unexpected TOK_CONSTVAL
+    FAIL  drc (3 of 4, 7,428 s): 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um'
+          at (1754.88, 949.45); density was not checked
+    OPEN  goals (3 of 4): bench_slot_cycles 66128 (at most 63000)
 
 The ``ERROR`` rows share one cause. The ECO rounds named their new cells and
 nets after the round (``8_1_eco_sram_buffer_1``, ``8_1_eco_clock_split_0_net84410``),
@@ -180,3 +190,25 @@ of escaped names (``u_burst2.read_data\[13\]$_DFF_P_``), and the rule looked
 the name up without them. The rule now takes its pins from the timer (commit
 ``03c340d``). The final revision has no GDS, views, own checks or sign-off run
 from this session.
+
+Own checks
+----------
+
+On the base: four-state and TopMetal2 pass; utilization 47.40% of the free
+core (pending ``own_utilization``); scan shift could not read the netlist
+written from the database (the ECO names above) and passed on the renamed
+copy, 8 chains and 21,463 flops shifted; clock slew on the sign-off
+parasitics was stopped by the out-of-memory killer on its first try (it was
+started beside the sign-off run) and run again afterwards. The idle-to-full
+power ratio ran on the renamed copy after the sign-off run.
+
+Memory
+------
+
+The base's whole sign-off run peaked at 35.06 GiB with 7 jobs: about 8 GiB in
+its main process, four DRC decks of 2 to 6 GiB and an LVS extraction of
+3.5 GiB at once. An ECO round of either revision holds 11 to 12.5 GiB, so the
+two do not fit together in 47 GiB with anything else beside them, and the
+two revisions' sign-off runs cannot run side by side at 7 jobs each.
+``scripts/schedule/signoff_steps.toml`` takes 34 GiB a sign-off run, which
+this run confirms within 3%.
