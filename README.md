@@ -12,9 +12,8 @@ outline and one pinout.
 
 **The design is not signed off.** Both revisions were rebuilt from one commit
 in run `r33` (RTL of commit `ca406e5`, ECO stages of commit `9be24f4`). The
-whole sign-off run of the base was started at commit `f32536d`; its results
-below are those that it had printed when this README was written (its last
-DRC deck was still running). Seven of its checks stopped at ECO cell names
+whole sign-off run of the base (commit `f32536d`) ended in 2 hours 4 minutes
+with SIGNOFF FAIL and wrote `runs/signoff.csv`. Seven of its checks stopped at ECO cell names
 that begin with a digit; on a copy of the database with those 31 names
 changed, the RTL comparison, gate-level simulation, equivalence, power and IR
 drop passed. The final revision's ECO rounds stopped twice (out of memory
@@ -65,6 +64,8 @@ What is open, and why:
   tester budget, so the cross-clock combinations through `scan_en` are false
   paths and the `constrained` check flags them. The limit misstates the shift
   mode, and the item stands as pending (run `r32`).
+- DRC: one Metal2 space or notch marker (M2.b) at (1754.88, 949.45), after
+  the router reported none; not yet read.
 - Slew: two burst address pins (`B_ADDR[4]` of `u_burst2` and `u_burst3`,
   0.694 ns against 0.595 ns) and two burst capture clock pins (224.79 ps
   against 150 ps at the typical corner), from the whole sign-off run of
@@ -81,8 +82,12 @@ What is open, and why:
   (-0.653 ns on extracted parasitics), -0.059 ns after its first ECO round;
   the second round stopped at a name lookup of the long-wire rule (fixed in
   commit `03c340d`), so it has no GDS, views, own checks or sign-off run.
-- Idle-to-full power ratio of both revisions: not measured on the new
-  layouts.
+- Idle-to-full power ratio: the base's was started on the renamed copy after
+  its sign-off run (see `r33_rebuild`); the final revision's was not run.
+- Whole runs of both revisions within one session: the base's took 2 hours
+  4 minutes at 35.06 GiB and an ECO round 11 to 12.5 GiB, so the final
+  revision's rounds could not run beside it, and the two sign-off runs do not
+  fit side by side in 47 GiB.
 - `make signoff` from a clean clone and release 1.0 were not run.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
@@ -104,7 +109,7 @@ Figures of earlier layouts are kept in their records only.
 | Setup and hold, flow's extracted timing of the base | slack at least 0 | setup -0.123 ns, TNS -0.9 ns at the slow corner after two ECO rounds (-0.605 ns routed); hold +0.002 ns slow, -0.014 ns fast | `r33_rebuild` |
 | Setup and hold, sign-off, every mode and corner | slack at least 0 | `func` setup -0.134 ns slow; `shift` setup -14.666 ns slow (`scan_en` chain); hold -0.0127 ns fast at two `mfsol` data pins; 32 of 39 items pass (open, pending rows with causes) | slack-only run of `r33_rebuild` |
 | RTL comparison, final netlist against the RTL | pass | 6 of 6 items pass on the routed base (a copy with 31 ECO names changed); gate-level simulation 24 of 24, equivalence 6 of 6 on the same copy | `r33_rebuild`, `r31_rtl_pairing` |
-| Whole sign-off run of the base | SIGNOFF PASS | lock, design, bench, placement, antenna, coverage, grid, parasitics, corners, exceptions, SDC, macros, routing, LVS and mutants pass; size, slack and constrained open; electrical and clocks fail (burst slew); seven checks stopped at ECO names; DRC still running when this README was written | `r33_rebuild` |
+| Whole sign-off run of the base | SIGNOFF PASS | SIGNOFF FAIL: lock, design, bench, placement, antenna, coverage, grid, parasitics, corners, exceptions, SDC, macros, routing, LVS and mutants pass; size, slack, constrained and goals open; electrical and clocks fail (burst slew); DRC finds one M2.b marker; seven checks stopped at ECO names; 7,440 s, peak 35.06 GiB | `r33_rebuild`, `runs/signoff.csv` |
 | Power and static IR drop, base | IR at most 3% per rail | 119.88 mW; IR check 2 of 2 items pass (copy with 31 ECO names changed) | `r33_rebuild` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
 | Clock trees, base, flow's extraction | reported | `core_clk` insertion delay 2.783 to 3.567 ns slow (skew 0.783 ns), 1.076 to 1.423 ns fast (0.347 ns); `fe_clk` skew 0.578 ns, `bus_clk` 0.134 ns (slow) | `r33_rebuild` (final report) |
