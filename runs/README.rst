@@ -531,6 +531,16 @@ the fix.
      - -
      - 0 (router)
      - 3,169,187
+   * - ``r33_rebuild``
+     - ``f32536d``
+     - base, whole sign-off run (SIGNOFF FAIL)
+     - 120,931
+     - -0.134
+     - -
+     - -0.0127 fast
+     - -
+     - 1 (M2.b)
+     - 2,746,651
    * - ``r34_scan_enable_tree``
      - ``878fc34``, ``54eb4b2``
      - global route (``7_1_global_route``) from the scan chains database of ``r33``
