@@ -16,7 +16,7 @@ FLOW_SDC = flow/constraints/doline_jd_func.sdc flow/constraints/doline_jd_shift.
 FLOW_COMMON = $(FLOW_SETTINGS) flow/macros.mk flow/scripts/libraries.tcl
 TIMING_COMMON = $(FLOW_COMMON) flow/scripts/timing_setup.tcl $(FLOW_SDC)
 ECO_ROUND_INPUTS = flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/eco_report.tcl \
-                   flow/scripts/stage_report.tcl $(TIMING_COMMON)
+                   flow/scripts/stage_report.tcl flow/scripts/clock_network.tcl $(TIMING_COMMON)
 
 # Kit views for the stream
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -82,8 +82,8 @@ $(eval $(call content_stamp,5_1_global_place,4_pdn,flow/scripts/global_place.tcl
 $(eval $(call content_stamp,5_2_scan_chains,5_1_global_place,flow/scripts/scan_chains.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,5_3_resize,5_2_scan_chains,flow/scripts/resize.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/rebuffers.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,5_4_detail_place,5_3_resize,flow/scripts/detail_place.tcl $(TIMING_COMMON)))
-$(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scripts/rebuffers.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
-$(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/rebuffers.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/stage_report.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,6_cts,5_4_detail_place,flow/scripts/cts.tcl flow/scripts/rebuffers.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/stage_report.tcl flow/scripts/clock_network.tcl $(TIMING_COMMON)))
+$(eval $(call content_stamp,7_1_global_route,6_cts,flow/scripts/global_route.tcl flow/scripts/rebuffers.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/stage_report.tcl flow/scripts/clock_network.tcl $(TIMING_COMMON)))
 $(eval $(call content_stamp,7_2_route,7_1_global_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,8_1_eco,7_2_route,$(ECO_ROUND_INPUTS)))
 $(eval $(call content_stamp,final,8_1_eco,$(ECO_ROUND_INPUTS)))

@@ -18,35 +18,8 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner
 }
 
-# Collect every pin of a clock network, through buffers and clock gates
-proc clock_network_pins {root} {
-  set pins {}
-  set visited [dict create]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $visited [$net getName]]} {
-      continue
-    }
-    dict set visited [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      foreach output {X GCLK} {
-        set next [$inst findITerm $output]
-        if {$next ne "NULL" && [$next getNet] ne "NULL" && [$next getNet] ne $net} {
-          lappend pins "[$inst getName]/$output"
-          lappend queue [$next getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
+# Collect every pin of a clock network
+source $::env(FLOW_DIR)/scripts/clock_network.tcl
 
 # Latency at the registers, SRAM clock pins and worst clock slew per clock
 # Late latency is the slow corner's, early latency the fast corner's, both
