@@ -112,7 +112,8 @@ Figures of earlier layouts are kept in their records only.
 | Whole sign-off run of the base | SIGNOFF PASS | SIGNOFF FAIL: lock, design, bench, placement, antenna, coverage, grid, parasitics, corners, exceptions, SDC, macros, routing, LVS and mutants pass; size, slack, constrained and goals open; electrical and clocks fail (burst slew); DRC finds one M2.b marker; seven checks stopped at ECO names; 7,440 s, peak 35.06 GiB | `r33_rebuild`, `runs/signoff.csv` |
 | Power and static IR drop, base | IR at most 3% per rail | 119.88 mW; IR check 2 of 2 items pass (copy with 31 ECO names changed) | `r33_rebuild` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
-| Clock trees, base, flow's extraction | reported | `core_clk` insertion delay 2.783 to 3.567 ns slow (skew 0.783 ns), 1.076 to 1.423 ns fast (0.347 ns); `fe_clk` skew 0.578 ns, `bus_clk` 0.134 ns (slow) | `r33_rebuild` (final report) |
+| Clock trees, base, on the sign-off parasitics | reported | `core_clk` insertion delay 2.794 to 3.573 ns slow (mean 3.208, skew 0.779 ns), 1.230 to 1.630 ns fast (skew 0.400 ns); `fe_clk` skew 0.563 ns slow, `bus_clk` 0.134 ns; the same in `func` and `shift` | `make clock-report`, `r33_rebuild` |
+| Own checks on the base | pass | four-state, TopMetal2 and clock slew at every corner and mode pass; scan shift through all 8 chains (21,463 flops) passes on the renamed copy and cannot read the database's own netlist (pending `own_scan`); utilization 47.40% (pending `own_utilization`) | `make own-*`, `r33_rebuild` |
 | `scan_en` in shift | setup and hold met | r26 layout: setup 15.87 ns, hold 0.184 ns fast; r33 layout: setup -14.666 ns (open) | `r32_scan_enable`, `r33_rebuild` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
@@ -120,7 +121,7 @@ Figures of earlier layouts are kept in their records only.
 | Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
 | Final revision, layout in the frozen floorplan | sign-off | detailed route from the same commit as the base: -0.653 ns, hold -0.184 ns slow on extracted parasitics before its ECO rounds (open) | `r33_rebuild` |
 | Idle power / full load, standard cells | at most 15% | not measured on the new layouts (open) | - |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 27.2 minutes with 3 threads on a machine busy with both flows | CI clone of `9be24f4`, `r33_rebuild` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 15.2 minutes with 6 threads beside the own checks; 27.2 minutes with 3 threads beside both flows | CI clones of `e7f2999` and `9be24f4`, `r33_rebuild` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
