@@ -256,11 +256,10 @@ The insertion delay at the registers sets where the block's port timing
 sits against your clock. The constraints measure each port's delay from the
 register nearest the clock's mean arrival, so what a port budget loses is a
 port register's distance from that mean, not the insertion delay itself. The
-table gives every register of each clock on the base's layout of record (run
-``r26``, ``make clock-report`` on the sign-off run's parasitics); the port
-registers lie within it. The final revision's layout did not reach its last
-stage in run ``r29``; after its detailed route ``core_clk`` read 2.809 to
-3.540 ns at the slow corner.
+table gives every register of each clock on the base's layout of run ``r33``
+(``make clock-report`` on the sign-off run's parasitics); the port registers
+lie within it. That layout is not signed off, and the final revision's layout
+of the same run did not reach its last stage, so its figures are not given.
 
 .. list-table::
    :header-rows: 1
@@ -271,28 +270,28 @@ stage in run ``r29``; after its detailed route ``core_clk`` read 2.809 to
      - Base skew (ns)
    * - ``core_clk``
      - slow
-     - 2.798 / 3.068 / 3.564
-     - 0.766
+     - 2.794 / 3.208 / 3.573
+     - 0.779
    * - ``core_clk``
      - fast
-     - 1.246 / 1.341 / 1.600
-     - 0.354
+     - 1.230 / 1.401 / 1.630
+     - 0.400
    * - ``fe_clk``
      - slow
-     - 0.917 / 1.266 / 1.590
-     - 0.673
+     - 0.912 / 1.237 / 1.476
+     - 0.563
    * - ``fe_clk``
      - fast
-     - 0.412 / 0.573 / 0.736
-     - 0.324
+     - 0.398 / 0.552 / 0.693
+     - 0.295
    * - ``bus_clk``
      - slow
-     - 1.109 / 1.148 / 1.173
-     - 0.063
+     - 0.982 / 1.075 / 1.116
+     - 0.134
    * - ``bus_clk``
      - fast
-     - 0.490 / 0.513 / 0.536
-     - 0.045
+     - 0.435 / 0.482 / 0.503
+     - 0.068
 
 Test
 ----
