@@ -199,8 +199,18 @@ core (pending ``own_utilization``); scan shift could not read the netlist
 written from the database (the ECO names above) and passed on the renamed
 copy, 8 chains and 21,463 flops shifted; clock slew on the sign-off
 parasitics was stopped by the out-of-memory killer on its first try (it was
-started beside the sign-off run) and run again afterwards. The idle-to-full
-power ratio ran on the renamed copy after the sign-off run.
+started beside the sign-off run) and passed at every corner and mode when run
+again afterwards (worst 0.15 ns at ``u_burst1.u_macro/A_CLK`` against the
+Liberty's 0.38 ns; the sign-off run's own clock slew limit of 150 ps at the
+typical corner is tighter and failed at two pins). ``make clock-report`` on
+the sign-off parasitics: ``core_clk`` 2.794 / 3.208 / 3.573 ns slow (skew
+0.779 ns), 1.230 / 1.401 / 1.630 ns fast (0.400 ns); ``fe_clk`` skew 0.563
+ns, ``bus_clk`` 0.134 ns (slow). The idle-to-full power ratio was started on
+the renamed copy after the sign-off run.
+
+CI from a clean clone of ``e7f2999`` (``.ci/run``, empty HOME, 6 threads,
+beside the own checks) passed in 15.2 minutes; from ``9be24f4`` with 3
+threads beside both flows in 27.2 minutes.
 
 Memory
 ------
