@@ -206,7 +206,8 @@ typical corner is tighter and failed at two pins). ``make clock-report`` on
 the sign-off parasitics: ``core_clk`` 2.794 / 3.208 / 3.573 ns slow (skew
 0.779 ns), 1.230 / 1.401 / 1.630 ns fast (0.400 ns); ``fe_clk`` skew 0.563
 ns, ``bus_clk`` 0.134 ns (slow). The idle-to-full power ratio was started on
-the renamed copy after the sign-off run.
+the renamed copy after the sign-off run; its netlist simulation had not ended
+when the session stopped, so no ratio was measured.
 
 CI from a clean clone of ``e7f2999`` (``.ci/run``, empty HOME, 6 threads,
 beside the own checks) passed in 15.2 minutes; from ``9be24f4`` with 3

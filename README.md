@@ -82,8 +82,9 @@ What is open, and why:
   (-0.653 ns on extracted parasitics), -0.059 ns after its first ECO round;
   the second round stopped at a name lookup of the long-wire rule (fixed in
   commit `03c340d`), so it has no GDS, views, own checks or sign-off run.
-- Idle-to-full power ratio: the base's was started on the renamed copy after
-  its sign-off run (see `r33_rebuild`); the final revision's was not run.
+- Idle-to-full power ratio: not measured. The base's was started on the
+  renamed copy after its sign-off run and had not ended when this README was
+  written; the final revision's was not run.
 - Whole runs of both revisions within one session: the base's took 2 hours
   4 minutes at 35.06 GiB and an ECO round 11 to 12.5 GiB, so the final
   revision's rounds could not run beside it, and the two sign-off runs do not
