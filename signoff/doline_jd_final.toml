@@ -92,6 +92,15 @@ from = ["u_core_port.status_*"]
 to = ["u_regs.*"]
 reason = "status flags and counter increments are held in core_clk until the next update toggle, and the register bank takes them on the synchronized toggle"
 
+# Kit decks
+# The kit's extra rule decks are left out, as a release of a block of over
+# 10,000 cells leaves them out (the command prints this on every run). On the
+# base layout of run r33 the six extra decks found no marker, and the longest
+# took 6,469 s of the run's 7,440 s. The main decks (front end, back end and
+# wells) run in full.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
