@@ -99,9 +99,9 @@ puts "eco_round: [llength $clock_nets] clock nets"
 # Split clock nets over the fanout limit of 8
 # The tree builder left two bus_clk gate roots with 16 loads. Every group of at
 # most 8 loads, taken in order along the row, gets a buffer of the driver's
-# size at its centre, so that all loads keep one delay.
-set split 0
-foreach net $clock_nets {
+# size at its centroid, so that all loads keep one delay.
+proc split_clock_net {net groups prefix} {
+  global split dbu
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -112,15 +112,12 @@ foreach net $clock_nets {
       lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {[llength $loads] <= 8 || $driver eq ""} {
-    continue
-  }
   set master [[[$driver getInst] getMaster] getName]
   if {![string match "sg13g2_buf_*" $master]} {
     set master sg13g2_buf_8
   }
   set loads [lsort -integer -index 0 [lsort -dictionary -index 2 $loads]]
-  set groups [expr {([llength $loads] + 7) / 8}]
+  set groups [expr {min($groups, [llength $loads])}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
@@ -141,6 +138,22 @@ foreach net $clock_nets {
   puts "eco_round: [$net getName] with [llength $loads] loads split into $groups branches"
 }
 
+set split 0
+foreach net $clock_nets {
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 8 && $driver ne ""} {
+    split_clock_net $net [expr {($loads + 7) / 8}] $prefix
+  }
+}
+
 # Upsize leaf drivers with slow clock pins
 # The typical-corner limit of 150 ps at a register's clock pin reads about
 # 0.21 ns at the slow corner. Sign-off found two pins at 175 ps typical behind
@@ -151,6 +164,7 @@ foreach net $clock_nets {
 # here.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized 0
+set slow_leaves {}
 foreach net [clock_nets $block {*/X */GCLK}] {
   set worst 0.0
   set driver {}
@@ -170,7 +184,7 @@ foreach net [clock_nets $block {*/X */GCLK}] {
   }
   set master [[$driver getMaster] getName]
   if {![dict exists $sizes $master]} {
-    puts [format "eco_round: %s reads %.3f ns at its registers and has no larger size" [$driver getName] $worst]
+    lappend slow_leaves [list $net [$driver getName] $worst]
     continue
   }
   replace_cell [$driver getName] [dict get $sizes $master]
@@ -180,6 +194,64 @@ foreach net [clock_nets $block {*/X */GCLK}] {
   incr upsized
 }
 puts "eco_round: $upsized clock leaf drivers upsized"
+
+# Split slow leaves whose driver has no larger size
+# Sign-off read 224.79 ps at the typical corner against 150 ps at two burst
+# read registers (run r33) behind leaf drivers that the rule above could not
+# grow. Each such leaf gets two buffers of its driver's size, one at the
+# centroid of each half of its loads, so that each drives half the wire.
+foreach entry $slow_leaves {
+  lassign $entry net driver_name worst
+  puts [format "eco_round: %s reads %.3f ns at its registers and has no larger size" $driver_name $worst]
+  split_clock_net $net 2 $prefix
+}
+
+# Delay the clock of failing capture registers with room after them
+# On the layout of run r33 the last setup misses ran from the writer's
+# registers, clocked 0.25 ns after the mean, into the sequencer's, clocked
+# 0.2 ns before it, through 35 gate levels that sizing could not shorten.
+# A register whose own outputs have over 0.3 ns of setup slack and whose
+# input has over 0.15 ns of hold slack gets a size-2 buffer on its clock pin,
+# about 0.12 ns at the slow corner. Registers of one leaf share the buffer.
+set late_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
+  lappend late_ends [get_full_name [[$path_end vertex] pin]]
+}
+set late_clocks [dict create]
+foreach end_name $late_ends {
+  set inst_name [get_full_name [get_cells -of_objects [get_pins $end_name]]]
+  set clock_pin [get_pins -quiet $inst_name/CLK]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set out_slack 1e9
+  foreach output [get_pins -quiet $inst_name/Q*] {
+    set out_slack [expr {min($out_slack, [get_property $output slack_max])}]
+  }
+  set hold_slack [get_property [get_pins $end_name] slack_min]
+  if {$out_slack > 0.3 && $hold_slack > 0.15} {
+    dict lappend late_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+}
+set late_buffers 0
+foreach leaf [lsort [dict keys $late_clocks]] {
+  set pins [lsort -unique [dict get $late_clocks $leaf]]
+  set sum_x 0
+  set sum_y 0
+  foreach pin_name $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name ${prefix}_late_clock_$late_buffers -net_name ${prefix}_late_clock_${late_buffers}_net
+  [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] setSigType CLOCK
+  puts [format "eco_round: %d registers on %s clocked later at (%.1f, %.1f)" [llength $pins] $leaf $x $y]
+  incr late_buffers
+}
+puts "eco_round: $late_buffers late clock buffers"
 
 # Buffer heavy SRAM outputs
 # Sign-off read 69.63 fF on u_core.u_taps.u_macro/A_DOUT[6] against the
@@ -211,6 +283,64 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_round: $sram_buffers SRAM outputs buffered"
+
+# Buffer SRAM inputs with slow edges or little hold
+# Sign-off read 0.694 ns at two burst banks' B_ADDR[4] against their 0.595 ns
+# limit (run r33): the read address runs from one request register to four
+# banks in the west corners, and repair_design left the pins over the limit.
+# Hold at two mfsol data pins read met here and 13 ps short in sign-off's
+# extraction. A pin over 0.45 ns of slew at the slow corner gets a size-4
+# buffer beside it; a pin with under 0.12 ns of hold slack and over 1 ns of
+# setup slack gets a delay cell there. Both lists are read before either edit.
+set sram_slow_pins {}
+set sram_hold_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[string match "*CLK*" [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$slew > 0.45} {
+      lappend sram_slow_pins [list $iterm $slew]
+    } elseif {$hold < 0.12 && $setup > 1.0} {
+      lappend sram_hold_pins [list $iterm $hold]
+    }
+  }
+}
+proc beside_pin {block iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[[$iterm getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+  set share [expr {$distance > 0 ? min(1.0, 10.0 * $dbu / $distance) : 0.0}]
+  return [list [expr {($pin_x + $share * ($driver_x - $pin_x)) / $dbu}] [expr {($pin_y + $share * ($driver_y - $pin_y)) / $dbu}]]
+}
+set sram_input_cells 0
+foreach entry [concat $sram_slow_pins $sram_hold_pins] {
+  lassign $entry iterm figure
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set master sg13g2_buf_4
+  set what "slew"
+  if {[lsearch -exact $sram_hold_pins $entry] >= 0} {
+    set master sg13g2_dlygate4sd1_1
+    set what "hold slack"
+  }
+  lassign [beside_pin $block $iterm] x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] -location [list $x $y] \
+    -buffer_name ${prefix}_sram_input_$sram_input_cells -net_name ${prefix}_sram_input_${sram_input_cells}_net
+  puts [format "eco_round: %s reads %.3f ns of %s, %s placed at (%.1f, %.1f)" $pin_name $figure $what $master $x $y]
+  incr sram_input_cells
+}
+puts "eco_round: [llength $sram_slow_pins] SRAM inputs buffered for slew, [llength $sram_hold_pins] delayed for hold"
 
 # Buffer heavy wires behind weak drivers on failing paths
 # On the routed freeze (run r26) the worst setup paths ran from the burst read
@@ -310,18 +440,18 @@ puts "eco_round: $repeaters long wires repeated"
 # hand.
 repair_design -slew_margin 30 -cap_margin 40
 
-# Repair setup by sizing alone
+# Repair setup by sizing and pin swaps
 # The worst paths of run r13 ran through buffers of size 1 and 2 that drive
-# 85 to 205 fF of routed wire. Sizing keeps every net and its extracted wire,
-# so only the resized cells' pins are routed again.
+# 85 to 205 fF of routed wire. Sizing and swapping keep every net and its
+# extracted wire, so only the changed cells' pins are routed again.
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap -skip_vt_swap
+  -skip_gate_cloning -skip_vt_swap
 
-# Repair hold at the fast corner
-# The flow's fast-corner hold read 6 ps better than sign-off's on run r13
-# (-0.062 against -0.068 ns), so 0.05 ns of margin leaves room for that and
-# for the hold buffers' short new wires.
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+# Repair hold at the fast corner below the scan_en trunk
+# A round that repaired hold with 0.05 ns of margin read -0.028 ns once its
+# database was extracted (run r33), so the margin is 0.08 ns.
+source $::env(FLOW_DIR)/scripts/scan_enable_trunk.tcl
+repair_hold_below_scan_enable_trunk -hold_margin 0.08 -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_fanout -max_capacitance -max_slew -violators > $build/reports/${round}_electrical.rpt
