@@ -185,10 +185,14 @@ sign-off run with four DRC decks and an LVS extraction about 28 GB). Started
 again alone with the run, it took setup from -0.653 to -0.059 ns (TNS -0.1
 ns) and hold to -0.013 ns slow and -0.020 ns fast. The second round stopped
 at its long-wire rule (``place86366/X or u_burst2.read_data[13]$_DFF_P_/D is
-not in the database``): the final revision's database keeps the backslashes
-of escaped names (``u_burst2.read_data\[13\]$_DFF_P_``), and the rule looked
-the name up without them. The rule now takes its pins from the timer (commit
-``03c340d``). The final revision has no GDS, views, own checks or sign-off run
+not in the database``): the database keeps the backslashes of escaped
+names (``u_burst2.read_data\[13\]$_DFF_P_``), and the rule looked the name up
+without them. The rule now takes its pins from the timer (commit
+``03c340d``). A later count over every stage's database of both revisions
+(from ``2_floorplan`` to ``8_1_eco``) found the same escaped form in the base
+as in the final revision; ``read_verilog`` and ``link_design`` store it from
+the netlist in both. The base's rounds repeated no long wire, so they
+never made that lookup. The final revision has no GDS, views, own checks or sign-off run
 from this session.
 
 Own checks
