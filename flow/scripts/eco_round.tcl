@@ -92,6 +92,73 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# Buffer heavy wires behind weak drivers on failing paths
+# On the routed freeze (run r26) the worst setup paths ran from the burst read
+# registers and the chip select to the MAC array's broadcast operand over
+# wires of 200 to 420 fF, driven by a NAND or by a size-1 wire buffer, at 0.9
+# to 1.9 ns a stage. Buffers and inverters are left to the sizing below, but a
+# NAND of the largest size cannot grow, so each net of a logic gate on a path
+# within 0.1 ns of failing gets a size-8 buffer a tenth of the way from its
+# driver, which then drives the wire.
+set weak_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $weak_nets [get_full_name $net]]} {
+      continue
+    }
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match "sg13g2_buf_*" $cell_name] || [string match "sg13g2_inv_*" $cell_name]} {
+      continue
+    }
+    set load [$net capacitance $scene max]
+    set slew [get_property $pin slew_max]
+    if {$load > 100e-15 && $slew > 0.5} {
+      dict set weak_nets [get_full_name $net] [list [get_full_name $pin] $load $slew]
+    }
+  }
+}
+
+# Repeat long wires on failing paths
+# After the weak drivers, the burst read select of run r26 still crossed the
+# die twice on single wires of 370 and 516 fF behind size-8 and size-16
+# buffers, 0.45 to 0.6 ns of wire delay each. Each driver-to-load wire of a
+# path within 0.1 ns of failing that takes over 0.25 ns gets a size-16
+# repeater halfway, for that load alone. Both rules read the timing before
+# any rule of the round edits: a path search after 148 SRAM input buffers
+# stopped the timer (signal 6 in a table of timing edges, run r35).
+set repeated [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
+  set pins [lreverse [[$path_end path] pins]]
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set driver [lindex $pins $index]
+    set load [lindex $pins [expr {$index + 1}]]
+    if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
+      continue
+    }
+    set load_name [get_full_name $load]
+    set net_name [get_full_name [get_nets -of_objects $load]]
+    set db_net [$block findNet $net_name]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $repeated $load_name] || [dict exists $weak_nets $net_name]} {
+      continue
+    }
+    set delay [expr {[pin_arrival_max $load] - [pin_arrival_max $driver]}]
+    if {$delay > 0.25} {
+      dict set repeated $load_name [list [get_full_name $driver] $delay]
+    }
+  }
+}
+
+# Failing setup endpoints, for the late clocks below
+set late_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
+  lappend late_ends [get_full_name [[$path_end vertex] pin]]
+}
+
 # Clock nets of every port, through buffers and clock gates
 set clock_nets [clock_nets $block {*/X */GCLK}]
 puts "eco_round: [llength $clock_nets] clock nets"
@@ -213,10 +280,6 @@ foreach entry $slow_leaves {
 # A register whose own outputs have over 0.3 ns of setup slack and whose
 # input has over 0.15 ns of hold slack gets a size-2 buffer on its clock pin,
 # about 0.12 ns at the slow corner. Registers of one leaf share the buffer.
-set late_ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
-  lappend late_ends [get_full_name [[$path_end vertex] pin]]
-}
 set late_clocks [dict create]
 foreach end_name $late_ends {
   set inst_name [get_full_name [get_cells -of_objects [get_pins $end_name]]]
@@ -341,66 +404,6 @@ foreach entry [concat $sram_slow_pins $sram_hold_pins] {
   incr sram_input_cells
 }
 puts "eco_round: [llength $sram_slow_pins] SRAM inputs buffered for slew, [llength $sram_hold_pins] delayed for hold"
-
-# Buffer heavy wires behind weak drivers on failing paths
-# On the routed freeze (run r26) the worst setup paths ran from the burst read
-# registers and the chip select to the MAC array's broadcast operand over
-# wires of 200 to 420 fF, driven by a NAND or by a size-1 wire buffer, at 0.9
-# to 1.9 ns a stage. Buffers and inverters are left to the sizing below, but a
-# NAND of the largest size cannot grow, so each net of a logic gate on a path
-# within 0.1 ns of failing gets a size-8 buffer a tenth of the way from its
-# driver, which then drives the wire.
-set weak_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $weak_nets [get_full_name $net]]} {
-      continue
-    }
-    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match "sg13g2_buf_*" $cell_name] || [string match "sg13g2_inv_*" $cell_name]} {
-      continue
-    }
-    set load [$net capacitance $scene max]
-    set slew [get_property $pin slew_max]
-    if {$load > 100e-15 && $slew > 0.5} {
-      dict set weak_nets [get_full_name $net] [list [get_full_name $pin] $load $slew]
-    }
-  }
-}
-
-# Repeat long wires on failing paths
-# After the weak drivers, the burst read select of run r26 still crossed the
-# die twice on single wires of 370 and 516 fF behind size-8 and size-16
-# buffers, 0.45 to 0.6 ns of wire delay each. Each driver-to-load wire of a
-# path within 0.1 ns of failing that takes over 0.25 ns gets a size-16
-# repeater halfway, for that load alone. Both rules read the timing before
-# either edits, so that the order of the edits cannot change what they find.
-set repeated [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
-  set pins [lreverse [[$path_end path] pins]]
-  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
-    set driver [lindex $pins $index]
-    set load [lindex $pins [expr {$index + 1}]]
-    if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
-      continue
-    }
-    set load_name [get_full_name $load]
-    set net_name [get_full_name [get_nets -of_objects $load]]
-    set db_net [$block findNet $net_name]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $repeated $load_name] || [dict exists $weak_nets $net_name]} {
-      continue
-    }
-    set delay [expr {[pin_arrival_max $load] - [pin_arrival_max $driver]}]
-    if {$delay > 0.25} {
-      dict set repeated $load_name [list [get_full_name $driver] $delay]
-    }
-  }
-}
 
 set weak_buffers 0
 foreach name [lsort [dict keys $weak_nets]] {
