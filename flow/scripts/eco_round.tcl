@@ -100,14 +100,18 @@ global_route -start_incremental
 # NAND of the largest size cannot grow, so each net of a logic gate on a path
 # within 0.1 ns of failing gets a size-8 buffer a tenth of the way from its
 # driver, which then drives the wire.
-set weak_nets [dict create]
+set failing_paths {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
-  foreach pin [[$path_end path] pins] {
+  lappend failing_paths [[$path_end path] pins]
+}
+set weak_nets [dict create]
+foreach pins $failing_paths {
+  foreach pin $pins {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
     set net [get_nets -of_objects $pin]
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $weak_nets [get_full_name $net]]} {
       continue
     }
@@ -129,11 +133,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
 # buffers, 0.45 to 0.6 ns of wire delay each. Each driver-to-load wire of a
 # path within 0.1 ns of failing that takes over 0.25 ns gets a size-16
 # repeater halfway, for that load alone. Both rules read the timing before
-# any rule of the round edits: a path search after 148 SRAM input buffers
-# stopped the timer (signal 6 in a table of timing edges, run r35).
+# any rule of the round edits. The paths are kept as lists of pins, because
+# a path object held across property queries stopped the timer (signal 6 in
+# a table of timing edges, run r35).
 set repeated [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1 -scenes slow] {
-  set pins [lreverse [[$path_end path] pins]]
+foreach path_pins $failing_paths {
+  set pins [lreverse $path_pins]
   for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
     set driver [lindex $pins $index]
     set load [lindex $pins [expr {$index + 1}]]
@@ -142,7 +147,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
     }
     set load_name [get_full_name $load]
     set net_name [get_full_name [get_nets -of_objects $load]]
-    set db_net [$block findNet $net_name]
+    set db_net [[sta::sta_to_db_pin $load] getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $repeated $load_name] || [dict exists $weak_nets $net_name]} {
       continue
     }
