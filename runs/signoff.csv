@@ -6,15 +6,16 @@ doline_jd,bench_load_start_ns,29925
 doline_jd,bench_mac_lanes,5
 doline_jd,bench_slot_cycles,66128
 doline_jd,bench_slot_latency,66128
-doline_jd,cell_area_um2,2.74665e+06
+doline_jd,cell_area_um2,2.754e+06
 doline_jd,core_area_um2,6.21527e+06
 doline_jd,die_area_um2,6.33382e+06
-doline_jd,excepted_endpoints,131150
+doline_jd,excepted_endpoints,131118
 doline_jd,exceptions,16
-doline_jd,hold_slack_ns,-0.012703
+doline_jd,hold_slack_ns,0.056626
 doline_jd,max_delays_ns,8.333
 doline_jd,period_ns,8.33333
-doline_jd,setup_slack_ns,-14.6662
+doline_jd,power_mw,119.63
+doline_jd,setup_slack_ns,0.006958
 doline_jd,synth_cells,255906
-doline_jd,timed_endpoints,110497
-doline_jd,wire_length_um,8.44993e+06
+doline_jd,timed_endpoints,110481
+doline_jd,wire_length_um,8.56757e+06
