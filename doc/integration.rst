@@ -256,10 +256,10 @@ The insertion delay at the registers sets where the block's port timing
 sits against your clock. The constraints measure each port's delay from the
 register nearest the clock's mean arrival, so what a port budget loses is a
 port register's distance from that mean, not the insertion delay itself. The
-table gives every register of each clock on the base's layout of run ``r33``
+table gives every register of each clock on the base's layout of run ``r35``
 (``make clock-report`` on the sign-off run's parasitics); the port registers
-lie within it. That layout is not signed off, and the final revision's layout
-of the same run did not reach its last stage, so its figures are not given.
+lie within it. The final revision's figures of the same run are not measured
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -270,28 +270,28 @@ of the same run did not reach its last stage, so its figures are not given.
      - Base skew (ns)
    * - ``core_clk``
      - slow
-     - 2.794 / 3.208 / 3.573
-     - 0.779
+     - 2.819 / 3.161 / 3.543
+     - 0.725
    * - ``core_clk``
      - fast
-     - 1.230 / 1.401 / 1.630
-     - 0.400
+     - 1.235 / 1.373 / 1.549
+     - 0.314
    * - ``fe_clk``
      - slow
-     - 0.912 / 1.237 / 1.476
-     - 0.563
+     - 0.920 / 1.238 / 1.469
+     - 0.549
    * - ``fe_clk``
      - fast
-     - 0.398 / 0.552 / 0.693
-     - 0.295
+     - 0.397 / 0.548 / 0.694
+     - 0.297
    * - ``bus_clk``
      - slow
-     - 0.982 / 1.075 / 1.116
-     - 0.134
+     - 0.972 / 1.074 / 1.113
+     - 0.141
    * - ``bus_clk``
      - fast
-     - 0.435 / 0.482 / 0.503
-     - 0.068
+     - 0.427 / 0.481 / 0.501
+     - 0.075
 
 Test
 ----
