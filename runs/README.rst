@@ -551,6 +551,26 @@ the fix.
      - 0
      - -
      - 2,730,872
+   * - ``r35_rebuild``
+     - ``bc7a141`` to ``8230b24``, sign-off ``f6b09a4``
+     - base, whole sign-off run (SIGNOFF OPEN)
+     - 120,931
+     - +0.007
+     - 0.0
+     - +0.057 fast
+     - 0
+     - 0
+     - 2,754,003
+   * - ``r35_rebuild``
+     - ``bc7a141`` to ``8230b24``, sign-off ``11d1b44``
+     - final revision, ECO round 2; whole sign-off run not ended at the time of writing
+     - 141,810 (sign-off count)
+     - -0.052 (flow)
+     - -0.1 (flow)
+     - +0.020 fast (flow)
+     - 0
+     - -
+     - 3,170,758 (global route)
 
 The figures of the whole run ``r17`` are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
@@ -563,7 +583,7 @@ RTL of runs ``r06`` to ``r17``. The report of run ``r17`` (size 146,139 logic
 cells against 62,000, and 77,473 cycles a slot against 63,000) reopened that
 freeze for a redesign of the datapath (``r18_unit_table``, ``r19_redesign``).
 The RTL was frozen again at commit ``3407c95``, from run ``r20`` to ``r29``, and
-is frozen at commit ``ca406e5`` from run ``r33`` on: a register after the burst
+is frozen at commit ``ca406e5`` from run ``r33`` on (runs ``r33`` and ``r35``): a register after the burst
 bank select for the sign-off slack of ``r26``, one scale-select register a lane,
 and the factor job's declaration order. A change to the RTL needs a reason from
 a report, a review or a failing test, written in its commit and in its run record.

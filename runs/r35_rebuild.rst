@@ -165,9 +165,34 @@ not looked into. The pinout comparison passes (208 pins, outline 3,082.3 x
 2,054.9 um, every pin equal), and so does the grid comparison (60,296 shapes,
 none only in one database).
 
+Sign-off of the final revision
+------------------------------
+
+A run of the slack, electrical and clocks checks alone
+(``build/r35/signoff-final-quick``) printed slack 38 of 39 items and
+electrical 19 of 19, and was stopped before its clocks check ended, to start
+the whole run; the one miss was setup in ``func`` at the slow corner, -0.042
+ns at ``u_burst1.u_macro/B_DOUT[6]`` to ``u_burst1.read_data[6]``. The path
+report shows the cause: the second ECO round's slow-leaf rule split the feed
+``sram_clock_3_2`` of that bank's clock, and the new buffer
+(``eco_final_clock_split_789416``, behind 272.8 fF) adds 0.304 ns to the
+bank's clock, which the read path loses. That round split eight
+``sram_clock`` feeds of the final revision and three of the base, whose read
+paths kept their slack. The rule should leave the SRAM clock feeds alone; it
+was not changed in this run, so that ``make`` still builds these layouts.
+
+The first whole run (commit ``317168f``) failed ``size`` at 84 s: the pending
+rows named ``doline_jd`` do not reach the configuration named
+``doline_jd-final``. It was stopped, the final revision got its own rows for
+size, throughput and the shift crossings (commit ``11d1b44``), and the whole
+run started again at 09:44 UTC. It had not ended when this record was
+written; the checks it had printed are not quoted here as results.
+
 Not run
 -------
 
 The idle-to-full power ratio of either revision: its netlist model takes
 about 90 minutes and 6.5 GB, and it did not fit before the end of the session
-beside the final revision's sign-off run.
+beside the final revision's sign-off run. The final revision's clock report
+was not run. Its own checks were started beside its whole run and had not
+ended at the time of writing.
