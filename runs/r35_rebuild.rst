@@ -188,11 +188,16 @@ size, throughput and the shift crossings (commit ``11d1b44``), and the whole
 run started again at 09:44 UTC. It had not ended when this record was
 written; the checks it had printed are not quoted here as results.
 
+The final revision's own checks, beside that run on its parasitics, all pass:
+scan shift through all 8 chains (24,299 flops), four-state, utilization
+54.91% (target 54% within 1 point), clock slew at every corner and mode
+(worst 0.10 ns against 0.60 ns) and TopMetal2. Its view checks pass (largest
+model difference 0.028 ns slow, 0.007 ns fast).
+
 Not run
 -------
 
 The idle-to-full power ratio of either revision: its netlist model takes
 about 90 minutes and 6.5 GB, and it did not fit before the end of the session
 beside the final revision's sign-off run. The final revision's clock report
-was not run. Its own checks were started beside its whole run and had not
-ended at the time of writing.
+was not run.

@@ -51,7 +51,8 @@ What is open, and why:
   clock feeds alone, whose lead is set in the tree stage; it was not changed,
   so that `make` still builds the layouts of `r35`.
 - Final revision's whole sign-off run: not ended at the time of writing (see
-  above); its idle power and clock report were not run.
+  above); its idle power and clock report were not run. Its own checks, view
+  checks, the pinout comparison and the grid comparison pass.
 - Hand-off views of the base: the slow timing model's `fe_rst_n` setup arc
   reads 0.926 ns against 0.989 ns on the layout, 0.062 ns apart against the
   check's 0.050 ns tolerance (`make check-views`, `r35`); the cause was not
@@ -88,7 +89,7 @@ Figures of earlier layouts are kept in their records only.
 | Power and static IR drop, base | IR at most 3% per rail | 119.63 mW at the workload (clock 42.5 mW); IR drop 0.075% (0.905 mV); both checks pass | whole run of the base, `r35_rebuild` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
 | Clock trees, base, on the sign-off parasitics | reported | `core_clk` insertion delay 2.819 to 3.543 ns slow (mean 3.161, skew 0.725 ns), 1.235 to 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.549 ns slow, `bus_clk` 0.141 ns; the same in `func` and `shift`; sign-off clock slew 22 of 22 items | `make clock-report`, `r35_rebuild` |
-| Own checks | pass | base: scan shift through all 8 chains (21,463 flops), four-state, clock slew at every corner and mode, TopMetal2 pass; utilization 47.40% (pending `own_utilization`); final: not finished at the time of writing | `make own-layout-checks`, `r35_rebuild` |
+| Own checks | pass | base: scan shift through all 8 chains (21,463 flops), four-state, clock slew at every corner and mode, TopMetal2 pass; utilization 47.40% (pending `own_utilization`); final: all five pass, scan shift through all 8 chains (24,299 flops), utilization 54.91% (target 54% within 1 point), clock slew at every corner and mode, four-state, TopMetal2 | `make own-layout-checks`, `r35_rebuild` |
 | `scan_en` in shift | setup and hold met | base: shift setup +0.667 ns slow, hold +0.057 ns fast, with the buffer tree of `r34` | whole run of the base, `r35_rebuild` |
 | Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
