@@ -34,8 +34,8 @@ What is open, and why:
   revision against the 63,000 goal (bench `workload` at `3f0ac94`). In each
   pass-2 factor step the factor job's reads and the result writer's writes
   share one single-port factor macro. Three attempts missed it.
-- Base utilization: 47.40% of the outline that the final revision fixes at
-  54.4%, because the final revision's extra logic is 14.4% of scan-replaced
+- Base utilization: 47.40% of the outline that the final revision fills to
+  54.91%, because the final revision's extra logic is 14.4% of scan-replaced
   cell area, not 8% (own utilization check, `r35`).
 - Shift-mode crossing bound on `scan_en`: the specification caps a crossing
   bound at 8.333 ns in every mode while it gives every shift input a 16 ns
@@ -62,9 +62,10 @@ What is open, and why:
 - `make signoff` from a clean clone and release 1.0 were not run. Measured in
   `r35`: the final revision's flow took 4 hours 40 minutes at 6 threads beside
   the base's (3 hours 47 minutes at 8 threads, 25 minutes of it in two stopped
-  ECO tries), and a whole sign-off run 55 minutes at 31.66 GiB, so the final
-  revision's flow and its sign-off run hold the critical path at about 5 hours
-  35 minutes.
+  ECO tries), and the base's whole sign-off run 55 minutes at 31.66 GiB,
+  while the final revision's had not ended after 45 minutes. The final
+  revision's flow and its sign-off run hold the critical path, at 5 hours 35
+  minutes or more.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
