@@ -172,17 +172,28 @@ puts "eco_round: [llength $clock_nets] clock nets"
 # The tree builder left two bus_clk gate roots with 16 loads. Every group of at
 # most 8 loads, taken in order along the row, gets a buffer of the driver's
 # size at its centroid, so that all loads keep one delay.
+# An SRAM's clock pin stays on the driver. On the final revision of run r35 a
+# split moved u_burst1's macro clock behind a new buffer (0.304 ns later), and
+# the bank's read path into its read register missed by 0.042 ns; a macro's
+# read data binds, its inputs have slack (the SRAM input delay cells above).
 proc split_clock_net {net groups prefix} {
   global split dbu
   set driver {}
   set loads {}
+  set macros 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macros
     } else {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
+  }
+  if {[llength $loads] == 0} {
+    puts "eco_round: [$net getName] keeps its $macros macro clock pins and has no other load"
+    return
   }
   set master [[[$driver getInst] getMaster] getName]
   if {![string match "sg13g2_buf_*" $master]} {
@@ -207,7 +218,7 @@ proc split_clock_net {net groups prefix} {
       -buffer_name ${prefix}_clock_split_$split -net_name ${prefix}_clock_split_${split}_net
     incr split
   }
-  puts "eco_round: [$net getName] with [llength $loads] loads split into $groups branches"
+  puts "eco_round: [$net getName] with [llength $loads] loads split into $groups branches, $macros macro clock pins kept on the driver"
 }
 
 set split 0
