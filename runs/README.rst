@@ -563,7 +563,7 @@ the fix.
      - 2,754,003
    * - ``r35_rebuild``
      - ``bc7a141`` to ``8230b24``, sign-off ``11d1b44``
-     - final revision, ECO round 2; whole sign-off run not ended at the time of writing
+     - final revision, ECO round 2; whole sign-off run never ended (session end, no verdict)
      - 141,810 (sign-off count)
      - -0.052 (flow)
      - -0.1 (flow)

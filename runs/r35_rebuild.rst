@@ -185,8 +185,10 @@ The first whole run (commit ``317168f``) failed ``size`` at 84 s: the pending
 rows named ``doline_jd`` do not reach the configuration named
 ``doline_jd-final``. It was stopped, the final revision got its own rows for
 size, throughput and the shift crossings (commit ``11d1b44``), and the whole
-run started again at 09:44 UTC. It had not ended when this record was
-written; the checks it had printed are not quoted here as results.
+run started again at 09:44 UTC. It never ended: the session ended while its
+rtl check ran, and the build folder with its log was gone at the start of the
+next session, so the run has no verdict and the checks it had printed are not
+quoted here as results. Run ``r36`` rebuilds both revisions from a clean clone.
 
 The final revision's own checks, beside that run on its parasitics, all pass:
 scan shift through all 8 chains (24,299 flops), four-state, utilization

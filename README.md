@@ -15,12 +15,13 @@ in run `r35` (synthesis at `bc7a141`, ECO stages at `8230b24`). The whole
 sign-off run of the base (commit `f6b09a4`) ended in 55 minutes with
 SIGNOFF OPEN: 26 checks pass, slack among them (setup and hold in both modes
 at every corner), and only size, the throughput goal and the shift-mode
-crossing bound stay open on their pending rows. The final revision's whole run (commit `11d1b44`) started at 09:44 UTC and
-had not ended when this README was written, so it has no verdict. Its
-sign-off figures below were printed by runs that had not ended (a run of
-slack, electrical and clocks alone, stopped to start the whole run, and the
-whole run itself); they are not results and stand only as the basis of its
-pending row.
+crossing bound stay open on their pending rows. The final revision's whole run
+(commit `11d1b44`) never ended: the session ended during its last check, and
+the build folder went with it, so it has no verdict. Run `r36` rebuilds both
+revisions with `make signoff` from a clean clone of commit `19836ee` in an
+empty build folder (started 10:59 UTC on 2026-12-27), with the ECO rounds'
+clock split changed for the final revision's setup miss (below); until it
+ends, the figures below are those of `r35`.
 
 What is open, and why:
 
@@ -42,30 +43,29 @@ What is open, and why:
   tester budget, so the cross-clock combinations through `scan_en` are false
   paths and the `constrained` check flags them in both revisions. The limit
   misstates the shift mode, and the item stands as pending (run `r32`).
-- Setup on the final revision: -0.042 ns printed at one endpoint, the burst bank's
-  read path `u_burst1.u_macro/B_DOUT[6]` to `u_burst1.read_data[6]` (pending
-  row). The second ECO round split eight slow `sram_clock` feeds with its
-  slow-leaf rule, and the new buffer on `u_burst1`'s feed adds 0.304 ns to the
-  bank's clock, which the read path loses (-0.021 ns after the first round,
-  -0.052 ns after the second, in the flow). The rule should leave the SRAM
-  clock feeds alone, whose lead is set in the tree stage; it was not changed,
-  so that `make` still builds the layouts of `r35`.
-- Final revision's whole sign-off run: not ended at the time of writing (see
-  above); its idle power and clock report were not run. Its own checks, view
-  checks, the pinout comparison and the grid comparison pass.
+- Setup on the final revision: -0.042 ns printed at one endpoint in `r35`, the
+  burst bank's read path `u_burst1.u_macro/B_DOUT[6]` to `u_burst1.read_data[6]`
+  (pending row), by a run of slack, electrical and clocks that was stopped
+  before it ended. The second ECO round split eight slow `sram_clock` feeds
+  with its slow-leaf rule, and the new buffer on `u_burst1`'s feed added
+  0.304 ns to the bank's clock, which the read path loses (-0.021 ns after the
+  first round, -0.052 ns after the second, in the flow). From commit
+  `19836ee` a split keeps every SRAM clock pin on the driver and moves only
+  registers to the new branches; run `r36` builds both revisions with it.
+- Final revision's whole sign-off run: none has ended (see above); its idle
+  power and clock report were not run. Its own checks, view checks, the pinout
+  comparison and the grid comparison pass on the layout of `r35`.
 - Hand-off views of the base: the slow timing model's `fe_rst_n` setup arc
   reads 0.926 ns against 0.989 ns on the layout, 0.062 ns apart against the
   check's 0.050 ns tolerance (`make check-views`, `r35`); the cause was not
   looked into. The fast model and the abstract pass.
 - Idle-to-full power ratio: not measured on the layouts of `r35` in this
   session (its model takes about 90 minutes).
-- `make signoff` from a clean clone and release 1.0 were not run. Measured in
-  `r35`: the final revision's flow took 4 hours 40 minutes at 6 threads beside
-  the base's (3 hours 47 minutes at 8 threads, 25 minutes of it in two stopped
-  ECO tries), and the base's whole sign-off run 55 minutes at 31.66 GiB,
-  while the final revision's had not ended after 45 minutes. The final
-  revision's flow and its sign-off run hold the critical path, at 5 hours 35
-  minutes or more.
+- `make signoff` from a clean clone: run `r36`, not ended at the time of
+  writing. Its plan from the `r35` figures ends the final revision's sign-off
+  run 6.0 hours after the start and its idle power 7.5 hours after it; the
+  final revision's flow (about 4 hours 30 minutes at 6 threads) and its
+  sign-off run hold the critical path. Release 1.0 was not made.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
@@ -84,9 +84,9 @@ Figures of earlier layouts are kept in their records only.
 | Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench at `3f0ac94`, 14 of 14 runs |
 | Logic cells | at most 62,000 (about 31,000 planned) | base 120,931, final 141,810 (sign-off count, buffers and ties aside; open) | `r35_rebuild` |
 | Setup and hold, flow's extracted timing | slack at least 0 | base: setup +0.028 ns at the slow corner after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast; final: setup -0.052 ns (TNS -0.1 ns), hold +0.020 ns fast | `r35_rebuild` |
-| Setup and hold, sign-off, every mode and corner | slack at least 0 | base: 39 of 39 items pass, setup +0.007 ns `func` slow, +0.667 ns `shift` slow, hold +0.057 ns fast; final: not ended; the unfinished runs printed setup -0.042 ns in `func` at the slow corner at one burst read register (pending row), not a result | whole runs of `r35_rebuild` |
+| Setup and hold, sign-off, every mode and corner | slack at least 0 | base: 39 of 39 items pass, setup +0.007 ns `func` slow, +0.667 ns `shift` slow, hold +0.057 ns fast; final: no run ended; the unfinished runs printed setup -0.042 ns in `func` at the slow corner at one burst read register (pending row), not a result | whole runs of `r35_rebuild` |
 | RTL comparison, final netlist against the RTL | pass | base: 6 of 6 items; gate-level simulation 24 of 24, equivalence 6 of 6 on the database's own netlist | whole run of the base, `r35_rebuild` |
-| Whole sign-off runs | SIGNOFF PASS | base: SIGNOFF OPEN, 26 checks pass, size, constrained (shift crossings) and goals open on pending rows, 3,327 s, peak 31.66 GiB; final: started at `11d1b44`, not ended at the time of writing (no verdict) | `r35_rebuild`, `runs/signoff.csv` |
+| Whole sign-off runs | SIGNOFF PASS | base: SIGNOFF OPEN, 26 checks pass, size, constrained (shift crossings) and goals open on pending rows, 3,327 s, peak 31.66 GiB; final: started at `11d1b44`, never ended (session end, no verdict) | `r35_rebuild`, `runs/signoff.csv` |
 | Power and static IR drop, base | IR at most 3% per rail | 119.63 mW at the workload (clock 42.5 mW); IR drop 0.075% (0.905 mV); both checks pass | whole run of the base, `r35_rebuild` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
 | Clock trees, base, on the sign-off parasitics | reported | `core_clk` insertion delay 2.819 to 3.543 ns slow (mean 3.161, skew 0.725 ns), 1.235 to 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.549 ns slow, `bus_clk` 0.141 ns; the same in `func` and `shift`; sign-off clock slew 22 of 22 items | `make clock-report`, `r35_rebuild` |
