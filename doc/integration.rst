@@ -160,8 +160,11 @@ measured from those feed points at the block's workload power. That 3% is the
 block's share. Your grid's drop from the pads to the straps adds to it, so the
 modem's IR-drop budget must hold both. On the old RTL the block's own drop was
 0.074% on ``VDD`` and 0.060% on ``VSS`` (report of run ``r17``, static, at
-137.1 mW of typical-corner workload power). The figures of the final databases
-are still to be measured.
+137.1 mW of typical-corner workload power). On the databases of the frozen RTL
+(whole sign-off runs of run ``r36``, static, at the workload power of the
+top-level testbench) the block's own drop on the worse rail is 0.075%
+(0.905 mV) at 119.60 mW in the base revision and 0.047% (0.566 mV) at
+131.97 mW in the final revision.
 
 Clocks and resets
 -----------------
@@ -256,10 +259,9 @@ The insertion delay at the registers sets where the block's port timing
 sits against your clock. The constraints measure each port's delay from the
 register nearest the clock's mean arrival, so what a port budget loses is a
 port register's distance from that mean, not the insertion delay itself. The
-table gives every register of each clock on the base's layout of run ``r35``
-(``make clock-report`` on the sign-off run's parasitics); the port registers
-lie within it. The final revision's figures of the same run are not measured
-yet.
+table gives every register of each clock on both revisions' layouts of run
+``r36`` (``make clock-report`` on each sign-off run's parasitics, ``func``
+mode; ``shift`` gives the same); the port registers lie within it.
 
 .. list-table::
    :header-rows: 1
@@ -268,30 +270,44 @@ yet.
      - Corner
      - Base, min / mean / max (ns)
      - Base skew (ns)
+     - Final, min / mean / max (ns)
+     - Final skew (ns)
    * - ``core_clk``
      - slow
      - 2.819 / 3.161 / 3.543
      - 0.725
+     - 2.979 / 3.254 / 3.869
+     - 0.890
    * - ``core_clk``
      - fast
      - 1.235 / 1.373 / 1.549
      - 0.314
+     - 1.295 / 1.424 / 1.746
+     - 0.451
    * - ``fe_clk``
      - slow
-     - 0.920 / 1.238 / 1.469
-     - 0.549
+     - 0.920 / 1.237 / 1.468
+     - 0.548
+     - 0.954 / 1.172 / 1.410
+     - 0.456
    * - ``fe_clk``
      - fast
-     - 0.397 / 0.548 / 0.694
+     - 0.397 / 0.547 / 0.694
      - 0.297
+     - 0.412 / 0.538 / 0.695
+     - 0.283
    * - ``bus_clk``
      - slow
      - 0.972 / 1.074 / 1.113
      - 0.141
+     - 1.067 / 1.140 / 1.168
+     - 0.101
    * - ``bus_clk``
      - fast
      - 0.427 / 0.481 / 0.501
      - 0.075
+     - 0.471 / 0.503 / 0.518
+     - 0.047
 
 Test
 ----
@@ -328,11 +344,11 @@ values below.
      - Hard decisions
      - Soft pilots, per-axis conditional-mean estimates scaled by each code's noise variance from the first-pass residual
    * - Slot latency, bench ``workload``
-     - 66,128 core cycles (commit ``3407c95``)
-     - 66,506 core cycles (``make final-bench``, run ``r22``)
-   * - Idle to full-load power, standard cells, typical corner
-     - to be measured on the final database (12.12% on the old RTL, run ``r17``)
-     - to be measured on the final database
+     - 66,128 core cycles (sign-off bench, run ``r36``)
+     - 66,506 core cycles (sign-off bench, run ``r36``)
+   * - Idle to full-load power, standard cells with the clock tree, typical corner
+     - 13.26%: 13.74 mW idle, 103.60 mW at the workload (``make own-idle-power``, run ``r36``)
+     - to be measured on the final database (its run of ``r36`` had not ended when this was written)
 
 Software tells the revisions apart by the ``ID`` register. The soft pilots
 change the symbol values and the slot latency, not the number or order of the
@@ -396,9 +412,18 @@ port driver and a zero input slew the two views agree within 1 ps at every
 port, so the difference comes from the model's lumped input. ``fe_rst_n``
 carries 102 fF, the largest load of any port, and the specification's driver
 takes 66 ps longer into the routed net than into the same capacitance lumped.
-Allow for this difference when you time ``fe_rst_n`` by the slow model. The
-views of the frozen RTL are checked the same way once its final databases
-exist.
+Allow for this difference when you time ``fe_rst_n`` by the slow model.
+
+On the layouts of the frozen RTL (run ``r36``) the final revision's views pass
+(largest model difference 28 ps slow, 7 ps fast), and so do the base's
+abstract and fast model (9 ps). The base's slow model gives the recovery time
+of ``fe_rst_n`` as 0.926 ns against 0.989 ns on the layout. The port carries
+133 fF, the wire to its first buffer. With no port driver the layout reads
+0.7637 ns, the model's single value. With the specification's driver the
+routed net takes that driver about 24 ps longer than the lumped capacitance
+does, and its 0.224 ns transition slows the first buffer by 36 ps, which a
+single-value check cannot carry. Allow 0.07 ns on this arc when you time the
+base by its slow model.
 
 Taps and sample level
 ---------------------

@@ -571,8 +571,28 @@ the fix.
      - 0
      - -
      - 3,170,758 (global route)
+   * - ``r36_clean_clone``
+     - ``19836ee``, final revision's sign-off ``21ffdf5``
+     - base, ``make signoff`` in a clean clone, whole sign-off run (SIGNOFF OPEN)
+     - 120,931
+     - +0.007
+     - 0.0
+     - +0.057 fast
+     - 0
+     - 0
+     - 2,753,655
+   * - ``r36_clean_clone``
+     - ``19836ee``, final revision's sign-off ``21ffdf5``
+     - final revision, ``make signoff`` in a clean clone, whole sign-off run (SIGNOFF OPEN)
+     - 141,811
+     - +0.059
+     - 0.0
+     - +0.020 fast
+     - 0
+     - 0
+     - 3,192,506
 
-The figures of the whole run ``r17`` are in ``signoff.csv``, which
+The figures of the latest whole runs (``r36``) are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
 
 RTL freeze

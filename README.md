@@ -8,64 +8,54 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the base revision, run r35: cells coloured by unit](runs/layout_routed.png)
+![Routed layout of the base revision, run r36: cells coloured by unit](runs/layout_routed.png)
 
-**The design is not signed off.** Both revisions were rebuilt from one commit
-in run `r35` (synthesis at `bc7a141`, ECO stages at `8230b24`). The whole
-sign-off run of the base (commit `f6b09a4`) ended in 55 minutes with
-SIGNOFF OPEN: 26 checks pass, slack among them (setup and hold in both modes
-at every corner), and only size, the throughput goal and the shift-mode
-crossing bound stay open on their pending rows. The final revision's whole run
-(commit `11d1b44`) never ended: the session ended during its last check, and
-the build folder went with it, so it has no verdict. Run `r36` rebuilds both
-revisions with `make signoff` from a clean clone of commit `19836ee` in an
-empty build folder (started 10:59 UTC on 2026-12-27), with the ECO rounds'
-clock split changed for the final revision's setup miss (below); until it
-ends, the figures below are those of `r35`.
+**The design is not signed off.** Run `r36` built both revisions with
+`make signoff` in a clean clone of commit `19836ee` with an empty build folder
+under `/var/cache`, from synthesis to GDS, and ran each revision's whole
+sign-off run with `--record` (record `runs/r36_clean_clone.rst`). Both ended
+with **SIGNOFF OPEN**: the base 26 checks passed (commit `19836ee`), the final
+revision 27 (commit `21ffdf5`, which only drops the final revision's
+setup row from `signoff/pending`; the flows' inputs are those of `19836ee`).
+In both, slack passes in every mode at every corner, and so do rtl, gatesim,
+drc, lvs, clocks, sdc and exceptions; only `size`, `goals` (throughput) and
+`constrained` (the shift-mode crossing bound) stay open, each on its pending
+row. Release 1.0 was not made: the runs with `--release` are not recorded
+here (see the open list).
 
 What is open, and why:
 
-- Size: 120,931 logic cells in the base's synthesis and 141,810 cells in the
-  final revision's (sign-off count, buffers and ties aside, run `r35`)
-  against the ceiling of 62,000. Each lane keeps about 12,800 cells (its pivot
-  multiply, a 32-word register file in flops, the complex products), the
-  response builder about 32,000 and the pivot unit 9,000 (run `r19`). Three
-  attempts missed it.
+- Size: 120,931 logic cells in the base and 141,811 in the final revision
+  (sign-off count, buffers and ties aside, run `r36`) against the ceiling of
+  62,000. Each lane keeps about 12,800 cells (its pivot multiply, a 32-word
+  register file in flops, the complex products), the response builder about
+  32,000 and the pivot unit 9,000 (run `r19`). Three attempts missed it.
 - Throughput: 66,128 cycles a slot in the base and 66,506 in the final
-  revision against the 63,000 goal (bench `workload` at `3f0ac94`). In each
+  revision against the 63,000 goal (sign-off bench, run `r36`). In each
   pass-2 factor step the factor job's reads and the result writer's writes
   share one single-port factor macro. Three attempts missed it.
 - Base utilization: 47.40% of the outline that the final revision fills to
   54.91%, because the final revision's extra logic is 14.4% of scan-replaced
-  cell area, not 8% (own utilization check, `r35`).
+  cell area, not 8% (own utilization check, run `r36`).
 - Shift-mode crossing bound on `scan_en`: the specification caps a crossing
   bound at 8.333 ns in every mode while it gives every shift input a 16 ns
   tester budget, so the cross-clock combinations through `scan_en` are false
   paths and the `constrained` check flags them in both revisions. The limit
-  misstates the shift mode, and the item stands as pending (run `r32`).
-- Setup on the final revision: -0.042 ns printed at one endpoint in `r35`, the
-  burst bank's read path `u_burst1.u_macro/B_DOUT[6]` to `u_burst1.read_data[6]`
-  (pending row), by a run of slack, electrical and clocks that was stopped
-  before it ended. The second ECO round split eight slow `sram_clock` feeds
-  with its slow-leaf rule, and the new buffer on `u_burst1`'s feed added
-  0.304 ns to the bank's clock, which the read path loses (-0.021 ns after the
-  first round, -0.052 ns after the second, in the flow). From commit
-  `19836ee` a split keeps every SRAM clock pin on the driver and moves only
-  registers to the new branches; run `r36` builds both revisions with it.
-- Final revision's whole sign-off run: none has ended (see above); its idle
-  power and clock report were not run. Its own checks, view checks, the pinout
-  comparison and the grid comparison pass on the layout of `r35`.
-- Hand-off views of the base: the slow timing model's `fe_rst_n` setup arc
+  misstates the shift mode, and the item stands as pending (runs `r32`,
+  `r36`).
+- Hand-off views of the base: the slow timing model's `fe_rst_n` recovery arc
   reads 0.926 ns against 0.989 ns on the layout, 0.062 ns apart against the
-  check's 0.050 ns tolerance (`make check-views`, `r35`); the cause was not
-  looked into. The fast model and the abstract pass.
-- Idle-to-full power ratio: not measured on the layouts of `r35` in this
-  session (its model takes about 90 minutes).
-- `make signoff` from a clean clone: run `r36`, not ended at the time of
-  writing. Its plan from the `r35` figures ends the final revision's sign-off
-  run 6.0 hours after the start and its idle power 7.5 hours after it; the
-  final revision's flow (about 4 hours 30 minutes at 6 threads) and its
-  sign-off run hold the critical path. Release 1.0 was not made.
+  check's 0.050 ns tolerance (`make check-views`, run `r36`). The model's arc
+  is a single value, the layout's figure for an ideal input (0.7637 ns). The
+  port drives 133 fF of wire to its first buffer: with the check's
+  `sg13g2_buf_4` driver the routed net takes about 24 ps longer than the lumped
+  capacitance of the model, and its 0.224 ns transition slows the first buffer
+  by 36 ps, which a single value cannot carry. A buffer at the pin would
+  remove both; the flow places none. The final revision's views pass.
+- Release 1.0: the two runs with `--release` were started on the databases of
+  `r36` after the record runs; with rows in `signoff/pending` the release
+  bars fail. Their verdicts, and the README and integration notes of a
+  release, are not in this commit.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
@@ -74,31 +64,35 @@ What is open, and why:
 ## Targets and results
 
 Each figure names its run; runs name their commits in `runs/README.rst`.
-Figures of earlier layouts are kept in their records only.
+Figures of earlier layouts are kept in their records only. `r36` is the run
+of `make signoff` in a clean clone (flows at `19836ee`; the base's sign-off
+run at `19836ee`, the final revision's at `21ffdf5`).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs; sign-off bench check 17 of 17 items | `make bench` at `3f0ac94`; CI clone of `9be24f4` |
-| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | bench `workload` at `3f0ac94` |
-| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | bench `workload` at `3f0ac94`, `r19_redesign` |
-| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | core testbench at `3f0ac94`, 14 of 14 runs |
-| Logic cells | at most 62,000 (about 31,000 planned) | base 120,931, final 141,810 (sign-off count, buffers and ties aside; open) | `r35_rebuild` |
-| Setup and hold, flow's extracted timing | slack at least 0 | base: setup +0.028 ns at the slow corner after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast; final: setup -0.052 ns (TNS -0.1 ns), hold +0.020 ns fast | `r35_rebuild` |
-| Setup and hold, sign-off, every mode and corner | slack at least 0 | base: 39 of 39 items pass, setup +0.007 ns `func` slow, +0.667 ns `shift` slow, hold +0.057 ns fast; final: no run ended; the unfinished runs printed setup -0.042 ns in `func` at the slow corner at one burst read register (pending row), not a result | whole runs of `r35_rebuild` |
-| RTL comparison, final netlist against the RTL | pass | base: 6 of 6 items; gate-level simulation 24 of 24, equivalence 6 of 6 on the database's own netlist | whole run of the base, `r35_rebuild` |
-| Whole sign-off runs | SIGNOFF PASS | base: SIGNOFF OPEN, 26 checks pass, size, constrained (shift crossings) and goals open on pending rows, 3,327 s, peak 31.66 GiB; final: started at `11d1b44`, never ended (session end, no verdict) | `r35_rebuild`, `runs/signoff.csv` |
-| Power and static IR drop, base | IR at most 3% per rail | 119.63 mW at the workload (clock 42.5 mW); IR drop 0.075% (0.905 mV); both checks pass | whole run of the base, `r35_rebuild` |
-| Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%) and 17 of 20 (85%); survivors 7, 8, 18, 19, 105, 107, 109 (chapter Verification) | CI clone of `9be24f4` |
-| Clock trees, base, on the sign-off parasitics | reported | `core_clk` insertion delay 2.819 to 3.543 ns slow (mean 3.161, skew 0.725 ns), 1.235 to 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.549 ns slow, `bus_clk` 0.141 ns; the same in `func` and `shift`; sign-off clock slew 22 of 22 items | `make clock-report`, `r35_rebuild` |
-| Own checks | pass | base: scan shift through all 8 chains (21,463 flops), four-state, clock slew at every corner and mode, TopMetal2 pass; utilization 47.40% (pending `own_utilization`); final: all five pass, scan shift through all 8 chains (24,299 flops), utilization 54.91% (target 54% within 1 point), clock slew at every corner and mode, four-state, TopMetal2 | `make own-layout-checks`, `r35_rebuild` |
-| `scan_en` in shift | setup and hold met | base: shift setup +0.667 ns slow, hold +0.057 ns fast, with the buffer tree of `r34` | whole run of the base, `r35_rebuild` |
-| Utilization, plan's definition | 54% final, about 50% base | final 54.4%, base 47.6% (open) | `r20_freeze_placement`, `r22_soft_slicer_timing` |
-| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | `r20_freeze_placement` |
-| Final revision, bench against the model | all pass | core testbench 14 of 14; top-level bench 12 of 12, latency 66,506 cycles | `make final-core`, `make final-bench` at `3f0ac94` |
-| Final revision, extra logic | about 8% | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
-| Final revision, layout in the frozen floorplan | sign-off | routed and through both ECO rounds from the same commit as the base; grid comparison passes (60,296 shapes equal), pinout comparison passes (208 pins, outline equal) | `r35_rebuild` |
-| Idle power / full load, standard cells | at most 15% | not measured on the layouts of `r35` (open) | - |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 16.1 minutes with 6 threads beside both flows' placement | CI clone of `57fc2bd`, `r35_rebuild` |
+| Target | Limit | Base | Final | Run |
+|---|---|---|---|---|
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs (`make bench`); sign-off bench 17 of 17 items | core testbench 14 of 14, top-level bench 12 of 12 (`make final-core`, `make final-bench`); sign-off bench 17 of 17 items | `3f0ac94`; sign-off runs of `r36` |
+| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | 66,506 (14.7% margin) | sign-off bench, `r36` |
+| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | 66,506 (open) | sign-off bench, `r36`; `r19_redesign` |
+| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | the same core | core testbench at `3f0ac94`, 14 of 14 runs |
+| Logic cells | at most 62,000 (about 31,000 planned) | 120,931 (open) | 141,811 (open) | sign-off `size`, `r36` |
+| Setup and hold, flow's extracted timing | slack at least 0 | setup +0.028 ns slow after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast | setup +0.054 ns slow (-0.787 ns routed), hold +0.038 ns fast | flow reports, `r36` |
+| Setup and hold, sign-off, every mode and corner | slack at least 0 | 39 of 39 items: setup +0.007 ns `func` slow, +0.668 ns `shift` slow; hold +0.057 ns fast | 39 of 39 items: setup +0.059 ns `func` slow, +0.527 ns `shift` slow; hold +0.020 ns fast | sign-off `slack`, `r36` |
+| RTL comparison, final netlist against the RTL | pass | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | sign-off runs, `r36` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; size, constrained, goals open on pending rows; 2,812 s, metered peak 30.89 GiB | SIGNOFF OPEN, 27 passed; size, constrained, goals open on pending rows; 3,257 s, metered peak 42.44 GiB | `r36`, `runs/signoff.csv` |
+| Power at the workload and static IR drop | IR at most 3% per rail | 119.60 mW (clock 42.49 mW); IR 0.075% (0.905 mV) | 131.97 mW (clock 49.03 mW); IR 0.047% (0.566 mV) | sign-off `power`, `ir`, `r36` |
+| Idle power / full load, standard cells with the clock tree | at most 15% | 13.26% (13.74 mW idle, 103.60 mW workload) | running at the time of writing | `make own-idle-power`, `r36` |
+| Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%), control 17 of 20 (85%) | 86.7%, control 75% | sign-off `mutants`, `r36` |
+| Clock trees, on the sign-off parasitics | reported | `core_clk` 2.819 / 3.161 / 3.543 ns slow (min / mean / max, skew 0.725 ns), 1.235 / 1.373 / 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.548 ns slow, `bus_clk` 0.141 ns | `core_clk` 2.979 / 3.254 / 3.869 ns slow (skew 0.890 ns), 1.295 / 1.424 / 1.746 ns fast (skew 0.451 ns); `fe_clk` skew 0.456 ns slow, `bus_clk` 0.101 ns | `make clock-report`, `r36` |
+| Clock slew, sign-off | within the limits | 22 of 22 items (112.4 ps worst) | 22 of 22 items (140.9 ps worst) | sign-off `clocks`, `r36` |
+| Own checks | pass | scan shift through all 8 chains (21,463 flops), four-state, clock slew, TopMetal2 pass; utilization 47.40% (pending `own_utilization`) | all five pass: scan shift through all 8 chains (24,299 flops), four-state, utilization 54.91% (target 54% within 1 point), clock slew, TopMetal2 | `make own-layout-checks`, `make final-own-checks`, `r36` |
+| `scan_en` in shift | setup and hold met | shift setup +0.668 ns slow, hold +0.057 ns fast | shift setup +0.527 ns slow, hold +0.020 ns fast | sign-off `slack`, `r36` |
+| Hand-off views | abstract and models within 0.050 ns of the layout | abstract and fast model pass; slow model fails at `fe_rst_n` by 0.062 ns (open) | pass (largest difference 0.028 ns slow, 0.007 ns fast) | `make check-views`, `r36` |
+| One outline and one pinout | equal | 208 pins in the pin order, 210 LEF pins with 290 shapes, outline 3,082.3 x 2,054.9 um, every pin equal; grid comparison 60,296 shapes equal | (same comparison) | `make pinout-compare`, `make own-grid-compare`, `r36` |
+| Utilization, plan's definition | 54% final, about 50% base | 47.40% (open) | 54.91% | own utilization check, `r36` |
+| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
+| Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
+| `make signoff` from a clean clone | within 6 hours | both record runs ended 4.55 h after the start (the final revision's flow 3 h 32 min at 6 threads, its sign-off run 54 min); the final revision's idle power ran after them | | `r36` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 14.7 minutes with 6 threads beside both flows' placement | | CI clone of `ffe6062` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
@@ -108,7 +102,7 @@ error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
 ## RTL freeze
 
 The RTL is frozen at commit `ca406e5`: the files of `rtl/` and `design.json`
-that runs `r33` and `r35` synthesized and laid out. It differs from the earlier freeze
+that runs `r33`, `r35` and `r36` synthesized and laid out. It differs from the earlier freeze
 at `3407c95` by a register after the burst bank select (the sign-off slack of
 run `r26` at the burst read select), one scale-select register a lane instead
 of a bit and its complement, and the factor job's `issue` declared before
