@@ -287,3 +287,20 @@ with the margin of 1.1, so the final revision's run (46.7 GiB) starts with
 nothing beside it; a clean clone has no rows and schedules from the estimates
 in ``scripts/schedule/signoff_steps.toml``, which now take these figures (the
 final revision's sign-off run at 42.5 GiB, the idle power at 8.6 GiB).
+
+Release runs
+------------
+
+Once both record runs had ended, ``signoff run --release`` ran on each
+configuration in the same clone and build folder, one after the other, since
+two sign-off runs do not fit in memory side by side:
+
+- ``signoff run signoff/doline_jd.toml --release --out build/signoff-release-base -j 7``,
+  15:33 to 16:21 UTC, 2,958 s, metered peak 36.94 GiB, exit 1. As printed:
+  ``SIGNOFF FAIL doline_jd (not signed off): 27 passed; failed: size,
+  constrained, goals; not applicable: frozen, rebuilt, levels, faults``. The
+  release bars fail while rows stand in ``signoff/pending``: the three failed
+  checks are those of the base's rows. Its ``record`` check compared the
+  figures with ``runs/signoff.csv`` and passed 22 of 22.
+- ``signoff run signoff/doline_jd_final.toml --release --out build/signoff-release-final -j 7``
+  started at 16:21 UTC and had not ended when this record was written.

@@ -20,8 +20,7 @@ setup row from `signoff/pending`; the flows' inputs are those of `19836ee`).
 In both, slack passes in every mode at every corner, and so do rtl, gatesim,
 drc, lvs, clocks, sdc and exceptions; only `size`, `goals` (throughput) and
 `constrained` (the shift-mode crossing bound) stay open, each on its pending
-row. Release 1.0 was not made: the runs with `--release` are not recorded
-here (see the open list).
+row. Release 1.0 was not made (see the open list).
 
 What is open, and why:
 
@@ -52,10 +51,13 @@ What is open, and why:
   capacitance of the model, and its 0.224 ns transition slows the first buffer
   by 36 ps, which a single value cannot carry. A buffer at the pin would
   remove both; the flow places none. The final revision's views pass.
-- Release 1.0: the two runs with `--release` were started on the databases of
-  `r36` after the record runs; with rows in `signoff/pending` the release
-  bars fail. Their verdicts, and the README and integration notes of a
-  release, are not in this commit.
+- Release 1.0 was not made. The runs with `--release` started on the
+  databases of `r36` once the record runs had ended. The base's ended with
+  `SIGNOFF FAIL doline_jd (not signed off): 27 passed; failed: size,
+  constrained, goals` (2,958 s). While rows stand in `signoff/pending` the
+  release bars fail, and these three items are those rows. The final
+  revision's run started at 16:21 UTC and had not ended when this README was
+  written.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
