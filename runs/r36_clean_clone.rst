@@ -304,3 +304,12 @@ two sign-off runs do not fit in memory side by side:
   figures with ``runs/signoff.csv`` and passed 22 of 22.
 - ``signoff run signoff/doline_jd_final.toml --release --out build/signoff-release-final -j 7``
   started at 16:21 UTC and had not ended when this record was written.
+
+Not ended at the time of writing
+--------------------------------
+
+The final revision's idle power (step ``final-idle-power``, in its workload
+simulation at 16:42 UTC, slower than the base's beside the release runs and
+CI) and the final revision's release run. ``make signoff`` itself was still
+running its last step, so its summary line is not recorded here. Neither
+figure is quoted as a result.

@@ -94,7 +94,7 @@ run at `19836ee`, the final revision's at `21ffdf5`).
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
 | Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
 | `make signoff` from a clean clone | within 6 hours | both record runs ended 4.55 h after the start (the final revision's flow 3 h 32 min at 6 threads, its sign-off run 54 min); the final revision's idle power ran after them | | `r36` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 14.7 minutes with 6 threads beside both flows' placement | | CI clone of `ffe6062` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 14.7 minutes with 6 threads beside both flows' placement (`ffe6062`), and in 14.0 minutes beside the base's release run (`81cb960`) | | CI clones of `ffe6062` and `81cb960` |
 
 Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
 At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
