@@ -21,6 +21,7 @@ help:
 	@echo "make check-views  the abstract and the timing models against the layout"
 	@echo "make pinout-compare  the two revisions' pin order and abstract pins"
 	@echo "make signoff    both revisions to GDS side by side, then both sign-off runs, the own checks, the idle power and the view checks, side by side where memory allows"
+	@echo "make release    as make signoff, with both sign-off runs under the release bars (--release) and recorded; it fails while rows stand in signoff/pending"
 	@echo "make signoff-plan  the figures that make signoff schedules from, and its expected timeline"
 	@echo "make resource-table  wall time and peak memory of the latest runs as runs/resources.rst"
 	@echo "make test-schedule  the scheduler on small steps, and the steps of make signoff read with make -n"
@@ -93,10 +94,15 @@ SIGNOFF_THREADS ?= 7
 SIGNOFF_RECORD ?= --record
 SIGNOFF_METER = scripts/meter.py --table build/resources.tsv
 
-.PHONY: signoff-plan signoff-base-run check-built-views test-schedule resource-table
+.PHONY: release signoff-plan signoff-base-run check-built-views test-schedule resource-table
 
 signoff:
 	$(PYTHON) scripts/schedule/run_steps.py $(SCHEDULE)
+
+# Release run: the same steps, each sign-off run with the release bars
+# The scheduler gives its steps a plain make, so the flags go by the environment.
+release:
+	SIGNOFF_RECORD="--release --record" $(PYTHON) scripts/schedule/run_steps.py $(SCHEDULE)
 
 signoff-plan:
 	$(PYTHON) scripts/schedule/run_steps.py --dry-run $(SCHEDULE)
