@@ -21,7 +21,7 @@ help:
 	@echo "make check-views  the abstract and the timing models against the layout"
 	@echo "make pinout-compare  the two revisions' pin order and abstract pins"
 	@echo "make signoff    both revisions to GDS side by side, then both sign-off runs, the own checks, the idle power and the view checks, side by side where memory allows"
-	@echo "make release    as make signoff, with both sign-off runs under the release bars (--release) and recorded; it fails while rows stand in signoff/pending"
+	@echo "make release    after make signoff: each revision's sign-off run under the release bars (--release), one after the other; it fails while rows stand in signoff/pending"
 	@echo "make signoff-plan  the figures that make signoff schedules from, and its expected timeline"
 	@echo "make resource-table  wall time and peak memory of the latest runs as runs/resources.rst"
 	@echo "make test-schedule  the scheduler on small steps, and the steps of make signoff read with make -n"
@@ -99,10 +99,16 @@ SIGNOFF_METER = scripts/meter.py --table build/resources.tsv
 signoff:
 	$(PYTHON) scripts/schedule/run_steps.py $(SCHEDULE)
 
-# Release run: the same steps, each sign-off run with the release bars
-# The scheduler gives its steps a plain make, so the flags go by the environment.
+# Release runs on what make signoff built
+# signoff takes no --record with --release (a release compares its figures
+# with the record, which a run of its own writes), so these follow the record
+# runs. They run one after the other, since two sign-off runs do not fit in
+# memory side by side, and the target fails if either verdict is not a pass.
 release:
-	SIGNOFF_RECORD="--release --record" $(PYTHON) scripts/schedule/run_steps.py $(SCHEDULE)
+	status=0; \
+	$(SIGNOFF_METER) --label release-base -- $(SIGNOFF) run $(CONFIG) --release --out build/signoff-release-base -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF_METER) --label release-final -- $(SIGNOFF) run $(FINAL_CONFIG) --release --out build/signoff-release-final -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 signoff-plan:
 	$(PYTHON) scripts/schedule/run_steps.py --dry-run $(SCHEDULE)

@@ -143,6 +143,7 @@ fixed from the final revision at 3,082.3 x 2,054.9 um (final 54.3%, base
 | `make lane-paths` | The worst setup paths grouped by unit and each lane's placement clusters |
 | `make own-grid-compare` | The final revision's Metal5 and TopMetal1 grid with its vias against the base's power-grid database |
 | `make signoff` | Both revisions to the GDS and the views side by side (the final revision starts from the base's power-grid database), then both sign-off runs with `--record`, the own checks and the idle power of each revision, the view checks, the pinout and the grid comparisons, each started once what it needs has passed and its memory fits beside the running steps; a failed step stops only the steps that need it, and a summary ends the run; logs in `build/schedule` |
+| `make release` | After `make signoff`, each revision's sign-off run under the release bars (`signoff run --release`), one after the other, metered into `build/resources.tsv`; it fails while rows stand in `signoff/pending`. `signoff` refuses `--release` with `--record`, so the record runs of `make signoff` come first |
 | `make signoff-plan` | The memory and time figures of every step of `make signoff` with their source, and the timeline that they give |
 | `make resource-table` | The wall time and peak memory of the latest runs of every stage, step and sign-off run, as `runs/resources.rst` |
 | `make test-meter`, `make test-schedule` | The resource meter and the scheduler on small commands and broken inputs, which must fail; the steps of `make signoff` read with `make -n` |
