@@ -4,8 +4,9 @@ Integration notes
 Doline-JD is delivered as a hard block in two revisions, base and final. Both
 have the same outline, pin order, macro placement and power grid, so you place
 the final revision in the slot that the base revision had and connect it the
-same way. Figures that are still to be measured on the final databases are
-marked so.
+same way. Each figure names the run that measured it. Run ``r37`` is the
+release run of release 1.0, which built and judged both revisions from one
+clean clone.
 
 Views
 -----
@@ -60,8 +61,9 @@ Outline and pins
 
 The die is 3,082.3 x 2,054.9 um (6.334 mm2) with the long side east-west, and
 the core sits 10.08 um inside it. The outline was fixed at the RTL freeze from
-the final revision's netlist at 54% utilization (run ``r20``), and the base
-fills 47.6% of the same core.
+the final revision's netlist at 54% utilization (run ``r20``). On the layouts
+of run ``r37`` the placed cells fill 54.91% of the free core area in the final
+revision and 47.40% in the base (the project's utilization check).
 
 The pins were placed once for the base revision and are copied unchanged into
 the final revision's database. The pin placer chose the order inside each
@@ -161,7 +163,7 @@ block's share. Your grid's drop from the pads to the straps adds to it, so the
 modem's IR-drop budget must hold both. On the old RTL the block's own drop was
 0.074% on ``VDD`` and 0.060% on ``VSS`` (report of run ``r17``, static, at
 137.1 mW of typical-corner workload power). On the databases of the frozen RTL
-(whole sign-off runs of run ``r36``, static, at the workload power of the
+(whole sign-off runs of run ``r37``, static, at the workload power of the
 top-level testbench) the block's own drop on the worse rail is 0.075%
 (0.905 mV) at 119.60 mW in the base revision and 0.047% (0.566 mV) at
 131.97 mW in the final revision.
@@ -260,7 +262,7 @@ sits against your clock. The constraints measure each port's delay from the
 register nearest the clock's mean arrival, so what a port budget loses is a
 port register's distance from that mean, not the insertion delay itself. The
 table gives every register of each clock on both revisions' layouts of run
-``r36`` (``make clock-report`` on each sign-off run's parasitics, ``func``
+``r37`` (``make clock-report`` on each record run's parasitics, ``func``
 mode; ``shift`` gives the same); the port registers lie within it.
 
 .. list-table::
@@ -309,6 +311,35 @@ mode; ``shift`` gives the same); the port registers lie within it.
      - 0.471 / 0.503 / 0.518
      - 0.047
 
+The port budgets above hold unchanged for both revisions: both revisions'
+sign-off runs of run ``r37`` read the same constraints and met them (``slack``
+39 of 39 items in each). The budgets count from sign-off's mean clock arrival
+of each clock. The table gives that figure as each record run of ``r37``
+measured it (``clock_arrival`` in the run's report, the same in ``func`` and
+``shift``), and the run's port skew figure (``port_skew``). It is not the
+register mean of the table above (2.979 against 3.161 ns for the base's
+``core_clk`` at the slow corner): the budgets count from sign-off's figure,
+and this note does not break the difference down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base, slow / typical / fast (ns)
+     - Final, slow / typical / fast (ns)
+   * - ``core_clk``
+     - 2.979 / 1.899 / 1.288
+     - 3.067 / 1.961 / 1.336
+   * - ``fe_clk``
+     - 1.167 / 0.749 / 0.514
+     - 1.104 / 0.722 / 0.504
+   * - ``bus_clk``
+     - 1.005 / 0.649 / 0.447
+     - 1.068 / 0.685 / 0.469
+   * - Port skew, all clocks
+     - 0.363
+     - 0.585
+
 Test
 ----
 
@@ -344,11 +375,11 @@ values below.
      - Hard decisions
      - Soft pilots, per-axis conditional-mean estimates scaled by each code's noise variance from the first-pass residual
    * - Slot latency, bench ``workload``
-     - 66,128 core cycles (sign-off bench, run ``r36``)
-     - 66,506 core cycles (sign-off bench, run ``r36``)
+     - 66,128 core cycles (sign-off bench, run ``r37``)
+     - 66,506 core cycles (sign-off bench, run ``r37``)
    * - Idle to full-load power, standard cells with the clock tree, typical corner
-     - 13.26%: 13.74 mW idle, 103.60 mW at the workload (``make own-idle-power``, run ``r36``)
-     - to be measured on the final database (its run of ``r36`` had not ended when this was written)
+     - 13.26%: 13.74 mW idle, 103.60 mW at the workload (``make own-idle-power``, run ``r37``)
+     - 12.37%: 14.18 mW idle, 114.64 mW at the workload (``make final-idle-power``, run ``r37``)
 
 Software tells the revisions apart by the ``ID`` register. The soft pilots
 change the symbol values and the slot latency, not the number or order of the
@@ -374,8 +405,12 @@ Figures that rest on typical or abstract models
 
    * - Figure
      - Model basis
-   * - Power, idle-to-full ratio, static IR drop
+   * - Power, idle-to-full ratio, static IR drop, both revisions
      - Typical corner only (cells and SRAMs at 1.2 V and 25 C), on the workload of the top-level testbench
+   * - SRAM power in the idle-to-full ratio, both revisions
+     - Left out of the ratio; the kit's typical SRAM Liberty gives 1.96 mW (base) and 2.00 mW (final) at the workload (run ``r37``)
+   * - Insertion delay and sign-off's clock arrival, both revisions
+     - Cells and extracted wires at each corner; the SRAM clock pins' loads and the SRAM arcs come from the kit's SRAM Liberty models
    * - Clock-pin slew limit of 150 ps
      - Typical corner only
    * - SRAM timing at every corner
@@ -414,7 +449,8 @@ carries 102 fF, the largest load of any port, and the specification's driver
 takes 66 ps longer into the routed net than into the same capacitance lumped.
 Allow for this difference when you time ``fe_rst_n`` by the slow model.
 
-On the layouts of the frozen RTL (run ``r36``) the final revision's views pass
+On the layouts of the frozen RTL (runs ``r36`` and ``r37``, the same figures)
+the final revision's views pass
 (largest model difference 28 ps slow, 7 ps fast), and so do the base's
 abstract and fast model (9 ps). The base's slow model gives the recovery time
 of ``fe_rst_n`` as 0.926 ns against 0.989 ns on the layout. The port carries

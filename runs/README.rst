@@ -591,9 +591,30 @@ the fix.
      - 0
      - 0
      - 3,192,506
+   * - ``r37_release``
+     - ``d785b0f``, release 1.0
+     - base, clean clone, record run (SIGNOFF OPEN) and release run (SIGNOFF FAIL on the pending rows)
+     - 120,931
+     - +0.007
+     - 0.0
+     - +0.057 fast
+     - 0
+     - 0
+     - 2,753,655
+   * - ``r37_release``
+     - ``d785b0f``, release 1.0
+     - final revision, clean clone, record run (SIGNOFF OPEN) and release run (SIGNOFF FAIL on the pending rows)
+     - 141,811
+     - +0.059
+     - 0.0
+     - +0.020 ns
+     - 0
+     - 0
+     - 3,192,506
 
-The figures of the latest whole runs (``r36``) are in ``signoff.csv``, which
-``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their records.
+The figures of the latest whole runs (``r37``, the release run) are in
+``signoff.csv``, which ``signoff run --record`` wrote; those of ``r12`` and
+``r13`` are in their records.
 
 RTL freeze
 ----------

@@ -8,103 +8,127 @@ block, `doline_jd`, in IHP SG13G2 at 120 MHz with nine of the kit's SRAMs, in
 two revisions (`base`, and `final` with soft virtual pilots) that share one
 outline and one pinout.
 
-![Routed layout of the base revision, run r36: cells coloured by unit](runs/layout_routed.png)
+![Routed layout of the released base revision, run r37: cells coloured by unit](runs/layout_routed.png)
 
-**The design is not signed off.** Run `r36` built both revisions with
-`make signoff` in a clean clone of commit `19836ee` with an empty build folder
-under `/var/cache`, from synthesis to GDS, and ran each revision's whole
-sign-off run with `--record` (record `runs/r36_clean_clone.rst`). Both ended
-with **SIGNOFF OPEN**: the base 26 checks passed (commit `19836ee`), the final
-revision 27 (commit `21ffdf5`, which only drops the final revision's
-setup row from `signoff/pending`; the flows' inputs are those of `19836ee`).
-In both, slack passes in every mode at every corner, and so do rtl, gatesim,
-drc, lvs, clocks, sdc and exceptions; only `size`, `goals` (throughput) and
-`constrained` (the shift-mode crossing bound) stay open, each on its pending
-row. Release 1.0 was not made (see the open list).
+**Release 1.0 is not signed off.** Release 1.0 is the commit that adds the
+record of its release run, `runs/r37_release.rst` (tag `release-1.0`). Run
+`r37` built both revisions in a clean clone of commit `d785b0f` with an empty
+build folder under `/var/cache`, from synthesis to GDS, ran each revision's
+whole sign-off run with `--record`, and then `signoff run --release` on each
+configuration. The commits from `d785b0f` to release 1.0 change no input of
+the flows or of the sign-off configurations, only the Makefile's `release`
+target, the records in `runs/`, this README and the integration notes.
 
-What is open, and why:
+Both record runs ended with **SIGNOFF OPEN**: the base with 26 checks
+passed, the final revision with 27. In both, slack passes in every mode
+at every corner, and so do rtl, gatesim, drc, lvs, clocks, sdc and
+exceptions; only `size`, `goals` (throughput) and `constrained` (the
+shift-mode crossing bound) stay open, each on its row in `signoff/pending`.
+Both release runs printed **SIGNOFF FAIL** on those three checks and on
+nothing else: the release bars fail while rows stand in `signoff/pending`.
+The section Closed and open names each row with its best figure and what
+limits it.
 
-- Size: 120,931 logic cells in the base and 141,811 in the final revision
-  (sign-off count, buffers and ties aside, run `r36`) against the ceiling of
-  62,000. Each lane keeps about 12,800 cells (its pivot multiply, a 32-word
-  register file in flops, the complex products), the response builder about
-  32,000 and the pivot unit 9,000 (run `r19`). Three attempts missed it.
-- Throughput: 66,128 cycles a slot in the base and 66,506 in the final
-  revision against the 63,000 goal (sign-off bench, run `r36`). In each
-  pass-2 factor step the factor job's reads and the result writer's writes
-  share one single-port factor macro. Three attempts missed it.
-- Base utilization: 47.40% of the outline that the final revision fills to
-  54.91%, because the final revision's extra logic is 14.4% of scan-replaced
-  cell area, not 8% (own utilization check, run `r36`).
-- Shift-mode crossing bound on `scan_en`: the specification caps a crossing
-  bound at 8.333 ns in every mode while it gives every shift input a 16 ns
-  tester budget, so the cross-clock combinations through `scan_en` are false
-  paths and the `constrained` check flags them in both revisions. The limit
-  misstates the shift mode, and the item stands as pending (runs `r32`,
-  `r36`).
+## Targets and results
+
+Every figure marked `r37` comes from the release run at commit `d785b0f`;
+runs name their commits in `runs/README.rst`. Figures of earlier layouts are
+kept in their records only.
+
+| Target | Limit | Base | Final | Run |
+|---|---|---|---|---|
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs (`make bench`, `3f0ac94`); sign-off bench 17 of 17 items (`r37`) | core testbench 14 of 14, top-level bench 12 of 12 (`make final-core`, `make final-bench`, `3f0ac94`); sign-off bench 17 of 17 items (`r37`) | as given in each cell |
+| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | 66,506 (14.7% margin) | sign-off bench, `r37` |
+| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | 66,506 (open) | sign-off bench, `r37`; `r19_redesign` |
+| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | the same core | core testbench at `3f0ac94`, 14 of 14 runs |
+| Logic cells | at most 62,000 (about 31,000 planned) | 120,931 (open) | 141,811 (open) | sign-off `size`, `r37` |
+| Setup and hold, flow's extracted timing | slack at least 0 | setup +0.028 ns slow after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast | setup +0.054 ns slow (-0.787 ns routed), hold +0.038 ns fast | flow reports, `r37` |
+| Setup and hold, sign-off, every mode and corner | slack at least 0 | 39 of 39 items: setup +0.007 ns `func` slow, +0.668 ns `shift` slow; hold +0.057 ns fast | 39 of 39 items: setup +0.059 ns `func` slow, +0.527 ns `shift` slow; hold +0.020 ns fast | sign-off `slack`, `r37` |
+| RTL comparison, final netlist against the RTL | pass | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6; frozen 8 of 8 | sign-off runs, `r37` |
+| Whole sign-off run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; size, constrained, goals open on pending rows; 2,731 s, metered peak 30.48 GiB | SIGNOFF OPEN, 27 passed; size, constrained, goals open on pending rows; 4,213 s beside the base's release run and the final idle power, metered peak 37.74 GiB | `r37`, `runs/signoff.csv` |
+| Release run, `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, as printed: `SIGNOFF FAIL doline_jd (not signed off): 27 passed; failed: size, constrained, goals; not applicable: frozen, rebuilt, levels, faults`; the release bars fail while rows stand in `signoff/pending`, and the three failed checks are the base's rows; `record` 22 of 22; 3,386 s, metered peak 34.92 GiB | SIGNOFF FAIL, as printed: `SIGNOFF FAIL doline_jd-final (not signed off): 28 passed; failed: size, constrained, goals; not applicable: rebuilt, levels, faults`; the three failed checks are the final revision's rows; `record` 22 of 22; 4,500 s, metered peak 37.33 GiB | `r37` |
+| Power at the workload and static IR drop | IR at most 3% per rail | 119.60 mW (clock 42.49 mW); IR 0.075% (0.905 mV) | 131.97 mW (clock 49.03 mW); IR 0.047% (0.566 mV) | sign-off `power`, `ir`, `r37` |
+| Idle power / full load, standard cells with the clock tree | at most 15% | 13.26% (13.74 mW idle, 103.60 mW workload) | 12.37% (14.18 mW idle, 114.64 mW workload) | `make own-idle-power`, `make final-idle-power`, `r37` |
+| Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%), control 17 of 20 (85%) | 26 of 30 (86.7%), control 15 of 20 (75%) | sign-off `mutants`, `r37` |
+| Clock trees, on the sign-off parasitics | reported | `core_clk` 2.819 / 3.161 / 3.543 ns slow (min / mean / max, skew 0.725 ns), 1.235 / 1.373 / 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.548 ns slow, `bus_clk` 0.141 ns | `core_clk` 2.979 / 3.254 / 3.869 ns slow (skew 0.890 ns), 1.295 / 1.424 / 1.746 ns fast (skew 0.451 ns); `fe_clk` skew 0.456 ns slow, `bus_clk` 0.101 ns | `make clock-report`, `r37` |
+| Clock slew, sign-off | within the limits | 22 of 22 items (112.4 ps worst) | 22 of 22 items (140.9 ps worst) | sign-off `clocks`, `r37` |
+| Own checks | pass | scan shift through all 8 chains (21,463 flops), four-state, clock slew, TopMetal2 pass; utilization 47.40% (pending `own_utilization`) | all five pass: scan shift through all 8 chains (24,299 flops), four-state, utilization 54.91% (target 54% within 1 point), clock slew, TopMetal2 | `make own-layout-checks`, `make final-own-checks`, `r37` |
+| `scan_en` in shift | setup and hold met | shift setup +0.668 ns slow, hold +0.057 ns fast | shift setup +0.527 ns slow, hold +0.020 ns fast | sign-off `slack`, `r37` |
+| Hand-off views | abstract and models within 0.050 ns of the layout | abstract and fast model pass; slow model fails at `fe_rst_n` by 0.062 ns (open) | pass (largest difference 0.028 ns slow, 0.007 ns fast) | `make check-views`, `r37` |
+| One outline and one pinout | equal | 208 pins in the pin order, 210 LEF pins with 290 shapes, outline 3,082.3 x 2,054.9 um, every pin equal; grid comparison 60,296 shapes equal | (same comparison) | `make pinout-compare`, `make own-grid-compare`, `r37` |
+| Utilization, plan's definition | 54% final, about 50% base | 47.40% (open) | 54.91% | own utilization check, `r37` |
+| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
+| Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
+| `make signoff` from a clean clone | within 6 hours | `make release` at `d785b0f` ran every step of `make signoff` and ended after 4.87 h, with its two sign-off steps refused (record `r37`); the record runs, started by hand, ended 3.19 h (base) and 5.10 h (final revision, after the base's release run) after the start; flows 2 h 14 min (base, 8 threads) and 3 h 14 min (final, 6 threads) | | `r37` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 18.4 minutes (1,101 s) with 6 threads beside the final revision's record and release runs; the clone had no specification folder beside it, so its sign-off part read `lock` as not applicable | | CI clone of `26efcc5`, whose files that `make test` reads equal release 1.0's |
+
+## Closed and open
+
+Closed in both revisions at the release run `r37`: every sign-off check but
+three (`lock`, `design`, `structure`, `bench`, `coverage`, `mutants`, `equiv`,
+`rtl`, `gatesim`, `crossings`, `placement`, `grid`, `antenna`, `electrical`,
+`parasitics`, `corners`, `slack` in both modes at every corner, `power`, `ir`,
+`exceptions`, `clocks`, `sdc`, `drc`, `lvs`, `macros`, `routing`, and
+`frozen` in the final revision); the own checks but the base's utilization;
+the idle-to-full power ratio; the final revision's hand-off views; the pinout
+and grid comparisons of the two revisions.
+
+The design is not signed off while these rows stand in `signoff/pending`, and
+the release runs print SIGNOFF FAIL on them:
+
+- Size (`doline_jd:size`, `doline_jd-final:size`): best 120,931 logic cells
+  in the base (runs `r33`, `r36`, `r37`) and 141,811 in the final revision
+  (`r37`), buffers and ties aside, against the ceiling of 62,000. What limits
+  it: each of the five lanes keeps about 12,800 cells (its pivot multiply, a
+  32-word register file in flops, the complex products), the response builder
+  about 32,000 and the pivot unit 9,000 (run `r19`); the cuts that remain
+  change several units and the schedule. Three attempts missed it (first
+  synthesis, two area rounds, the redesign of runs `r18` to `r20`), and the
+  RTL stays frozen.
+- Throughput (`doline_jd:goals:bench_slot_cycles`,
+  `doline_jd-final:goals:bench_slot_cycles`): best 66,128 cycles a 16-code
+  slot in the base and 66,506 in the final revision (`r37`) against 63,000.
+  What limits it: in each pass-2 factor step the factor job's reads and the
+  result writer's writes share one single-port factor macro and fill 1,712
+  of 1,864 cycles (run `r19`). Three attempts missed it, as for size.
+- Shift-mode crossing bound (`doline_jd:constrained:crossings/shift`,
+  `doline_jd-final:constrained:crossings/shift`, and
+  `early/doline_jd:constrained:crossings/shift` for the early run): the
+  specification caps a crossing bound at 8.333 ns in every mode while it gives
+  every shift input a 16 ns tester budget, so the cross-clock combinations
+  through `scan_en` are false paths and `constrained` finds no bound on them.
+  The limit misstates the shift mode; `scan_en` meets shift setup and hold in
+  both revisions (table above).
+- Base utilization (`own_utilization`, the project's own check): 47.40% of
+  the outline that the final revision fills to 54.91%, against about 50%,
+  because the final revision's extra logic is 14.4% of scan-replaced cell
+  area, not the plan's 8%.
+
+Open outside `signoff/pending`:
+
 - Hand-off views of the base: the slow timing model's `fe_rst_n` recovery arc
   reads 0.926 ns against 0.989 ns on the layout, 0.062 ns apart against the
-  check's 0.050 ns tolerance (`make check-views`, run `r36`). The model's arc
-  is a single value, the layout's figure for an ideal input (0.7637 ns). The
+  check's 0.050 ns tolerance (`make check-views`, runs `r36` and `r37`). The
   port drives 133 fF of wire to its first buffer: with the check's
-  `sg13g2_buf_4` driver the routed net takes about 24 ps longer than the lumped
-  capacitance of the model, and its 0.224 ns transition slows the first buffer
-  by 36 ps, which a single value cannot carry. A buffer at the pin would
-  remove both; the flow places none. The final revision's views pass.
-- Release 1.0 was not made. The runs with `--release` started on the
-  databases of `r36` once the record runs had ended. The base's ended with
-  `SIGNOFF FAIL doline_jd (not signed off): 27 passed; failed: size,
-  constrained, goals` (2,958 s). While rows stand in `signoff/pending` the
-  release bars fail, and these three items are those rows. The final
-  revision's run started at 16:21 UTC and had not ended when this README was
-  written.
+  `sg13g2_buf_4` driver the routed net takes about 24 ps longer than the
+  lumped capacitance of the model, and its 0.224 ns transition slows the first
+  buffer by 36 ps, which a single-value arc cannot carry. A buffer at the pin
+  would remove both; the flow places none. The integration notes give an
+  allowance of 0.07 ns.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor
   (chapter Detection algorithm, section Signal scale); `make
   model-tap-scale-unequal` fails.
-
-## Targets and results
-
-Each figure names its run; runs name their commits in `runs/README.rst`.
-Figures of earlier layouts are kept in their records only. `r36` is the run
-of `make signoff` in a clean clone (flows at `19836ee`; the base's sign-off
-run at `19836ee`, the final revision's at `21ffdf5`).
-
-| Target | Limit | Base | Final | Run |
-|---|---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs (`make bench`); sign-off bench 17 of 17 items | core testbench 14 of 14, top-level bench 12 of 12 (`make final-core`, `make final-bench`); sign-off bench 17 of 17 items | `3f0ac94`; sign-off runs of `r36` |
-| Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | 66,506 (14.7% margin) | sign-off bench, `r36` |
-| Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | 66,506 (open) | sign-off bench, `r36`; `r19_redesign` |
-| Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | the same core | core testbench at `3f0ac94`, 14 of 14 runs |
-| Logic cells | at most 62,000 (about 31,000 planned) | 120,931 (open) | 141,811 (open) | sign-off `size`, `r36` |
-| Setup and hold, flow's extracted timing | slack at least 0 | setup +0.028 ns slow after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast | setup +0.054 ns slow (-0.787 ns routed), hold +0.038 ns fast | flow reports, `r36` |
-| Setup and hold, sign-off, every mode and corner | slack at least 0 | 39 of 39 items: setup +0.007 ns `func` slow, +0.668 ns `shift` slow; hold +0.057 ns fast | 39 of 39 items: setup +0.059 ns `func` slow, +0.527 ns `shift` slow; hold +0.020 ns fast | sign-off `slack`, `r36` |
-| RTL comparison, final netlist against the RTL | pass | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | sign-off runs, `r36` |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; size, constrained, goals open on pending rows; 2,812 s, metered peak 30.89 GiB | SIGNOFF OPEN, 27 passed; size, constrained, goals open on pending rows; 3,257 s, metered peak 42.44 GiB | `r36`, `runs/signoff.csv` |
-| Power at the workload and static IR drop | IR at most 3% per rail | 119.60 mW (clock 42.49 mW); IR 0.075% (0.905 mV) | 131.97 mW (clock 49.03 mW); IR 0.047% (0.566 mV) | sign-off `power`, `ir`, `r36` |
-| Idle power / full load, standard cells with the clock tree | at most 15% | 13.26% (13.74 mW idle, 103.60 mW workload) | running at the time of writing | `make own-idle-power`, `r36` |
-| Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%), control 17 of 20 (85%) | 86.7%, control 75% | sign-off `mutants`, `r36` |
-| Clock trees, on the sign-off parasitics | reported | `core_clk` 2.819 / 3.161 / 3.543 ns slow (min / mean / max, skew 0.725 ns), 1.235 / 1.373 / 1.549 ns fast (skew 0.314 ns); `fe_clk` skew 0.548 ns slow, `bus_clk` 0.141 ns | `core_clk` 2.979 / 3.254 / 3.869 ns slow (skew 0.890 ns), 1.295 / 1.424 / 1.746 ns fast (skew 0.451 ns); `fe_clk` skew 0.456 ns slow, `bus_clk` 0.101 ns | `make clock-report`, `r36` |
-| Clock slew, sign-off | within the limits | 22 of 22 items (112.4 ps worst) | 22 of 22 items (140.9 ps worst) | sign-off `clocks`, `r36` |
-| Own checks | pass | scan shift through all 8 chains (21,463 flops), four-state, clock slew, TopMetal2 pass; utilization 47.40% (pending `own_utilization`) | all five pass: scan shift through all 8 chains (24,299 flops), four-state, utilization 54.91% (target 54% within 1 point), clock slew, TopMetal2 | `make own-layout-checks`, `make final-own-checks`, `r36` |
-| `scan_en` in shift | setup and hold met | shift setup +0.668 ns slow, hold +0.057 ns fast | shift setup +0.527 ns slow, hold +0.020 ns fast | sign-off `slack`, `r36` |
-| Hand-off views | abstract and models within 0.050 ns of the layout | abstract and fast model pass; slow model fails at `fe_rst_n` by 0.062 ns (open) | pass (largest difference 0.028 ns slow, 0.007 ns fast) | `make check-views`, `r36` |
-| One outline and one pinout | equal | 208 pins in the pin order, 210 LEF pins with 290 shapes, outline 3,082.3 x 2,054.9 um, every pin equal; grid comparison 60,296 shapes equal | (same comparison) | `make pinout-compare`, `make own-grid-compare`, `r36` |
-| Utilization, plan's definition | 54% final, about 50% base | 47.40% (open) | 54.91% | own utilization check, `r36` |
-| Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
-| Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
-| `make signoff` from a clean clone | within 6 hours | both record runs ended 4.55 h after the start (the final revision's flow 3 h 32 min at 6 threads, its sign-off run 54 min); the final revision's idle power ran after them | | `r36` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | passes in 14.7 minutes with 6 threads beside both flows' placement (`ffe6062`), and in 14.0 minutes beside the base's release run (`81cb960`) | | CI clones of `ffe6062` and `81cb960` |
-
-Detection quality from the reference model at 20 dB is in `runs/r00_model.rst`.
-At 350 km/h the midamble estimate limits pass 1, so tracking lowers the QPSK bit
-error rate only from 0.143 to 0.124, and soft pilots gain a further 0.2 to
-0.4 dB of output SINR.
+- Weaknesses: the final revision's hold slack at sign-off is +0.020 ns at the
+  fast corner. Its sign-off runs metered 37.74 GiB (`r37`) and 42.44 GiB
+  (`r36`) of the machine's 47.2 GiB, so two sign-off runs never run side by
+  side; in `r37` the machine's used memory reached 44.9 GB with one sign-off
+  run starting beside another's last check, the final idle power and CI.
 
 ## RTL freeze
 
 The RTL is frozen at commit `ca406e5`: the files of `rtl/` and `design.json`
-that runs `r33`, `r35` and `r36` synthesized and laid out. It differs from the earlier freeze
+that runs `r33`, `r35`, `r36` and `r37` synthesized and laid out. It differs from the earlier freeze
 at `3407c95` by a register after the burst bank select (the sign-off slack of
 run `r26` at the burst read select), one scale-select register a lane instead
 of a bit and its complement, and the factor job's `issue` declared before
