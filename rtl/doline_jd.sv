@@ -54,6 +54,8 @@ module doline_jd (
   logic fe_reset_n;
   logic bus_reset_n;
   logic bus_pairing_reset_n;
+  logic core_status_reset_n;
+  logic fe_status_reset_n;
 
   assign any_rst_n = core_rst_n & fe_rst_n & bus_rst_n;
 
@@ -87,6 +89,24 @@ module doline_jd (
     .scan_mode   (scan_mode),
     .scan_rst_n  (bus_rst_n),
     .rst_n       (bus_pairing_reset_n)
+  );
+
+  // The slot event and status paths of the core and front-end domains keep
+  // the bus reset only, like the counters and sticky bits that they feed.
+  jd_reset_sync u_core_status_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (bus_rst_n),
+    .scan_mode   (scan_mode),
+    .scan_rst_n  (bus_rst_n),
+    .rst_n       (core_status_reset_n)
+  );
+
+  jd_reset_sync u_fe_status_reset_sync (
+    .clk         (fe_clk),
+    .async_rst_n (bus_rst_n),
+    .scan_mode   (scan_mode),
+    .scan_rst_n  (bus_rst_n),
+    .rst_n       (fe_status_reset_n)
   );
 
   // Front-end to core
@@ -152,6 +172,7 @@ module doline_jd (
   jd_ingest u_ingest (
     .clk                 (fe_clk),
     .rst_n               (fe_reset_n),
+    .status_rst_n        (fe_status_reset_n),
     .enable              (enable_level),
     .smp_valid           (smp_valid),
     .smp_i               (smp_i),
@@ -250,6 +271,7 @@ module doline_jd (
   jd_core_port u_core_port (
     .clk                        (core_clk),
     .rst_n                      (core_reset_n),
+    .status_rst_n               (core_status_reset_n),
     .scan_en                    (scan_en),
     .enable_async               (enable_level),
     .enable                     (enable),

@@ -3,6 +3,7 @@
 module jd_core_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
   input  logic        scan_en,
 
   // enable level from the bus domain
@@ -82,9 +83,12 @@ module jd_core_port (
     .sync_out (enable)
   );
 
+  // The slot event end and the status path keep the bus reset only, so that
+  // a drop or a status event sent before a partner reset still reaches the
+  // kept counters and sticky bits.
   jd_sync u_event_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (status_rst_n),
     .async_in (event_toggle),
     .sync_out (event_sync)
   );
@@ -100,8 +104,8 @@ module jd_core_port (
   logic event_overrun;
   logic event_framing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       event_seen <= 1'b0;
       event_valid <= 1'b0;
       event_dropped <= 1'b0;
@@ -213,8 +217,8 @@ module jd_core_port (
   assign send = changed & (spacing == 0);
 
   // Count events, starting again after each send
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       done_count <= '0;
       dropped_count <= '0;
       unassigned_count <= '0;
@@ -232,8 +236,8 @@ module jd_core_port (
   end
 
   // Send the held status and hold it for the spacing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       spacing <= '0;
       status_toggle <= 1'b0;
       status_done <= '0;

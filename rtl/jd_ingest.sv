@@ -3,6 +3,7 @@
 module jd_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
 
   // control from the bus domain
   input  logic        enable,
@@ -192,12 +193,14 @@ module jd_ingest (
   end
 
   // Delay every event until the last chip of a slot is in the macro.
-  // Three stages cover the wrapper register and the macro write edge.
+  // Three stages cover the wrapper register and the macro write edge. The
+  // event path from here on keeps the bus reset only, so that a drop sent
+  // before a partner reset still reaches the core's status counts.
   logic [2:0] delay_valid;
   logic [3:0] delay_flags [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       delay_valid <= '0;
     end else begin
       delay_valid <= {delay_valid[1:0], request_valid};
@@ -224,8 +227,8 @@ module jd_ingest (
   assign send = (hold_valid | arriving) & ~sent_last_cycle;
   assign send_flags = hold_valid ? hold_flags : delay_flags[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       hold_valid <= 1'b0;
       hold_flags <= '0;
       sent_last_cycle <= 1'b0;
@@ -242,8 +245,8 @@ module jd_ingest (
   end
 
   // Held event registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       event_toggle <= 1'b0;
       event_dropped <= 1'b0;
       event_overrun <= 1'b0;

@@ -40,7 +40,7 @@ package jd_pkg;
   // pilots
   localparam int P_QPSK = 89;
   localparam int P_16 = 40;
-  localparam int P_MID = 512;
+  localparam int P_MID = 503;
   localparam int THR_16 = 5120;
 
   // segment least squares

@@ -66,8 +66,8 @@ module jd_regs (
     .sync_out (taken_sync)
   );
 
-  // The status toggle end keeps the full reset. A partner reset returns the
-  // toggle to 0, which at most delivers one update of cleared values.
+  // The status toggle and the held status come from registers that only the
+  // bus reset clears, so a partner reset never changes them under this end.
   jd_sync u_status_sync (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -138,44 +138,38 @@ module jd_slot_control (
     end
   end
 
-  // Release banks of unassigned, flushed and finished slots, one per cycle
-  logic        release_waiting;
-  logic        release_waiting_pair;
-  logic        immediate;
-  logic        immediate_pair;
+  // Release banks of unassigned, flushed and finished slots, one per cycle.
+  // An event, a flush and a finished slot can meet in one cycle, each on
+  // another pair, so every pair keeps its own owed bit until the port takes it.
+  logic        release_event;
+  logic [1:0]  release_new;
+  logic [1:0]  release_owed;
+  logic [1:0]  release_all;
+
+  assign release_event = event_valid && !event_dropped && !(enable && descriptor_pending);
 
   always_comb begin
-    immediate = event_valid && !event_dropped && !(enable && descriptor_pending);
-    immediate_pair = event_pair;
+    release_new = 2'b00;
+    if (release_event) begin
+      release_new[event_pair] = 1'b1;
+    end
     if (flush) begin
-      immediate = 1'b1;
-      immediate_pair = queue[head][94];
+      release_new[queue[head][94]] = 1'b1;
+    end
+    if (release_request) begin
+      release_new[release_request_pair] = 1'b1;
     end
   end
 
-  // Hold a finished slot's release while an immediate one uses the port
+  assign release_all = release_owed | release_new;
+  assign release_valid = release_all != 2'b00;
+  assign release_pair = !release_all[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_waiting <= 1'b0;
-      release_waiting_pair <= 1'b0;
-    end else if (immediate || release_waiting) begin
-      if (release_request) begin
-        release_waiting <= 1'b1;
-        release_waiting_pair <= release_request_pair;
-      end else if (!immediate) begin
-        release_waiting <= 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    release_valid = immediate || release_waiting || release_request;
-    if (immediate) begin
-      release_pair = immediate_pair;
-    end else if (release_waiting) begin
-      release_pair = release_waiting_pair;
+      release_owed <= 2'b00;
     end else begin
-      release_pair = release_request_pair;
+      release_owed <= release_all & ~(2'b01 << release_pair);
     end
   end
 

@@ -64,13 +64,14 @@ set_input_delay {*}$fe_outside -min 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$bus_outside -max $tester_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$bus_outside -min 0.0 -add_delay [get_ports scan_en]
 
-# Skip scan enable from each clock's delay into the other two domains
+# Bound scan enable from each clock's delay into the other two domains
 # Every domain checks scan_en against its own clock's delay above. A delay taken
-# from another clock's mean arrival would mix the two trees' latencies, and the
-# crossing bound below would hold the 16 ns tester budget to 8.333 ns.
+# from another clock's mean arrival mixes two trees' latencies, so these
+# combinations keep a bound of one shift period and no hold check.
 foreach clock {core_clk fe_clk bus_clk} {
   set others [lsearch -all -inline -not -exact {core_clk fe_clk bus_clk} $clock]
-  set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
+  set_false_path -hold -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
 }
 
 # Functional ports, held or ignored by the tester during shift

@@ -21,7 +21,7 @@ kit="-v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
 # Periphery RTL, or the files given in RTL
 rtl=${RTL:-$(for name in jd_pkg jd_sync jd_reset_sync jd_clock_gate jd_sram_2p_512x32 jd_sram_512x64 \
-  jd_sram_512x32 jd_sram_256x32 jd_sram_256x64 jd_ingest jd_regs jd_core_port jd_tap_input; do
+  jd_sram_512x32 jd_sram_256x32 jd_sram_256x64 jd_ingest jd_regs jd_core_port jd_tap_input jd_slot_control; do
   test -f "$root/rtl/$name.sv" && echo "$root/rtl/$name.sv"
 done)}
 
