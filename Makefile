@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/doline_jd.toml
 THREADS ?= 8
 
-.PHONY: help test ci model cases bench core-bench response-bench signoff-ci signoff
+.PHONY: help test ci model cases bench core-bench periphery-bench response-bench signoff-ci signoff
 
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutant sign-off checks beside the flow to global placement and its checks"
@@ -15,6 +15,7 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      run every bench run on the RTL with Verilator"
 	@echo "make core-bench run the core bench against the model's intermediate results"
+	@echo "make periphery-bench run the periphery unit benches: crossings, registers, slot control and the top level with a core model"
 	@echo "make response-bench run the response builder's unit bench"
 	@echo "make place      synthesis, floorplan, grid, scan and placement"
 	@echo "make views      hand-off views of the base revision; make final-views for the final revision"
@@ -40,6 +41,12 @@ bench:
 # core bench against the model's intermediate results
 core-bench: model-dump
 	scripts/core_bench.sh
+
+# periphery unit benches: crossings, registers, slot control, top level with a core model
+PERIPHERY_BENCHES = periphery_sync_tb periphery_sram_tb periphery_regs_tb periphery_slot_control_tb periphery_top_tb
+
+periphery-bench:
+	status=0; for bench in $(PERIPHERY_BENCHES); do tb/unit/periphery_run.sh $$bench || { echo "periphery-bench: $$bench FAIL"; status=1; }; done; exit $$status
 
 # response builder unit bench
 response-bench:

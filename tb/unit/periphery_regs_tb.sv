@@ -32,12 +32,14 @@ module periphery_regs_tb;
   logic core_reset_n;
   logic bus_reset_n;
   logic bus_pairing_reset_n;
+  logic core_status_reset_n;
 
   assign any_rst_n = core_rst_n & fe_rst_n & bus_rst_n;
 
   jd_reset_sync u_core_reset_sync (.clk(core_clk), .async_rst_n(any_rst_n), .scan_mode(1'b0), .scan_rst_n(core_rst_n), .rst_n(core_reset_n));
   jd_reset_sync u_bus_reset_sync (.clk(bus_clk), .async_rst_n(bus_rst_n), .scan_mode(1'b0), .scan_rst_n(bus_rst_n), .rst_n(bus_reset_n));
   jd_reset_sync u_bus_pairing_reset_sync (.clk(bus_clk), .async_rst_n(any_rst_n), .scan_mode(1'b0), .scan_rst_n(bus_rst_n), .rst_n(bus_pairing_reset_n));
+  jd_reset_sync u_core_status_reset_sync (.clk(core_clk), .async_rst_n(bus_rst_n), .scan_mode(1'b0), .scan_rst_n(bus_rst_n), .rst_n(core_status_reset_n));
 
   // Bus master signals
   logic        bus_req;
@@ -129,6 +131,7 @@ module periphery_regs_tb;
   jd_core_port u_core_port (
     .clk                        (core_clk),
     .rst_n                      (core_reset_n),
+    .status_rst_n               (core_status_reset_n),
     .scan_en                    (1'b0),
     .enable_async               (enable_level),
     .enable                     (enable),

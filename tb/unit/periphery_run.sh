@@ -39,7 +39,7 @@ fi
 if [ "${SIM:-verilator}" = icarus ]; then
   echo "building $bench with Icarus"
   echo '`timescale 1ns/1ps' > "$build/timescale.v"
-  iverilog -g2012 -gno-specify -DFUNCTIONAL -o "$build/$bench.vvp" -s "$bench" "$build/timescale.v" \
+  iverilog -g2012 -gsupported-assertions -gno-specify -DFUNCTIONAL -o "$build/$bench.vvp" -s "$bench" "$build/timescale.v" \
     $rtl $benches $(echo $kit | sed 's/-v /-l /g') \
     > "$build/$bench.icarus.log" 2>&1 || { tail -40 "$build/$bench.icarus.log"; exit 1; }
   echo "running $bench with Icarus"
