@@ -6,8 +6,9 @@ transferred quantity is an integer, and every sum of products is formed exactly
 in a wide accumulator, so the order in which the hardware adds terms never
 changes a result. Results are rounded only at the points named here. The
 reference model (``model/``) implements these definitions and is the golden
-reference for the bit-exact testbench. The shift and scale constants are named
-here and their values live in ``rtl/jd_pkg.sv``, which the model reads.
+reference for the bit-exact testbench. The section Constants gives every
+constant's value. The RTL package holds the same values, and the model reads
+them from it.
 
 Notation
 --------
@@ -23,6 +24,82 @@ All values are complex integers unless stated. For an integer ``a`` and a shift
 
 The complex functions apply to the real and imaginary parts separately. Every
 shift constant used with ``rnd`` is at least 1.
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Use
+   * - ``S_X``
+     - 10
+     - shift of a tap-times-chip sum back to chip scale (edge terms, residual)
+   * - ``S_R``
+     - 10
+     - rounding of the correlation sums into ``D`` and ``B``
+   * - ``S_MF``
+     - 6
+     - scale of ``D`` and ``B`` in the factor
+   * - ``S_U``
+     - 6
+     - rounding of the channel matched filter
+   * - ``S_Y``
+     - 2
+     - rounding of the despreader
+   * - ``S_MZ``
+     - 6
+     - scale of ``y`` in the forward substitution
+   * - ``SA_Z``, ``SP_Z``
+     - 6, 12
+     - roundings before and after the pivot, forward substitution
+   * - ``S_MD``
+     - 6
+     - scale of ``z`` in the back substitution
+   * - ``SA_D``, ``SP_D``
+     - 7, 11
+     - roundings before and after the pivot, back substitution
+   * - ``SA_F``, ``SP_F``
+     - 6, 12
+     - roundings before and after the pivot, factor
+   * - ``P_PIV``
+     - 22
+     - scale of the reciprocal pivot
+   * - ``P_QPSK``
+     - 89
+     - QPSK pilot level per axis
+   * - ``P_16``
+     - 40
+     - 16QAM pilot step per axis (levels ``P_16`` and ``3 P_16``)
+   * - ``P_MID``
+     - 503
+     - midamble edge chip amplitude
+   * - ``THR_16``
+     - 5120
+     - 16QAM slicer threshold, ``2 P_16 2^6``
+   * - ``S_G``
+     - 12
+     - rounding of the least-squares Gram matrix
+   * - ``S_V``
+     - 11
+     - rounding of the least-squares right-hand side
+   * - ``S_LN``, ``S_LD``
+     - 0, 2
+     - shifts of the least-squares loading ``LAMBDA``
+   * - ``S_DT``
+     - 1
+     - rounding of the tap change into 16-bit tap units
+   * - ``T_FLOOR``
+     - 1024
+     - least-squares pivot floor
+   * - ``D_ONE``
+     - 8192
+     - diagonal entry of an inactive code
+   * - ``P1_STEPS``
+     - 2
+     - pass-1 factor steps after the first block row
 
 Sum widths
 ~~~~~~~~~~
@@ -160,11 +237,12 @@ Midamble and code amplitudes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``P_MID`` is the amplitude of a common midamble at the total power of 16
-codes, whose energy ``16 E_s`` gives 503.5 in pilot units. With fewer active
-codes under a common midamble, the midamble is weaker than ``P_MID`` in these
-units, and the edge terms remove more than it put in. With four 16QAM codes its
-chip is near 253, and the pass-1 SINR of the two symbol rows next to the
-midamble drops to 15.3 dB, against 19.1 dB with the midamble at ``P_MID``
+codes, whose energy ``16 E_s`` gives 503.5 in pilot units, rounded to 503.
+With fewer active codes under a common midamble, the midamble is weaker than
+``P_MID`` in these units, and the edge terms remove more than it put in. With
+four 16QAM codes its chip is near 253, and the pass-1 SINR of the two symbol
+rows next to the midamble drops to 15.5 dB, against 19.1 dB with the midamble
+at ``P_MID``
 (``make model-tap-scale``, and ``model/tap_scale.py --midamble pmid``). The
 middle rows reach 19.3 dB in both runs.
 
@@ -414,7 +492,7 @@ largest index in 0 to 7 with ``x >= SOFT_m_Xj``,
 
 ``SOFT_m_X0`` is 0 and ``SOFT_m_M7`` is 0, so each table is flat at its peak
 (``P_QPSK`` or ``P_16``) from its last breakpoint on. The breakpoints, values
-and slopes are constants of the RTL package. They approximate
+and slopes are given in the last table of this chapter. They approximate
 ``P tanh(x / X_m)`` with ``X_m = 2^(SOFT_E0 + 11) / (4 P * 88 * 4)`` to within
 2 pilot units, about 66.9 for QPSK and 148.9 for 16QAM.
 
@@ -523,9 +601,76 @@ the soft slicer) the pass takes 379 cycles.
    * - ``SOFT_RECIP_0`` to ``SOFT_RECIP_15``
      - 2048 to 1024
      - reciprocal mantissas
-   * - ``SOFT_QPSK_X0`` to ``_M7``, ``SOFT_16_X0`` to ``_M7``
-     - see the package
-     - breakpoints ``X``, values ``Y`` and slopes ``M`` of the tables
+
+The two tables have these breakpoints ``X``, values ``Y`` and slopes ``M``
+(``SOFT_QPSK_X0`` to ``SOFT_QPSK_M7`` and ``SOFT_16_X0`` to ``SOFT_16_M7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constants
+     - ``j`` = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``SOFT_QPSK_Xj``
+     - 0
+     - 20
+     - 40
+     - 60
+     - 84
+     - 112
+     - 152
+     - 216
+   * - ``SOFT_QPSK_Yj``
+     - 0
+     - 26
+     - 48
+     - 64
+     - 76
+     - 83
+     - 87
+     - 89
+   * - ``SOFT_QPSK_Mj``
+     - 333
+     - 282
+     - 205
+     - 128
+     - 64
+     - 26
+     - 8
+     - 0
+   * - ``SOFT_16_Xj``
+     - 0
+     - 40
+     - 80
+     - 128
+     - 184
+     - 256
+     - 352
+     - 496
+   * - ``SOFT_16_Yj``
+     - 0
+     - 10
+     - 20
+     - 28
+     - 34
+     - 38
+     - 39
+     - 40
+   * - ``SOFT_16_Mj``
+     - 64
+     - 64
+     - 43
+     - 27
+     - 14
+     - 3
+     - 2
+     - 0
 
 Quality
 ~~~~~~~
@@ -574,6 +719,17 @@ In this load the soft pilots gain 0.2 dB of output SINR at 120 km/h and
 value. With 8 QPSK codes at 350 km/h, the same
 report shows a rise of about 1%. Note that at 350 km/h the errors of the
 pass-1 decisions, not their rounding to hard levels, limit pass 2.
+
+Against the exact floating-point MMSE block linear equalizer of each field,
+with the same midamble taps, pass 1 loses 0.6 dB on average over the block
+rows at 20 dB chip SNR, 4.5 dB at 30 dB and 10.6 dB at 40 dB, on 30 static
+16-code slots at each SNR. The first two block rows of a field lose most, up
+to 3.8 dB at 20 dB, 13.9 dB at 30 dB and 22.0 dB at 40 dB. Pass 2 comes out
+1.7 to 2.1 dB below the exact equalizer of each segment with the same pilots
+and taps at 20 dB, and 8.2 to 11.0 dB below it at 30 dB. At 30 dB and above,
+pass 2 can fall below pass 1 (7 of the 8 segments at 30 dB, 5 at 40 dB). The
+12-bit operands and the kept block row set this floor. These figures are from
+``model/report.py --speeds 0 --slots 30`` with ``--snr 20``, ``30`` and ``40``.
 
 ``model/soft_table.py`` derives the reciprocal and table constants, and
 ``soft_table.py --check`` compares the package with that derivation and

@@ -41,12 +41,12 @@ the last of the resets that reach it has been released.
      - fe_clk domain
      - bus_clk domain
    * - ``core_rst_n``
-     - all state
-     - all state
+     - all state but the status path
+     - all state but the status path
      - commit state, ``CTRL.ENABLE`` cleared, ``STATUS.RESET_SEEN`` set
    * - ``fe_rst_n``
-     - all state
-     - all state
+     - all state but the status path
+     - all state but the status path
      - commit state, ``CTRL.ENABLE`` cleared, ``STATUS.RESET_SEEN`` set
    * - ``bus_rst_n``
      - all state
@@ -59,12 +59,21 @@ registers, the counters and the sticky status bits are kept. From two
 ``bus_clk`` cycles after a core or front-end reset is asserted until two cycles
 after it is released, ``bus_ack`` stays low, so a request waits. A request
 sampled in the first two cycles of such a reset completes, but a write of
-``CTRL`` or ``COMMIT`` then has no effect.
+``CTRL`` or ``COMMIT`` then has no effect. When ``bus_rst_n`` is released while
+a core or front-end reset is still asserted, a request sampled in the first two
+``bus_clk`` cycles after the bus domain leaves reset completes as in the first
+two cycles of such a reset.
 
-All state of the core and front-end domains is pairing state, because the slot
+The state of the core and front-end domains is pairing state, because the slot
 in flight, its banks, its taps and its descriptor belong together, so any reset
-clears both domains. The bus domain keeps the descriptor and counter registers
-on a core or front-end reset.
+clears both domains. The exception is the status path: the ingest's slot-event
+registers after the chip write, the core's end of that crossing, and the core's
+status accumulators that feed the counters and sticky bits. Only ``bus_rst_n``
+clears it. The bus domain keeps the descriptor and counter registers on a core
+or front-end reset, and every event that happened before such a reset is
+asserted is counted and sets its sticky bit. An event in the very cycle of the
+assertion may be lost. A complete slot whose event reaches the core while the
+core is in reset is discarded with no count, like every other slot in flight.
 
 Each reset must be held low for at least 8 cycles of ``fe_clk`` (261 ns), the
 slowest clock. This covers the two-stage synchronizers of every partner domain
@@ -74,7 +83,8 @@ its ports refuse every transfer: ``tap_ready`` and ``sym_valid`` are low,
 
 After any reset ``CTRL.ENABLE`` is 0. While it is 0 the block discards samples,
 tap sets and committed descriptors, and starts no slot, so that the upstream
-estimator and software can drain. Software restarts the block by writing
+estimator and software can drain. Tap transfers are then discarded without
+setting ``TAP_ERROR``. Software restarts the block by writing
 ``CTRL.ENABLE = 1``. The ingest then waits for the next ``smp_slot_mark``, and
 the next tap transfer must carry tap index 0.
 
@@ -116,7 +126,8 @@ already frames the slot. The event of a slot dropped for overrun or a field
 mark error is sent at its chip 863. The event of a slot cut short by a new slot
 mark is sent at that mark. Events are at least two ``fe_clk`` cycles apart, so
 slot marks on four or more consecutive chips merge their dropped events and
-count fewer drops.
+count fewer drops, and count at least half of them. The core sees a slot or
+drop event at most 0.5 us after the chip that sends it.
 
 Chips before the first slot mark after reset or restart are ignored. When
 ``CTRL.ENABLE`` falls in the middle of a slot, the partial slot is discarded
@@ -279,12 +290,12 @@ Registers
      - bits 14:0 midamble chips 0 to 14, bits 30:16 midamble chips 129 to 143
    * - 0x08
      - ``COMMIT``
-     - write
+     - write, reads 0
      - any value commits registers 0x04 to 0x07 as the next slot's descriptor
    * - 0x10
      - ``SLOTS_DONE``
      - read
-     - slots whose last symbol has left, modulo 2^32
+     - slots processed to the end, including those with no active code, modulo 2^32
    * - 0x11
      - ``SLOTS_DROPPED``
      - read
@@ -295,26 +306,52 @@ Registers
      - complete slots discarded because no descriptor was committed
 
 All registers reset to 0 except ``ID``. ``DESC_PENDING`` is 1 from a commit
-until the core has taken the descriptor. ``BUSY`` and ``ENABLED`` show the core's
-state about 30 core cycles late, the time of the synchronizers and the status
-update. The counters are updated a few ``bus_clk``
-cycles after the event. ``ENABLED`` follows ``CTRL.ENABLE`` once the core and the
-ingest have seen it.
+until the core has taken the descriptor. ``BUSY`` is 1 from an assigned slot's
+event until its last symbol has left or it is discarded. ``ENABLED`` follows
+``CTRL.ENABLE`` once the core and the ingest have seen it. The sticky bits are
+set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+   * - ``OVERRUN``
+     - a slot dropped because no bank pair was free at its mark
+   * - ``TAP_ERROR``
+     - a tap transfer whose index is not the expected one, while ``CTRL.ENABLE`` is 1
+   * - ``FRAME_ERROR``
+     - a slot dropped for a field mark error or cut short by a new slot mark
+   * - ``RESET_SEEN``
+     - a core or front-end reset asserted while the bus domain is out of its own reset
+   * - ``COMMIT_REJECTED``
+     - a ``COMMIT`` while ``DESC_PENDING`` is 1
+
+A slot with both drop causes sets both ``OVERRUN`` and ``FRAME_ERROR``. After
+a power-up ``RESET_SEEN`` reads 1 unless ``bus_rst_n`` is released last.
+
+A counter or sticky bit shows its event, and ``BUSY`` and ``ENABLED`` the core's
+state, at most 1 us later. The core sees a commit or a write of
+``CTRL.ENABLE`` at most 0.25 us after its acknowledge, and the ingest sees
+``CTRL.ENABLE`` at most 0.25 us after the acknowledge.
 
 Descriptors
 -----------
 
 A committed descriptor belongs to the next slot whose slot event the core sees.
 It must be committed before that slot's last chip, and at least 1 us before it
-to allow for the crossing. The core takes it at the slot event, so a commit for
+to allow for the crossing. A commit written more than 0.5 us after a slot's
+last chip belongs to a later slot. A descriptor with no active code is
+processed like any other: its tap set is expected, it takes no longer than a
+16-code slot and sends no symbol. The core takes it at the slot event, so a commit for
 the following slot never changes the slot in flight. A slot whose event finds
 no committed descriptor is unassigned: its bank pair is freed, it is counted in
 ``SLOTS_UNASSIGNED``, and no tap set is expected for it. The descriptor of a
 dropped slot, if committed, is taken and discarded, and so is that slot's own
 tap set. Tap sets are matched to slot events in slot order, so the set that is
 discarded is the one that follows the sets of all earlier assigned slots, even
-if a later slot's set is already held. A bank pair is free again once the core
-has read its chips for the last time, no later than the last symbol of its slot.
+if a later slot's set is already held. A bank pair is free again at most
+0.25 us after the last symbol of its slot.
 
 Requests that meet
 ------------------
@@ -375,6 +412,8 @@ Fixed latencies
      - at most 78,000 core cycles
    * - Slot processing, from the start of a slot to its last symbol out, 16 codes
      - at most 63,000 core cycles
+
+A slot with fewer active codes takes no longer.
 
 The substitution recurrence is checked by an assertion in the RTL in every
 simulation.

@@ -253,8 +253,14 @@ revision.
 The SRAM read path is about 6.6 ns from clock to data at the slow corner. With
 5% late derate on the macro (6.93 ns), 0.25 ns of setup uncertainty and the
 capture flop's setup time, it fits the 8.33 ns period only if the data goes
-straight into a register at the macro pins. The clock of each macro and of its
-capture register must therefore come from the same branch of the tree.
+straight into a register at the macro pins and the macro is clocked ahead of
+that register. The clock tree stage takes the SRAM clock pins off the trees
+and hangs each on a free-running node of its own clock's tree, chosen so that
+a ``core_clk`` macro gets its clock about 0.8 ns ahead of the registers' mean
+insertion delay at the slow corner. The ``fe_clk`` write ports lead by 0.3 ns,
+for the macros' input hold time. A read then has the period plus that lead,
+less the capture register's own skew, and sign-off setup slack holds in every
+mode and corner (run ``r37``).
 
 A slot lasts 675 us, which is 81,000 core cycles. The processing goal is
 locked at 63,000 cycles a slot, against about 60,000 planned, and sign-off
@@ -298,7 +304,9 @@ Crossings
      - Asynchronous assertion, two-flop synchronized release
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-8.333 ns with ``set_false_path -hold``. No clock group or blanket false path is
+8.333 ns with ``set_false_path -hold``. In scan shift, the paths from one
+clock's input delay on ``scan_en`` into another clock's domain are bounded by
+one shift period (40 ns) instead. No clock group or blanket false path is
 used. No scan chain ends on a synchronizer's first stage.
 
 Clock gating and idle power
@@ -309,7 +317,7 @@ included. It must be at most 15% of the power at sustained full load in both
 revisions. The core clock is therefore gated near its root: each processing
 unit has its own ``jd_clock_gate``, enabled by the sequencer only while the
 unit has a job. The always-on part of the core domain is the start logic, the
-crossing ends, the tap register and the reset synchronizer. The test enable of
+crossing ends, the status path, the tap register and the reset synchronizers. The test enable of
 every gate is ``scan_en``.
 
 The full-load workload feeds one slot every 81,000 core cycles. The idle
