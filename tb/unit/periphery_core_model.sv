@@ -97,6 +97,12 @@ module jd_core (
   assign sym_index = '0;
   assign busy = processing;
 
+  // Report drops and unassigned slots in the cycle of their event, as the
+  // core does. A drop is reported even while the core is in reset, because
+  // the slot event end keeps only the bus reset.
+  assign slot_dropped = event_valid && event_dropped;
+  assign slot_unassigned = event_valid && !event_dropped && enable && !(descriptor_pending && !descriptor_take);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
@@ -106,8 +112,6 @@ module jd_core (
       burst_read_enable <= '0;
       burst_read_address <= '0;
       slot_done <= 1'b0;
-      slot_dropped <= 1'b0;
-      slot_unassigned <= 1'b0;
       processing <= 1'b0;
       read_pipe_valid <= '0;
       read_address = 432;
@@ -122,8 +126,6 @@ module jd_core (
       tap_set_take <= 1'b0;
       burst_read_enable <= '0;
       slot_done <= 1'b0;
-      slot_dropped <= 1'b0;
-      slot_unassigned <= 1'b0;
 
       // Slot events
       if (event_valid) begin
@@ -131,14 +133,11 @@ module jd_core (
         if (!enable) begin
           if (!event_dropped) begin
             release_queue.push_back(int'(event_pair));
-          end else begin
-            slot_dropped <= 1'b1;
           end
           if (descriptor_pending && !descriptor_take) begin
             descriptor_take <= 1'b1;
           end
         end else if (event_dropped) begin
-          slot_dropped <= 1'b1;
           if (descriptor_pending && !descriptor_take) begin
             descriptor_take <= 1'b1;
             tap_use.push_back(1'b0);
@@ -150,7 +149,6 @@ module jd_core (
           slot_taps.push_back(-1);
           tap_use.push_back(1'b1);
         end else begin
-          slot_unassigned <= 1'b1;
           release_queue.push_back(int'(event_pair));
         end
       end else if (!enable && descriptor_pending && !descriptor_take) begin

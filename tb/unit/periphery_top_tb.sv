@@ -455,6 +455,118 @@ module periphery_top_tb;
     done_count++;
   endtask
 
+  // Partner reset sweeps
+  localparam int SWEEP_RESET_CYCLES = 10;
+
+  function automatic string port_name(input logic [2:0] ports);
+    return ports[0] ? "core_rst_n" : "fe_rst_n";
+  endfunction
+
+  // Check a kept counter against its running count. Follow the register after
+  // a miss, so that each case reports only its own.
+  task automatic expect_count(input string what, input logic [7:0] address, inout int count);
+    logic [31:0] value;
+    bus_read(address, value);
+    check(what, value, count);
+    count = value;
+  endtask
+
+  task automatic expect_kept_counters(input string what);
+    expect_count({what, " SLOTS_DONE"}, SLOTS_DONE, done_count);
+    expect_count({what, " SLOTS_DROPPED"}, SLOTS_DROPPED, dropped_count);
+    expect_count({what, " SLOTS_UNASSIGNED"}, SLOTS_UNASSIGNED, unassigned_count);
+  endtask
+
+  // Check the sticky bits that a partner reset leaves, clear them and restart
+  task automatic restart_after_reset(input string what, input logic [31:0] sticky_bits);
+    fe_idle(20);
+    expect_register({what, " STATUS"}, STATUS, sticky_bits);
+    bus_write(STATUS, sticky_bits);
+    expect_register({what, " CTRL"}, CTRL, 0);
+    enable_block();
+  endtask
+
+  // Finish an assigned slot, then reset a partner some core cycles after the
+  // port takes the model's slot_done pulse, which stands for the last symbol
+  task automatic done_then_reset(input int id, input logic [2:0] ports, input int delay);
+    int events_before;
+    events_before = u_dut.u_core.events_seen;
+    fork
+      commit_slot(id, events_before);
+      send_taps(id);
+      begin
+        fe_idle(100);
+        send_slot(id, NORMAL, 0);
+      end
+      begin
+        wait (u_dut.u_core.slot_done);
+        @(posedge core_clk);
+        repeat (delay) @(posedge core_clk);
+        #1.3;
+        pulse_reset(ports, SWEEP_RESET_CYCLES);
+      end
+    join
+  endtask
+
+  // Cut a slot short with a new slot mark, then reset a partner some core
+  // cycles after the ingest takes the mark
+  task automatic drop_then_reset(input int id, input logic [2:0] ports, input int delay);
+    fork
+      begin
+        send_slot(id, TRUNCATED, 300);
+        send_marks(1);
+        @(posedge fe_clk);
+        #1;
+        smp_valid = 1'b0;
+        smp_slot_mark = 1'b0;
+        smp_field_mark = 1'b0;
+      end
+      begin
+        wait (u_dut.u_ingest.early_mark);
+        repeat (delay) @(posedge core_clk);
+        #1.3;
+        pulse_reset(ports, SWEEP_RESET_CYCLES);
+      end
+    join
+  endtask
+
+  // Send a slot with no descriptor, then reset a partner some core cycles
+  // after its last chip. Reached tells whether the core model had taken the
+  // slot event when the reset was asserted.
+  task automatic unassigned_then_reset(input int id, input logic [2:0] ports, input int delay, output logic reached);
+    int events_before;
+    events_before = u_dut.u_core.events_seen;
+    fork
+      send_slot(id, NORMAL, 0);
+      begin
+        wait (u_dut.u_ingest.last_chip);
+        repeat (delay) @(posedge core_clk);
+        #1.3;
+        reached = u_dut.u_core.events_seen != events_before;
+        pulse_reset(ports, SWEEP_RESET_CYCLES);
+      end
+    join
+  endtask
+
+  // Count core cycles from the last chip of an unassigned slot to its event at the core model
+  task automatic measure_unassigned_arrival(input int id, output int arrival);
+    int events_before;
+    events_before = u_dut.u_core.events_seen;
+    arrival = 0;
+    fork
+      send_slot(id, NORMAL, 0);
+      begin
+        wait (u_dut.u_ingest.last_chip);
+        while (u_dut.u_core.events_seen == events_before) begin
+          @(posedge core_clk);
+          #1;
+          arrival++;
+        end
+      end
+    join
+    wait_idle();
+  endtask
+
   // Reset length in fe_clk cycles, the specification's minimum unless given
   int reset_cycles = 8;
 
@@ -737,6 +849,83 @@ module periphery_top_tb;
         expect_counters("after recovery");
         expect_model_clean("recovery");
       end
+    end
+
+    // Events before a partner reset are counted. The counters are kept, so
+    // the expected counts carry on from case to case.
+    for (int port = 0; port < 2; port++) begin
+      logic [2:0] ports;
+      ports = 3'(1 << port);
+
+      // Sweep the reset over the status update of a finished slot
+      for (int delay = 1; delay <= 24; delay++) begin
+        int id;
+        string what;
+        id = 200 + 30 * port + delay;
+        what = $sformatf("slot done, %s after %0d", port_name(ports), delay);
+        $display("slot done, %s %0d core cycles after slot_done", port_name(ports), delay);
+        done_then_reset(id, ports, delay);
+        wanted = '{id};
+        expect_processed(what, wanted);
+        done_count++;
+
+        restart_after_reset(what, 32'h0800);
+        expect_kept_counters(what);
+        expect_model_clean(what);
+      end
+
+      // Sweep the reset over the crossing of a dropped slot
+      for (int delay = 8; delay <= 88; delay += 8) begin
+        string what;
+        what = $sformatf("slot dropped, %s after %0d", port_name(ports), delay);
+        $display("slot dropped, %s %0d core cycles after the mark", port_name(ports), delay);
+        drop_then_reset(300 + 20 * port + delay / 8, ports, delay);
+        dropped_count++;
+
+        // Expect FRAME_ERROR with RESET_SEEN, and the drop counted once
+        restart_after_reset(what, 32'h0C00);
+        expect_kept_counters(what);
+      end
+    end
+
+    // Unassigned slot without a reset, timing its event at the core
+    begin
+      int arrival;
+      $display("unassigned slot, event timing");
+      measure_unassigned_arrival(399, arrival);
+      unassigned_count++;
+      expect_kept_counters("unassigned slot without reset");
+      $display("unassigned slot event reaches the core %0d core cycles after its last chip", arrival);
+    end
+
+    // Sweep the reset over the event of an unassigned slot. Only a slot whose
+    // event reached the core before the reset must be counted.
+    for (int port = 0; port < 2; port++) begin
+      logic [2:0] ports;
+      string early;
+      ports = 3'(1 << port);
+      early = "";
+      for (int delay = 10; delay <= 98; delay += 8) begin
+        logic reached;
+        string what;
+        what = $sformatf("slot unassigned, %s after %0d", port_name(ports), delay);
+        $display("slot unassigned, %s %0d core cycles after the last chip", port_name(ports), delay);
+        unassigned_then_reset(400 + 20 * port + (delay - 10) / 8, ports, delay, reached);
+
+        restart_after_reset(what, 32'h0800);
+        if (reached) begin
+          unassigned_count++;
+        end else begin
+          // Check the count is the old one or one more
+          bus_read(SLOTS_UNASSIGNED, value);
+          check({what, " SLOTS_UNASSIGNED within one"}, value == unassigned_count || value == unassigned_count + 1, 1);
+          $display("%s: event not at the core before the reset, counted %0d", what, value - unassigned_count);
+          early = {early, $sformatf(" %0d", delay)};
+          unassigned_count = value;
+        end
+        expect_kept_counters(what);
+      end
+      $display("unassigned slot, %s: delays before the event reached the core:%s", port_name(ports), early);
     end
 
     // Tap and sample offered through a core reset are taken at release
