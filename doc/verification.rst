@@ -449,6 +449,41 @@ The other five change no value at the ports in any run.
 The equivalent mutants are argued from the RTL and were not proven with a
 formal tool.
 
+Periphery benches
+-----------------
+
+The periphery benches check the crossings, the registers and the slot start
+logic without the processing core. You run all five with ``make
+periphery-bench``, which builds each with Verilator and passes only on its
+``PASS`` line. ``SIM=icarus tb/unit/periphery_run.sh BENCH`` builds one with
+Icarus instead. The sync, register and slot control benches pass there too,
+and Icarus 13 crashes at the start of ``periphery_top_tb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+   * - ``periphery_sync_tb``
+     - the synchronizers and reset synchronizers
+   * - ``periphery_sram_tb``
+     - every SRAM wrapper against a model of its macro
+   * - ``periphery_regs_tb``
+     - the register bank and the core port with the top level's reset structure, requests that meet, and partner resets during a take and an update
+   * - ``periphery_slot_control_tb``
+     - ``jd_slot_control`` alone: a disable in the cycle of a slot event, one cycle before and after it, two slots flushed, and a flush, an event and a finished slot's release meeting; each bank pair must be released exactly once
+   * - ``periphery_top_tb``
+     - the top level with a behavioural core model in place of ``jd_core``: slots, framing errors, overruns, tap errors, the resets alone and together in mid-traffic, and partner reset sweeps
+
+The partner reset sweeps of ``periphery_top_tb`` assert ``core_rst_n`` or
+``fe_rst_n`` for 10 ``fe_clk`` cycles at 1 to 24 core cycles after a slot's done
+pulse, at 8 to 88 cycles after a slot cut short by a new slot mark, and at 10
+to 98 cycles after the last chip of an unassigned slot. ``SLOTS_DONE``,
+``SLOTS_DROPPED`` with ``FRAME_ERROR``, and ``SLOTS_UNASSIGNED`` must then show
+every event, against counts kept across the resets. An unassigned slot whose
+event had not reached the core when the reset was asserted may go uncounted,
+and the bench prints those delays.
+
 Core testbench
 --------------
 
