@@ -71,8 +71,8 @@ registers after the chip write, the core's end of that crossing, and the core's
 status accumulators that feed the counters and sticky bits. Only ``bus_rst_n``
 clears it. The bus domain keeps the descriptor and counter registers on a core
 or front-end reset, and every event that happened before such a reset is
-asserted is counted and sets its sticky bit. An event in the very cycle of the
-assertion may be lost. A complete slot whose event reaches the core while the
+asserted is counted and sets its sticky bit. An event of the core in the
+``core_clk`` cycle of the assertion or the cycle before it may be lost. A complete slot whose event reaches the core while the
 core is in reset is discarded with no count, like every other slot in flight.
 
 Each reset must be held low for at least 8 cycles of ``fe_clk`` (261 ns), the

@@ -200,6 +200,37 @@ module jd_core_port (
     end
   end
 
+  // Sample the core's status sources in registers that a core reset clears
+  logic [4:0] source;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source <= '0;
+    end else begin
+      source <= {slot_done, slot_unassigned, tap_error, busy, enabled};
+    end
+  end
+
+  // Take them into the status path through two stages of its own. A core
+  // reset clears the sources at any time in the cycle, so a register here
+  // that sampled core logic directly could take half an update or go
+  // metastable. Each source falls only, and only the first stage sees it.
+  logic [4:0] source_sync;
+  logic       done_seen;
+  logic       unassigned_seen;
+  logic       tap_error_sync;
+  logic       busy_sync;
+  logic       enabled_sync;
+
+  jd_sync #(.WIDTH(5)) u_source_sync (
+    .clk      (clk),
+    .rst_n    (status_rst_n),
+    .async_in (source),
+    .sync_out (source_sync)
+  );
+
+  assign {done_seen, unassigned_seen, tap_error_sync, busy_sync, enabled_sync} = source_sync;
+
   // Status accumulators
   logic [3:0] done_count;
   logic [3:0] dropped_count;
@@ -213,7 +244,7 @@ module jd_core_port (
 
   assign changed = (done_count != 0) | (dropped_count != 0) | (unassigned_count != 0)
                  | overrun_seen | tap_error_seen | frame_error_seen
-                 | (busy != status_busy) | (enabled != status_enabled);
+                 | (busy_sync != status_busy) | (enabled_sync != status_enabled);
   assign send = changed & (spacing == 0);
 
   // Count events, starting again after each send
@@ -226,11 +257,11 @@ module jd_core_port (
       tap_error_seen <= 1'b0;
       frame_error_seen <= 1'b0;
     end else begin
-      done_count <= (send ? 4'd0 : done_count) + 4'(slot_done);
+      done_count <= (send ? 4'd0 : done_count) + 4'(done_seen);
       dropped_count <= (send ? 4'd0 : dropped_count) + 4'(slot_dropped);
-      unassigned_count <= (send ? 4'd0 : unassigned_count) + 4'(slot_unassigned);
+      unassigned_count <= (send ? 4'd0 : unassigned_count) + 4'(unassigned_seen);
       overrun_seen <= (overrun_seen & ~send) | (event_valid & event_overrun);
-      tap_error_seen <= (tap_error_seen & ~send) | tap_error;
+      tap_error_seen <= (tap_error_seen & ~send) | tap_error_sync;
       frame_error_seen <= (frame_error_seen & ~send) | (event_valid & event_framing);
     end
   end
@@ -254,8 +285,8 @@ module jd_core_port (
       status_done <= done_count;
       status_dropped <= dropped_count;
       status_unassigned <= unassigned_count;
-      status_busy <= busy;
-      status_enabled <= enabled;
+      status_busy <= busy_sync;
+      status_enabled <= enabled_sync;
       status_overrun <= overrun_seen;
       status_tap_error <= tap_error_seen;
       status_frame_error <= frame_error_seen;
