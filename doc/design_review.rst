@@ -9,7 +9,9 @@ accumulators, look-ahead factor job, bit-serial pivot unit, smaller
 remodulator and result writer) then had a second review of its own, from the
 requirements and the chapters Core schedule, Specification and Detection
 algorithm alone. Cases 17 to 26 are its result, each placed against the RTL
-as a fault of the design or of the document. Each row gives the failing case,
+as a fault of the design or of the document. Cases 27 to 30 come from two
+reviews of the status path, which a core or front-end reset no longer clears,
+worked from the requirements, the chapter Interface and the RTL. Each row gives the failing case,
 its severity, the fix now in the specification or the reason that it stays
 open, and the test or run that covers it.
 
@@ -297,3 +299,44 @@ open, and the test or run that covers it.
        165 cycles for the rest of the exact first block row.
      - Core testbench with ``+steps`` at commit ``1878175`` and
        ``make model-schedule``.
+   * - 27
+     - The status registers, which only ``bus_rst_n`` clears, sampled
+       ``busy``, ``enabled``, ``slot_done``, ``slot_unassigned`` and
+       ``tap_error`` straight from logic that a core reset clears at any
+       moment. A reset just ahead of a ``core_clk`` edge raised ``send`` in
+       some status registers and not in others, so ``status_toggle`` flipped
+       while a held count stayed, and the bus domain added it twice.
+     - high
+     - Each source is a register on the core reset, which can only fall at a
+       reset, and the status path takes it through a two-flop stage of its own.
+     - Shown only in a scratch copy of ``jd_core_port`` with 0.1 ns of skew
+       between the loads of ``send`` (a zero-delay simulation cannot show
+       it). The partner reset sweeps of ``periphery_top_tb`` check the counts.
+   * - 28
+     - A tap error whose transfer is two cycles before a partner reset is
+       lost, because ``tap_error`` is already a register in the tap port and
+       the status source register follows it.
+     - low
+     - Document fault. The chapter Interface, section Clocks and resets,
+       gives the window of two cycles for tap errors.
+     - A scratch sweep of ``periphery_top_tb``. No committed test.
+   * - 29
+     - A drop whose slot mark is sampled up to one ``fe_clk`` cycle before a
+       partner reset is not counted.
+     - low
+     - Document fault. The chapter Interface gives the window of one
+       ``fe_clk`` cycle for drops.
+     - A scratch sweep of ``periphery_top_tb`` from 2 to 30 ns; the committed
+       drop sweep starts at 8 core cycles.
+   * - 30
+     - The ingest's event delay stage, which only ``bus_rst_n`` clears,
+       samples the event request and flags decoded from front-end logic that
+       a partner reset clears. A reset in the setup window of an ``fe_clk``
+       edge during a drop can keep the request and clear some flags, so the
+       drop arrives as a complete slot and is discarded uncounted while its
+       sticky bit may be set.
+     - low
+     - None in the RTL. The request and every flag can only fall at a reset,
+       so no count is added, the second delay stage contains metastability,
+       and the chapter Interface allows the loss of a drop in that cycle.
+     - Reasoned only. No simulation shows it.

@@ -71,8 +71,13 @@ registers after the chip write, the core's end of that crossing, and the core's
 status accumulators that feed the counters and sticky bits. Only ``bus_rst_n``
 clears it. The bus domain keeps the descriptor and counter registers on a core
 or front-end reset, and every event that happened before such a reset is
-asserted is counted and sets its sticky bit. An event of the core in the
-``core_clk`` cycle of the assertion or the cycle before it may be lost. A complete slot whose event reaches the core while the
+asserted is counted and sets its sticky bit, with these exceptions near the
+assertion. A slot done or an unassigned slot in the ``core_clk`` cycle of the
+assertion or the cycle before it may be lost, and so may a tap error whose
+transfer is in one of the two ``core_clk`` cycles before the assertion. A drop
+whose slot mark or last chip is sampled in the ``fe_clk`` cycle before the
+assertion may be lost with its count, while its ``OVERRUN`` or ``FRAME_ERROR``
+is still set, or the reverse. No reset adds a count or sets a bit. A complete slot whose event reaches the core while the
 core is in reset is discarded with no count, like every other slot in flight.
 
 Each reset must be held low for at least 8 cycles of ``fe_clk`` (261 ns), the
