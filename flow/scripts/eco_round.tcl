@@ -424,7 +424,10 @@ puts "eco_round: [llength $sram_slow_pins] SRAM inputs buffered for slew, [lleng
 set weak_buffers 0
 foreach name [lsort [dict keys $weak_nets]] {
   lassign [dict get $weak_nets $name] pin_name load slew
-  set driver [$block findITerm [string map {"\\" ""} $pin_name]]
+  set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$driver eq "NULL"} {
+    error "eco_round: $pin_name is not in the database"
+  }
   lassign [near_driver $block $driver] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
     -buffer_name ${prefix}_weak_buffer_$weak_buffers -net_name ${prefix}_weak_buffer_${weak_buffers}_net
