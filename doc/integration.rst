@@ -6,7 +6,10 @@ have the same outline, pin order, macro placement and power grid, so you place
 the final revision in the slot that the base revision had and connect it the
 same way. Each figure names the run that measured it. Run ``r37`` is the
 release run of release 1.0, which built and judged both revisions from one
-clean clone.
+clean clone. Its layouts carry the RTL before the mends of ``3ac8bf2`` and
+``4613d1a`` (bank pair release, ``P_MID``, the status path on a partner
+reset), and no layout of the mended RTL has been signed off yet, so every
+layout figure here is that of the earlier RTL.
 
 Views
 -----

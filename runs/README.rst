@@ -611,6 +611,16 @@ the fix.
      - 0
      - 0
      - 3,192,506
+   * - ``r38_mends``
+     - ``4613d1a`` to ``60b59e2``, clean clone
+     - final revision to its views (sign-off run not ended in the record); base to its first ECO round, second round crashed in OpenROAD
+     - -
+     - -0.214 (final, flow report); +0.027 (base, first ECO round)
+     - -0.6 (final)
+     - +0.039 ns (final)
+     - -
+     - -
+     - -
 
 The figures of the latest whole runs (``r37``, the release run) are in
 ``signoff.csv``, which ``signoff run --record`` wrote; those of ``r12`` and
@@ -626,5 +636,7 @@ freeze for a redesign of the datapath (``r18_unit_table``, ``r19_redesign``).
 The RTL was frozen again at commit ``3407c95``, from run ``r20`` to ``r29``, and
 is frozen at commit ``ca406e5`` from run ``r33`` on (runs ``r33`` and ``r35``): a register after the burst
 bank select for the sign-off slack of ``r26``, one scale-select register a lane,
-and the factor job's declaration order. A change to the RTL needs a reason from
+and the factor job's declaration order. It was changed at ``3ac8bf2`` and
+``4613d1a`` for three faults and for a reset-domain crossing found by review
+(run ``r38``). A change to the RTL needs a reason from
 a report, a review or a failing test, written in its commit and in its run record.

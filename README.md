@@ -10,24 +10,25 @@ outline and one pinout.
 
 ![Routed layout of the released base revision, run r37: cells coloured by unit](runs/layout_routed.png)
 
-**Release 1.0 is not signed off.** Release 1.0 is the commit that adds the
-record of its release run, `runs/r37_release.rst` (tag `release-1.0`). Run
-`r37` built both revisions in a clean clone of commit `d785b0f` with an empty
-build folder under `/var/cache`, from synthesis to GDS, ran each revision's
-whole sign-off run with `--record`, and then `signoff run --release` on each
-configuration. The commits from `d785b0f` to release 1.0 change no input of
-the flows or of the sign-off configurations, only the Makefile's `release`
-target, the records in `runs/`, this README and the integration notes.
+**The design is not signed off.** The RTL now carries three mends (commits
+`3ac8bf2` and `4613d1a`): a disable that meets a complete slot's event frees
+every bank pair, the midamble edge chips use `P_MID` = 503, and a core or
+front-end reset no longer loses status events on their way to the kept
+counters. Run `r38` (`runs/r38_mends.rst`) rebuilt both revisions from a
+clean clone of these commits. The final revision reached its views with
+-0.214 ns of setup slack at the slow corner in the flow's final report; its
+sign-off run was started and had not ended when this README was written. The
+base revision reached its first ECO round (+0.027 ns), and its second round
+crashed inside OpenROAD, so it has no GDS at the mended RTL and no sign-off
+run. The locked testbench passes 12 of 12 runs on both revisions' RTL, and
+CI passes at `4613d1a`.
 
-Both record runs ended with **SIGNOFF OPEN**: the base with 26 checks
-passed, the final revision with 27. In both, slack passes in every mode
-at every corner, and so do rtl, gatesim, drc, lvs, clocks, sdc and
-exceptions; only `size`, `goals` (throughput) and `constrained` (the
-shift-mode crossing bound) stay open, each on its row in `signoff/pending`.
-Both release runs printed **SIGNOFF FAIL** on those three checks and on
-nothing else: the release bars fail while rows stand in `signoff/pending`.
-The section Closed and open names each row with its best figure and what
-limits it.
+Release 1.0 (tag `release-1.0`, run `r37`, `runs/r37_release.rst`) holds the
+RTL before the mends. Unless a row names `r38`, the figures below are that
+run's, on that RTL and its layouts. The specification's planned size is now
+142,000 cells (ceiling 1.5 times that), and it no longer caps the crossing
+bound, so `size` and the shift-mode `constrained` item are closed by the
+limits and by the shift constraints of `3ac8bf2`.
 
 ## Targets and results
 
@@ -37,12 +38,14 @@ kept in their records only.
 
 | Target | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs (`make bench`, `3f0ac94`); sign-off bench 17 of 17 items (`r37`) | core testbench 14 of 14, top-level bench 12 of 12 (`make final-core`, `make final-bench`, `3f0ac94`); sign-off bench 17 of 17 items (`r37`) | as given in each cell |
+| Bench, 21 tests in 12 runs, bit-exact against the model | all pass | 12 of 12 runs on the cases with `P_MID` = 503 at `4613d1a` (`make bench`, 66,128 cycles a slot); earlier cases: sign-off bench 17 of 17 items (`r37`) | top-level bench 12 of 12 at `3ac8bf2` (`make final-bench`, 66,506 cycles a slot); core testbench 14 of 14 at `3f0ac94` | as given in each cell |
+| Periphery benches, with the partner reset sweeps and the slot control bench | all pass | 5 of 5 at `4613d1a` (`make periphery-bench`) | the same files | as given |
 | Slot latency, last chip to last symbol | at most 78,000 core cycles | 66,128 (15.2% margin) | 66,506 (14.7% margin) | sign-off bench, `r37` |
 | Slot processing, 16 codes | at most 63,000 core cycles | 66,128 (open) | 66,506 (open) | sign-off bench, `r37`; `r19_redesign` |
 | Substitution recurrence | at most 5 core cycles | every waiting term accumulates 3 cycles after its solve and is solved again 5 cycles after it; assertion holds in every run | the same core | core testbench at `3f0ac94`, 14 of 14 runs |
-| Logic cells | at most 62,000 (about 31,000 planned) | 120,931 (open) | 141,811 (open) | sign-off `size`, `r37` |
+| Logic cells | at most 213,000 (1.5 times the planned 142,000) | 120,931 | 141,811 | sign-off `size`, `r37` |
 | Setup and hold, flow's extracted timing | slack at least 0 | setup +0.028 ns slow after two ECO rounds (-0.687 ns routed), hold +0.055 ns fast | setup +0.054 ns slow (-0.787 ns routed), hold +0.038 ns fast | flow reports, `r37` |
+| Setup and hold, flow's extracted timing, mended RTL | slack at least 0 | first ECO round +0.027 ns slow setup, -0.021 ns fast hold; second round crashed (open) | -0.214 ns slow setup (open), +0.039 ns fast hold | flow reports, `r38` |
 | Setup and hold, sign-off, every mode and corner | slack at least 0 | 39 of 39 items: setup +0.007 ns `func` slow, +0.668 ns `shift` slow; hold +0.057 ns fast | 39 of 39 items: setup +0.059 ns `func` slow, +0.527 ns `shift` slow; hold +0.020 ns fast | sign-off `slack`, `r37` |
 | RTL comparison, final netlist against the RTL | pass | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6 | 6 of 6 items; gatesim 24 of 24, equiv 6 of 6; frozen 8 of 8 | sign-off runs, `r37` |
 | Whole sign-off run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; size, constrained, goals open on pending rows; 2,731 s, metered peak 30.48 GiB | SIGNOFF OPEN, 27 passed; size, constrained, goals open on pending rows; 4,213 s beside the base's release run and the final idle power, metered peak 37.74 GiB | `r37`, `runs/signoff.csv` |
@@ -64,80 +67,57 @@ kept in their records only.
 
 ## Closed and open
 
-Closed in both revisions at the release run `r37`: every sign-off check but
-three (`lock`, `design`, `structure`, `bench`, `coverage`, `mutants`, `equiv`,
-`rtl`, `gatesim`, `crossings`, `placement`, `grid`, `antenna`, `electrical`,
-`parasitics`, `corners`, `slack` in both modes at every corner, `power`, `ir`,
-`exceptions`, `clocks`, `sdc`, `drc`, `lvs`, `macros`, `routing`, and
-`frozen` in the final revision); the own checks but the base's utilization;
-the idle-to-full power ratio; the final revision's hand-off views; the pinout
-and grid comparisons of the two revisions.
+Closed at the mended RTL: the three faults, each with a test that fails on
+the RTL before the mend and passes after it (`runs/r38_mends.rst`); the
+locked testbench on the synced cases in both revisions; CI at `4613d1a`.
+Closed by the specification's new limits and the shift constraints of
+`3ac8bf2`: `size` (120,931 and 141,811 logic cells at `r37`, within 213,000)
+and the shift-mode crossing bound (the early run of the CI placement passes
+`constrained` 19 of 19). Closed at `r37` on the RTL before the mends: every
+other sign-off check of both revisions but `goals`, the own checks but the
+base's utilization, the idle-to-full power ratio, the final revision's
+hand-off views, and the pinout and grid comparisons.
 
-The design is not signed off while these rows stand in `signoff/pending`, and
-the release runs print SIGNOFF FAIL on them:
+Open:
 
-- Size (`doline_jd:size`, `doline_jd-final:size`): best 120,931 logic cells
-  in the base (runs `r33`, `r36`, `r37`) and 141,811 in the final revision
-  (`r37`), buffers and ties aside, against the ceiling of 62,000. What limits
-  it: each of the five lanes keeps about 12,800 cells (its pivot multiply, a
-  32-word register file in flops, the complex products), the response builder
-  about 32,000 and the pivot unit 9,000 (run `r19`); the cuts that remain
-  change several units and the schedule. Three attempts missed it (first
-  synthesis, two area rounds, the redesign of runs `r18` to `r20`), and the
-  RTL stays frozen.
+- Sign-off of both revisions at the mended RTL. The final revision's
+  sign-off run of `r38` had not ended when this was written, and the flow's
+  final report reads -0.214 ns of setup slack at the slow corner, so its
+  `slack` check is expected to fail. The base has no layout past its first
+  ECO round: the second round crashed inside OpenROAD (signal 11 in
+  `estimate_parasitic_net`), and it was not tried again in this session.
 - Throughput (`doline_jd:goals:bench_slot_cycles`,
-  `doline_jd-final:goals:bench_slot_cycles`): best 66,128 cycles a 16-code
-  slot in the base and 66,506 in the final revision (`r37`) against 63,000.
-  What limits it: in each pass-2 factor step the factor job's reads and the
-  result writer's writes share one single-port factor macro and fill 1,712
-  of 1,864 cycles (run `r19`). Three attempts missed it, as for size.
-- Shift-mode crossing bound (`doline_jd:constrained:crossings/shift`,
-  `doline_jd-final:constrained:crossings/shift`, and
-  `early/doline_jd:constrained:crossings/shift` for the early run): the
-  specification caps a crossing bound at 8.333 ns in every mode while it gives
-  every shift input a 16 ns tester budget, so the cross-clock combinations
-  through `scan_en` are false paths and `constrained` finds no bound on them.
-  The limit misstates the shift mode; `scan_en` meets shift setup and hold in
-  both revisions (table above).
-- Base utilization (`own_utilization`, the project's own check): 47.40% of
-  the outline that the final revision fills to 54.91%, against about 50%,
-  because the final revision's extra logic is 14.4% of scan-replaced cell
-  area, not the plan's 8%.
-
-Open outside `signoff/pending`:
-
-- Hand-off views of the base: the slow timing model's `fe_rst_n` recovery arc
-  reads 0.926 ns against 0.989 ns on the layout, 0.062 ns apart against the
-  check's 0.050 ns tolerance (`make check-views`, runs `r36` and `r37`). The
-  port drives 133 fF of wire to its first buffer: with the check's
-  `sg13g2_buf_4` driver the routed net takes about 24 ps longer than the
-  lumped capacitance of the model, and its 0.224 ns transition slows the first
-  buffer by 36 ps, which a single-value arc cannot carry. A buffer at the pin
-  would remove both; the flow places none. The integration notes give an
-  allowance of 0.07 ns.
+  `doline_jd-final:goals:bench_slot_cycles`): 66,128 cycles a 16-code slot
+  in the base and 66,506 in the final revision against 63,000. In each
+  pass-2 factor step the factor job's reads and the result writer's writes
+  share one single-port factor macro and fill 1,712 of 1,864 cycles (run
+  `r19`). Three attempts missed it, and the RTL schedule is unchanged.
+- Base utilization (`own_utilization`): 47.40% of the outline that the final
+  revision fills to 54.91% (`r37`), against about 50%, because the final
+  revision's extra logic is 14.4% of scan-replaced cell area, not 8%.
+- Hand-off views of the base at `r37`: the slow timing model's `fe_rst_n`
+  recovery arc lies 0.062 ns from the layout against the check's 0.050 ns.
+- Status path near a partner reset: a slot done or an unassigned slot in the
+  core cycle of the assertion or the one before, a tap error two core cycles
+  before it, and a drop one `fe_clk` cycle before it may be lost (chapter
+  Interface, section Clocks and resets). The ingest's event delay stage still
+  samples front-end logic that a partner reset clears (design review case
+  30); no reset adds a count.
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
-  codes, need a gain per code and a midamble amplitude in the descriptor
-  (chapter Detection algorithm, section Signal scale); `make
-  model-tap-scale-unequal` fails.
-- Weaknesses: the final revision's hold slack at sign-off is +0.020 ns at the
-  fast corner. Its sign-off runs metered 37.74 GiB (`r37`) and 42.44 GiB
-  (`r36`) of the machine's 47.2 GiB, so two sign-off runs never run side by
-  side; in `r37` the machine's used memory reached 44.9 GB with one sign-off
-  run starting beside another's last check, the final idle power and CI.
+  codes, need a gain per code and a midamble amplitude in the descriptor;
+  `make model-tap-scale-unequal` fails.
+- Not run at the mended RTL: both revisions' own checks, idle power, view
+  checks, pinout and grid comparisons and clock reports.
 
 ## RTL freeze
 
-The RTL is frozen at commit `ca406e5`: the files of `rtl/` and `design.json`
-that runs `r33`, `r35`, `r36` and `r37` synthesized and laid out. It differs from the earlier freeze
-at `3407c95` by a register after the burst bank select (the sign-off slack of
-run `r26` at the burst read select), one scale-select register a lane instead
-of a bit and its complement, and the factor job's `issue` declared before
-its use (strict elaboration); the burst wrappers' read request register moved
-into the core's request register, so the schedule and every cycle figure are
-unchanged. A later change to the RTL needs a reason from a report, a review or
-a failing test, written in its commit and in the run record. The outline is
-fixed from the final revision at 3,082.3 x 2,054.9 um (final 54.3%, base
-47.6%), in `flow/settings.tcl`.
+The RTL was frozen at commit `ca406e5` for runs `r33` to `r37`. It was
+changed at `3ac8bf2` for three faults (bank pair lost on a disable,
+`P_MID` = 512, status counts lost across a partner reset) and at `4613d1a` for
+a reset-domain crossing that the status mend had made, which a review of it
+found. The schedule and every cycle figure are unchanged. The outline is
+fixed from the final revision at 3,082.3 x 2,054.9 um, in
+`flow/settings.tcl`.
 
 ## Required tools
 
@@ -154,7 +134,7 @@ fixed from the final revision at 3,082.3 x 2,054.9 um (final 54.3%, base
 | `make test` | The CI test: `signoff run signoff/doline_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (without its timing-driven rounds, `GLOBAL_PLACE_TIMING=0`) and scan stitching, whose checks and `signoff run --early` then run side by side; logs in `build/ci` |
 | `make test-flow-checks` | The flow's floorplan and constraint checks on their broken inputs in `tests/cases/flow`, which each must fail |
 | `make bench` | Every bench run on the RTL with Verilator |
-| `make core-bench`, `make response-bench` | The core testbench against the model's intermediate results; the response builder's unit bench |
+| `make core-bench`, `make response-bench`, `make periphery-bench` | The core testbench against the model's intermediate results; the response builder's unit bench; the periphery benches (crossings, registers, slot control, the top level with a core model) |
 | `make module-table` | Synthesis with the hierarchy kept and the logic cells, flops and area of each unit |
 | `make final-core`, `make final-bench`, `make final-global-place` | The final revision's core and top-level benches, and its placement in the base's power-grid database |
 | `make cases`, `make cases-check` | Regenerate or check the test cases from the reference model |
