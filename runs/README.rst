@@ -613,9 +613,9 @@ the fix.
      - 3,192,506
    * - ``r38_mends``
      - ``4613d1a`` to ``60b59e2``, clean clone
-     - final revision to its views (sign-off run not ended in the record); base to its first ECO round, second round crashed in OpenROAD
+     - final revision to sign-off (SIGNOFF FAIL, slack only); base to its first ECO round, second round crashed in OpenROAD
      - -
-     - -0.214 (final, flow report); +0.027 (base, first ECO round)
+     - -0.214 (final, flow report), -0.231 (final, sign-off, SIGNOFF FAIL on slack); +0.027 (base, first ECO round)
      - -0.6 (final)
      - +0.039 ns (final)
      - -

@@ -15,9 +15,10 @@ outline and one pinout.
 every bank pair, the midamble edge chips use `P_MID` = 503, and a core or
 front-end reset no longer loses status events on their way to the kept
 counters. Run `r38` (`runs/r38_mends.rst`) rebuilt both revisions from a
-clean clone of these commits. The final revision reached its views with
--0.214 ns of setup slack at the slow corner in the flow's final report; its
-sign-off run was started and had not ended when this README was written. The
+clean clone of these commits. The final revision reached its views, and
+its sign-off run printed `SIGNOFF FAIL doline_jd-final (not signed off): 28
+passed; failed: slack; open: goals`, with -0.231 ns of setup slack in `func`
+at the slow corner (hold +0.029 ns fast, `shift` setup +0.716 ns). The
 base revision reached its first ECO round (+0.027 ns), and its second round
 crashed inside OpenROAD, so it has no GDS at the mended RTL and no sign-off
 run. The locked testbench passes 12 of 12 runs on both revisions' RTL, and
@@ -81,9 +82,9 @@ hand-off views, and the pinout and grid comparisons.
 Open:
 
 - Sign-off of both revisions at the mended RTL. The final revision's
-  sign-off run of `r38` had not ended when this was written, and the flow's
-  final report reads -0.214 ns of setup slack at the slow corner, so its
-  `slack` check is expected to fail. The base has no layout past its first
+  sign-off run of `r38` fails `slack` alone: -0.231 ns of setup at the slow
+  corner (-0.214 ns in the flow's final report, against +0.054 ns in `r37`),
+  which needs an ECO round of its own. The base has no layout past its first
   ECO round: the second round crashed inside OpenROAD (signal 11 in
   `estimate_parasitic_net`), and it was not tried again in this session.
 - Throughput (`doline_jd:goals:bench_slot_cycles`,
