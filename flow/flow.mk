@@ -15,7 +15,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SDC = flow/constraints/doline_jd_func.sdc flow/constraints/doline_jd_shift.sdc flow/constraints/doline_jd_crossings.sdc /opt/signoff/sdc.tcl
 FLOW_COMMON = $(FLOW_SETTINGS) flow/macros.mk flow/scripts/libraries.tcl
 TIMING_COMMON = $(FLOW_COMMON) flow/scripts/timing_setup.tcl $(FLOW_SDC)
-ECO_ROUND_INPUTS = flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/extract.tcl flow/scripts/eco_report.tcl \
+ECO_ROUND_INPUTS = flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/rebuffers.tcl flow/scripts/scan_enable_trunk.tcl flow/scripts/extract.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/stage_report.tcl flow/scripts/clock_network.tcl $(TIMING_COMMON)
 
 # Kit views for the stream

@@ -83,6 +83,52 @@ unlock_placed $block
 # is estimated from its incremental global route.
 est::set_parasitics_src placement
 
+# Name the estimate's routing layers
+# With no layer named, the estimate joins each pin to its Steiner tree through
+# an average via resistance that reads the block's routing layers, and the
+# first estimate_parasitic_net of a round that no resizer command had run
+# before stopped there with signal 11 (base revision of run r38, second
+# round). Named layers give each pin its vias from the pin layer to the
+# lowest layer instead: Metal2 for data, Metal4 for the clock, as routed. The
+# wire resistance and capacitance stay those of the platform.
+set tech [ord::get_db_tech]
+foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+  est::add_signal_layer_cmd [$tech findLayer $layer_name]
+}
+foreach layer_name {Metal4 Metal5} {
+  est::add_clk_layer_cmd [$tech findLayer $layer_name]
+}
+
+# Remove rebuffer chains
+# The global-route stage leaves them to this round, since remove_buffers with
+# the global router's nets loaded stopped there. Here they go before the
+# router starts. On the final revision of run r38 a chain of 41 rebuffers in
+# one MAC lane took 4.9 ns of a path that missed by 0.231 ns at sign-off.
+# The pins at the ends of each chain are kept, so that the merged nets can be
+# routed again below.
+source $::env(FLOW_DIR)/scripts/rebuffers.tcl
+set chained [chained_rebuffers]
+set chain_set [dict create]
+foreach name $chained {
+  dict set chain_set $name 1
+}
+set chain_ends [dict create]
+foreach name $chained {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {![dict exists $chain_set $other_name]} {
+        dict set chain_ends [list $other_name [[$other getMTerm] getName]] 1
+      }
+    }
+  }
+}
+set chains_removed [remove_rebuffer_chains eco_round]
+
 # Keep the global router's guides for every untouched net
 # The same layer adjustments as the global-route stage, so that the nets
 # routed here see the same capacity.
@@ -91,6 +137,25 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+
+# Mark the nets merged by the chain removal for the global router
+# The removal came before the router started, so each merged net is taken off
+# one of its chain-end pins and put back, which the router sees as a change.
+set chain_nets [dict create]
+foreach end [dict keys $chain_ends] {
+  lassign $end inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_round: chain end $inst_name/$mterm_name is not connected after the chain removal"
+  }
+  set net [$iterm getNet]
+  if {![dict exists $chain_nets [$net getName]]} {
+    dict set chain_nets [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco_round: $chains_removed chained rebuffers removed, [dict size $chain_nets] merged nets to route again"
 
 # Buffer heavy wires behind weak drivers on failing paths
 # On the routed freeze (run r26) the worst setup paths ran from the burst read
@@ -481,6 +546,7 @@ report_check_types -max_fanout -max_capacitance -max_slew -violators > $build/re
 # Legalize only new and resized cells
 set changed [legalize_changed $block $before]
 puts "eco_round: $changed new or resized cells"
+incr changed $chains_removed
 
 # Stop once a round finds nothing to change
 if {$changed == 0} {
@@ -513,6 +579,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set torn [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $chain_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set torn $name $net
   }
 }
 set extra_file $build/${round}_nets.txt
