@@ -723,13 +723,26 @@ pass-1 decisions, not their rounding to hard levels, limit pass 2.
 Against the exact floating-point MMSE block linear equalizer of each field,
 with the same midamble taps, pass 1 loses 0.6 dB on average over the block
 rows at 20 dB chip SNR, 4.5 dB at 30 dB and 10.6 dB at 40 dB, on 30 static
-16-code slots at each SNR. The first two block rows of a field lose most, up
-to 3.8 dB at 20 dB, 13.9 dB at 30 dB and 22.0 dB at 40 dB. Pass 2 comes out
+16-code slots at each SNR, on the report's four-path profile (0, 2, 5 and 9
+chips at 0, -3, -6 and -10 dB) with a tap set of -30 dB error, which the exact
+equalizer shares. The first two block rows of a field lose most, up
+to 3.8 dB at 20 dB, 13.9 dB at 30 dB and 22.0 dB at 40 dB. With an exact tap
+set, pass 1 loses 6.5 dB on average at 30 dB and 23.1 dB at 40 dB (up to
+16.4 and 30.6 dB in a block row), since the tap error no longer bounds the
+exact equalizer. At the report's channel energy ``NOISE`` is
+8192 x 10^(-SNR/10): 1 at 40 dB, and below 0.5 above 42 dB, where it rounds
+to 0 (the report's simulator keeps 1). With ``NOISE`` = 0 the factor has no
+loading. Noiseless slots with an exact tap set and ``NOISE`` = 0 lose 27.0 dB
+on average and up to 39.0 dB in a block row. Pass 2 comes out
 1.7 to 2.1 dB below the exact equalizer of each segment with the same pilots
 and taps at 20 dB, and 8.2 to 11.0 dB below it at 30 dB. At 30 dB and above,
 pass 2 can fall below pass 1 (7 of the 8 segments at 30 dB, 5 at 40 dB). The
 12-bit operands and the kept block row set this floor. These figures are from
-``model/report.py --speeds 0 --slots 30`` with ``--snr 20``, ``30`` and ``40``.
+``model/report.py --speeds 0 --slots 30`` with ``--snr 20``, ``30`` and ``40``,
+with ``--tap-error-db=-inf`` added for the exact tap set, and from
+``model/report.py --speeds 0 --slots 8 --snr 200 --tap-error-db=-inf --noise 0``
+for the noiseless slots; each prints the mean and largest loss of the 44
+block rows.
 
 ``model/soft_table.py`` derives the reciprocal and table constants, and
 ``soft_table.py --check`` compares the package with that derivation and

@@ -77,8 +77,11 @@ assertion or the cycle before it may be lost, and so may a tap error whose
 transfer is in one of the two ``core_clk`` cycles before the assertion. A drop
 whose slot mark or last chip is sampled in the ``fe_clk`` cycle before the
 assertion may be lost with its count, while its ``OVERRUN`` or ``FRAME_ERROR``
-is still set, or the reverse. No reset adds a count or sets a bit. A complete slot whose event reaches the core while the
-core is in reset is discarded with no count, like every other slot in flight.
+is still set, or the reverse. No reset adds a count or sets a bit. A slot
+that a reset meets before it is processed to the end (``SLOTS_DONE`` in
+section Registers) is aborted: it is neither done, dropped nor unassigned. A
+complete slot whose event reaches the core while the core is in reset is
+discarded with no count, like every other slot in flight.
 
 Each reset must be held low for at least 8 cycles of ``fe_clk`` (261 ns), the
 slowest clock. This covers the two-stage synchronizers of every partner domain
@@ -300,7 +303,9 @@ Registers
    * - 0x10
      - ``SLOTS_DONE``
      - read
-     - slots processed to the end, including those with no active code, modulo 2^32
+     - slots processed to the end, including those with no active code, modulo 2^32;
+       a slot is processed to the end at most 13 core cycles after its last
+       symbol has left (4 + max(0, 9 - c) cycles, c its highest active code)
    * - 0x11
      - ``SLOTS_DROPPED``
      - read

@@ -33,12 +33,12 @@ def decibel(signal, error):
     return 10 * np.log10(signal / error)
 
 
-def random_slot(seed, snr_db, speed_kmh, code_mask=0xFFFF, qam_share=0.5):
+def random_slot(seed, snr_db, speed_kmh, code_mask=0xFFFF, qam_share=0.5, tap_error_db=-30.0):
     rng = np.random.default_rng(seed + 100000)
     modulation_mask = int(sum(1 << k for k in range(16) if rng.uniform() < qam_share))
     scramble = int(rng.integers(0, 1 << 16))
     return channel.simulate_slot(seed, code_mask, modulation_mask & code_mask, scramble,
-                                 snr_db, speed_kmh=speed_kmh)
+                                 snr_db, speed_kmh=speed_kmh, tap_error_db=tap_error_db)
 
 
 class Accumulator:
@@ -80,15 +80,18 @@ def bit_errors(estimate, levels, modulation):
     return int(sign_errors + np.sum(magnitude != np.abs(levels))), 2 * levels.size
 
 
-def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5):
+def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
+            tap_error_db=-30.0, noise=None):
     rows = Accumulator()
     segments = Accumulator()
     errors = {}
     floored = 0
     seed_base = 1000 + int(speed_kmh) * 10 + int(snr_db)
     for number in range(slots):
-        sim = random_slot(seed_base + number, snr_db, speed_kmh, code_mask, qam_share)
+        sim = random_slot(seed_base + number, snr_db, speed_kmh, code_mask, qam_share, tap_error_db)
         descriptor = sim["descriptor"]
+        if noise is not None:
+            descriptor["noise"] = noise
         codes = jd_model.effective_codes(descriptor["scramble"])
         mask = active_codes(descriptor)
         trace = {}
@@ -139,19 +142,25 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5)
     # Print the tables
     load = (f"{bin(code_mask).count('1')} codes, "
             + ("QPSK and 16QAM mixed" if qam_share > 0 else "QPSK only"))
-    lines = [f"Quality at {snr_db:g} dB chip SNR, {speed_kmh:g} km/h, 2 GHz, {slots} slots, {load}",
+    lines = [f"Quality at {snr_db:g} dB chip SNR, {speed_kmh:g} km/h, 2 GHz, {slots} slots, {load}, "
+             f"tap set error {tap_error_db:g} dB, NOISE "
+             + ("from the SNR" if noise is None else f"set to {noise}"),
              "SINR = 10 log10(sum |d|^2 / sum |d_hat - d|^2) over active codes, d transmitted",
              "",
              "Pass 1 per block row (dB)",
              f"{'row':>4} {'f1 fixed':>9} {'f1 exact':>9} {'f1 loss':>8} "
              f"{'f2 fixed':>9} {'f2 exact':>9} {'f2 loss':>8}"]
+    losses = []
     for row in range(22):
         values = []
         for field in range(2):
             fixed = rows.value(("fixed", field, row))
             exact = rows.value(("exact", field, row))
             values += [fixed, exact, exact - fixed]
+            losses.append(exact - fixed)
         lines.append(f"{row:>4} " + " ".join(f"{v:>{w}.2f}" for v, w in zip(values, (9, 9, 8) * 2)))
+    lines.append(f"loss over the {len(losses)} block rows: mean {np.mean(losses):.2f} dB, "
+                 f"largest {np.max(losses):.2f} dB")
     lines += ["", "Pass 1 against pass 2 per segment (dB)",
               f"{'seg':>4} {'field':>5} {'symbols':>8} {'pass 1':>7} {'pass 2':>7} "
               f"{'exact':>7} {'warm':>7}"]
@@ -319,6 +328,10 @@ def main():
     parser.add_argument("--snr", type=float, default=20.0)
     parser.add_argument("--speeds", default="0,120,350")
     parser.add_argument("--final", action="store_true")
+    parser.add_argument("--tap-error-db", type=float, default=-30.0,
+                        help="error of the tap set against the channel; -inf gives the exact taps")
+    parser.add_argument("--noise", type=int, default=None,
+                        help="descriptor NOISE in place of the value from the SNR, for example 0")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -333,9 +346,11 @@ def main():
     report = []
     for speed in (float(value) for value in arguments.speeds.split(",")):
         log(f"quality at {speed:g} km/h")
-        report += quality(arguments.slots, arguments.snr, speed, out, log) + [""]
+        report += quality(arguments.slots, arguments.snr, speed, out, log,
+                          tap_error_db=arguments.tap_error_db, noise=arguments.noise) + [""]
     log("quality at 350 km/h, 8 codes, QPSK only")
-    report += quality(arguments.slots, arguments.snr, 350.0, out, log, 0x5A5A, 0.0) + [""]
+    report += quality(arguments.slots, arguments.snr, 350.0, out, log, 0x5A5A, 0.0,
+                      arguments.tap_error_db, arguments.noise) + [""]
     log("midamble edge check")
     report += midamble_check(out, log)
     report += singular_check(log)
