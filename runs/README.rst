@@ -621,10 +621,30 @@ the fix.
      - -
      - -
      - -
+   * - ``r39_rebuffer_chains``
+     - ``52fa50f`` (RTL of ``4613d1a``), build folder of ``r38``
+     - base, ECO rounds to GDS and views, whole sign-off run (SIGNOFF OPEN, ``goals`` only)
+     - 121,060
+     - +0.030
+     - 0.0
+     - +0.043 fast
+     - 0
+     - 0
+     - 2,778,102
+   * - ``r39_rebuffer_chains``
+     - ``52fa50f`` (RTL of ``4613d1a``), build folder of ``r38``
+     - final revision, ECO rounds to GDS and views, whole sign-off run (SIGNOFF OPEN, ``goals`` only)
+     - 142,150
+     - +0.054
+     - 0.0
+     - +0.008 fast
+     - 0
+     - 0
+     - 3,199,099
 
-The figures of the latest whole runs (``r37``, the release run) are in
-``signoff.csv``, which ``signoff run --record`` wrote; those of ``r12`` and
-``r13`` are in their records.
+The figures of the latest whole runs (``r39``) are in ``signoff.csv``, which
+``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their
+records.
 
 RTL freeze
 ----------
@@ -638,5 +658,5 @@ is frozen at commit ``ca406e5`` from run ``r33`` on (runs ``r33`` and ``r35``): 
 bank select for the sign-off slack of ``r26``, one scale-select register a lane,
 and the factor job's declaration order. It was changed at ``3ac8bf2`` and
 ``4613d1a`` for three faults and for a reset-domain crossing found by review
-(run ``r38``). A change to the RTL needs a reason from
+(run ``r38``); that RTL is the one of runs ``r38`` and ``r39``. A change to the RTL needs a reason from
 a report, a review or a failing test, written in its commit and in its run record.
