@@ -4,12 +4,12 @@ Integration notes
 Doline-JD is delivered as a hard block in two revisions, base and final. Both
 have the same outline, pin order, macro placement and power grid, so you place
 the final revision in the slot that the base revision had and connect it the
-same way. Each figure names the run that measured it. Run ``r37`` is the
-release run of release 1.0, which built and judged both revisions from one
-clean clone. Its layouts carry the RTL before the mends of ``3ac8bf2`` and
-``4613d1a`` (bank pair release, ``P_MID``, the status path on a partner
-reset), and no layout of the mended RTL has been signed off yet, so every
-layout figure here is that of the earlier RTL.
+same way. Each figure names the run that measured it. Run ``r39`` laid out
+both revisions at the RTL of ``4613d1a``, which carries the mends of
+``3ac8bf2`` and ``4613d1a`` (bank pair release, ``P_MID``, the status path on
+a partner reset), and judged both with the whole sign-off run: SIGNOFF OPEN,
+with the throughput goal as the only open check. Run ``r37`` is the release
+run of release 1.0, on the RTL before the mends.
 
 Views
 -----
@@ -65,8 +65,8 @@ Outline and pins
 The die is 3,082.3 x 2,054.9 um (6.334 mm2) with the long side east-west, and
 the core sits 10.08 um inside it. The outline was fixed at the RTL freeze from
 the final revision's netlist at 54% utilization (run ``r20``). On the layouts
-of run ``r37`` the placed cells fill 54.91% of the free core area in the final
-revision and 47.40% in the base (the project's utilization check).
+of run ``r39`` the placed cells fill 55.03% of the free core area in the final
+revision and 47.50% in the base (the project's utilization check).
 
 The pins were placed once for the base revision and are copied unchanged into
 the final revision's database. The pin placer chose the order inside each
@@ -165,11 +165,11 @@ measured from those feed points at the block's workload power. That 3% is the
 block's share. Your grid's drop from the pads to the straps adds to it, so the
 modem's IR-drop budget must hold both. On the old RTL the block's own drop was
 0.074% on ``VDD`` and 0.060% on ``VSS`` (report of run ``r17``, static, at
-137.1 mW of typical-corner workload power). On the databases of the frozen RTL
-(whole sign-off runs of run ``r37``, static, at the workload power of the
-top-level testbench) the block's own drop on the worse rail is 0.075%
-(0.905 mV) at 119.60 mW in the base revision and 0.047% (0.566 mV) at
-131.97 mW in the final revision.
+137.1 mW of typical-corner workload power). On the databases of run ``r39``
+(whole sign-off runs, static, at the workload power of the top-level
+testbench) the block's own drop on the worse rail is 0.067% (0.801 mV, ``VSS``)
+at 121.60 mW in the base revision and 0.058% (0.691 mV, ``VDD``) at 131.65 mW
+in the final revision.
 
 Clocks and resets
 -----------------
@@ -265,7 +265,7 @@ sits against your clock. The constraints measure each port's delay from the
 register nearest the clock's mean arrival, so what a port budget loses is a
 port register's distance from that mean, not the insertion delay itself. The
 table gives every register of each clock on both revisions' layouts of run
-``r37`` (``make clock-report`` on each record run's parasitics, ``func``
+``r39`` (``make clock-report`` on each record run's parasitics, ``func``
 mode; ``shift`` gives the same); the port registers lie within it.
 
 .. list-table::
@@ -279,48 +279,48 @@ mode; ``shift`` gives the same); the port registers lie within it.
      - Final skew (ns)
    * - ``core_clk``
      - slow
-     - 2.819 / 3.161 / 3.543
-     - 0.725
-     - 2.979 / 3.254 / 3.869
-     - 0.890
+     - 2.868 / 3.162 / 3.557
+     - 0.689
+     - 2.934 / 3.219 / 3.620
+     - 0.686
    * - ``core_clk``
      - fast
-     - 1.235 / 1.373 / 1.549
-     - 0.314
-     - 1.295 / 1.424 / 1.746
-     - 0.451
+     - 1.276 / 1.398 / 1.607
+     - 0.331
+     - 1.286 / 1.414 / 1.655
+     - 0.369
    * - ``fe_clk``
      - slow
-     - 0.920 / 1.237 / 1.468
-     - 0.548
-     - 0.954 / 1.172 / 1.410
-     - 0.456
+     - 0.970 / 1.259 / 1.385
+     - 0.415
+     - 1.143 / 1.364 / 1.550
+     - 0.407
    * - ``fe_clk``
      - fast
-     - 0.397 / 0.547 / 0.694
-     - 0.297
-     - 0.412 / 0.538 / 0.695
-     - 0.283
+     - 0.441 / 0.570 / 0.658
+     - 0.217
+     - 0.519 / 0.623 / 0.742
+     - 0.222
    * - ``bus_clk``
      - slow
-     - 0.972 / 1.074 / 1.113
-     - 0.141
-     - 1.067 / 1.140 / 1.168
-     - 0.101
+     - 1.045 / 1.131 / 1.251
+     - 0.206
+     - 1.020 / 1.102 / 1.160
+     - 0.140
    * - ``bus_clk``
      - fast
-     - 0.427 / 0.481 / 0.501
-     - 0.075
-     - 0.471 / 0.503 / 0.518
-     - 0.047
+     - 0.465 / 0.507 / 0.556
+     - 0.091
+     - 0.451 / 0.492 / 0.514
+     - 0.064
 
 The port budgets above hold unchanged for both revisions: both revisions'
-sign-off runs of run ``r37`` read the same constraints and met them (``slack``
+sign-off runs of run ``r39`` read the same constraints and met them (``slack``
 39 of 39 items in each). The budgets count from sign-off's mean clock arrival
-of each clock. The table gives that figure as each record run of ``r37``
+of each clock. The table gives that figure as each record run of ``r39``
 measured it (``clock_arrival`` in the run's report, the same in ``func`` and
 ``shift``), and the run's port skew figure (``port_skew``). It is not the
-register mean of the table above (2.979 against 3.161 ns for the base's
+register mean of the table above (2.980 against 3.162 ns for the base's
 ``core_clk`` at the slow corner): the budgets count from sign-off's figure,
 and this note does not break the difference down.
 
@@ -331,17 +331,17 @@ and this note does not break the difference down.
      - Base, slow / typical / fast (ns)
      - Final, slow / typical / fast (ns)
    * - ``core_clk``
-     - 2.979 / 1.899 / 1.288
-     - 3.067 / 1.961 / 1.336
+     - 2.980 / 1.916 / 1.311
+     - 3.033 / 1.942 / 1.327
    * - ``fe_clk``
-     - 1.167 / 0.749 / 0.514
-     - 1.104 / 0.722 / 0.504
+     - 1.188 / 0.771 / 0.535
+     - 1.287 / 0.841 / 0.586
    * - ``bus_clk``
-     - 1.005 / 0.649 / 0.447
-     - 1.068 / 0.685 / 0.469
+     - 1.060 / 0.684 / 0.472
+     - 1.032 / 0.665 / 0.458
    * - Port skew, all clocks
-     - 0.363
-     - 0.585
+     - 0.375
+     - 0.389
 
 Test
 ----
@@ -378,11 +378,11 @@ values below.
      - Hard decisions
      - Soft pilots, per-axis conditional-mean estimates scaled by each code's noise variance from the first-pass residual
    * - Slot latency, bench ``workload``
-     - 66,128 core cycles (sign-off bench, run ``r37``)
-     - 66,506 core cycles (sign-off bench, run ``r37``)
+     - 66,128 core cycles (sign-off bench, run ``r39``)
+     - 66,506 core cycles (sign-off bench, run ``r39``)
    * - Idle to full-load power, standard cells with the clock tree, typical corner
-     - 13.26%: 13.74 mW idle, 103.60 mW at the workload (``make own-idle-power``, run ``r37``)
-     - 12.37%: 14.18 mW idle, 114.64 mW at the workload (``make final-idle-power``, run ``r37``)
+     - 13.27%: 14.03 mW idle, 105.69 mW at the workload (``make own-idle-power``, run ``r39``)
+     - 11.61%: 13.29 mW idle, 114.41 mW at the workload (``make final-idle-power``, run ``r39``)
 
 Software tells the revisions apart by the ``ID`` register. The soft pilots
 change the symbol values and the slot latency, not the number or order of the
@@ -411,7 +411,7 @@ Figures that rest on typical or abstract models
    * - Power, idle-to-full ratio, static IR drop, both revisions
      - Typical corner only (cells and SRAMs at 1.2 V and 25 C), on the workload of the top-level testbench
    * - SRAM power in the idle-to-full ratio, both revisions
-     - Left out of the ratio; the kit's typical SRAM Liberty gives 1.96 mW (base) and 2.00 mW (final) at the workload (run ``r37``)
+     - Left out of the ratio; the kit's typical SRAM Liberty gives 1.96 mW (base) and 2.00 mW (final) at the workload (run ``r39``)
    * - Insertion delay and sign-off's clock arrival, both revisions
      - Cells and extracted wires at each corner; the SRAM clock pins' loads and the SRAM arcs come from the kit's SRAM Liberty models
    * - Clock-pin slew limit of 150 ps
@@ -452,11 +452,13 @@ carries 102 fF, the largest load of any port, and the specification's driver
 takes 66 ps longer into the routed net than into the same capacitance lumped.
 Allow for this difference when you time ``fe_rst_n`` by the slow model.
 
-On the layouts of the frozen RTL (runs ``r36`` and ``r37``, the same figures)
-the final revision's views pass
-(largest model difference 28 ps slow, 7 ps fast), and so do the base's
-abstract and fast model (9 ps). The base's slow model gives the recovery time
-of ``fe_rst_n`` as 0.926 ns against 0.989 ns on the layout. The port carries
+On the layouts of run ``r39`` the final revision's views pass (largest model
+difference 28 ps slow, 8 ps fast), and so do the base's abstract and fast
+model (14 ps). The base's slow model gives the setup time of ``fe_rst_n`` as
+0.418 ns against 0.480 ns on the layout, 62 ps apart. On the layouts of the
+RTL before the mends (runs ``r36`` and ``r37``) it gave its recovery time as
+0.926 ns against 0.989 ns, and the cause below was found there; it was not
+traced again on the layout of ``r39``. The port carries
 133 fF, the wire to its first buffer. With no port driver the layout reads
 0.7637 ns, the model's single value. With the specification's driver the
 routed net takes that driver about 24 ps longer than the lumped capacitance

@@ -260,7 +260,7 @@ a ``core_clk`` macro gets its clock about 0.8 ns ahead of the registers' mean
 insertion delay at the slow corner. The ``fe_clk`` write ports lead by 0.3 ns,
 for the macros' input hold time. A read then has the period plus that lead,
 less the capture register's own skew, and sign-off setup slack holds in every
-mode and corner (run ``r37``).
+mode and corner (runs ``r37`` and ``r39``).
 
 A slot lasts 675 us, which is 81,000 core cycles. The processing goal is
 locked at 63,000 cycles a slot, against about 60,000 planned, and sign-off
