@@ -197,9 +197,24 @@ Weaknesses seen
 - Hold at the fast corner in the final revision is +0.008 ns at sign-off, at
   the ``u_burst3`` SRAM's write enable.
 
+Release runs
+------------
+
+``make release SIGNOFF_THREADS=7`` from 17:29 UTC in the clone, moved to
+``ef5a0a2`` (documents, records and the pending text only since
+``52fa50f``), on the same build folder, as printed:
+
+- ``SIGNOFF FAIL doline_jd (not signed off): 29 passed; failed: goals; not
+  applicable: frozen, rebuilt, levels, faults`` (3,249 s, metered peak
+  34.61 GiB)
+- ``SIGNOFF FAIL doline_jd-final (not signed off): 30 passed; failed: goals;
+  not applicable: rebuilt, levels, faults`` (4,045 s, 37.27 GiB)
+
+``goals`` fails on ``bench_slot_cycles`` alone, whose pending rows the release
+bars do not accept, and ``record`` passes 22 of 22 in each against the
+committed ``runs/signoff.csv``.
+
 Not run
 -------
 
-``make release`` (the release runs fail while rows stand in
-``signoff/pending``), and a rebuild of the stages before the ECO rounds from
-an empty build folder.
+A rebuild of the stages before the ECO rounds from an empty build folder.

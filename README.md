@@ -22,7 +22,8 @@ chains of rebuffer cells, to the GDS, the views and both sign-off runs:
 `SIGNOFF OPEN doline_jd (not signed off): 28 passed; open: goals` and
 `SIGNOFF OPEN doline_jd-final (not signed off): 29 passed; open: goals`. The
 stages before the ECO rounds were kept from `r38` by their stamps, since their
-inputs are unchanged. Besides the throughput goal, the utilization of both
+inputs are unchanged. The release runs (`make release`) print SIGNOFF FAIL on
+`goals` alone, since the release bars accept no pending row. Besides the throughput goal, the utilization of both
 revisions, the base's slow timing model at `fe_rst_n` and the points under
 "Closed and open" stay open.
 
@@ -49,7 +50,7 @@ earlier layouts are kept in their records only.
 | Setup and hold, sign-off, every mode and corner | slack at least 0 | 39 of 39 items: setup +0.030 ns `func` slow, +0.798 ns `shift` slow; hold +0.043 ns fast | 39 of 39 items: setup +0.054 ns `func` slow, +0.715 ns `shift` slow; hold +0.008 ns fast | sign-off `slack`, `r39` |
 | RTL comparison, final netlist against the RTL | pass | `rtl` 6 of 6 items (21,929 registers); gatesim 24 of 24, equiv 6 of 6 | `rtl` 6 of 6 items (24,881 registers); gatesim 24 of 24, equiv 6 of 6; frozen 8 of 8 | sign-off runs, `r39` |
 | Whole sign-off run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; `goals` open on its pending row; 2,954 s, metered peak 30.65 GiB | SIGNOFF OPEN, 29 passed; `goals` open on its pending row; 3,684 s, metered peak 37.93 GiB | `r39`, `runs/signoff.csv` |
-| Release run, `signoff run --release` | SIGNOFF PASS | not run at the mended RTL; at `r37` SIGNOFF FAIL on the pending rows of that time (`size`, `constrained`, `goals`); the release bars fail while rows stand in `signoff/pending` | not run at the mended RTL; at `r37` SIGNOFF FAIL on the same three checks | `r37` |
+| Release run, `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, as printed: `SIGNOFF FAIL doline_jd (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults`; the release bars fail while rows stand in `signoff/pending`, and `goals` is the base's throughput row; `record` 22 of 22 against the committed `runs/signoff.csv`; 3,249 s, metered peak 34.61 GiB | SIGNOFF FAIL, as printed: `SIGNOFF FAIL doline_jd-final (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults`; `record` 22 of 22; 4,045 s, metered peak 37.27 GiB | `make release`, `r39` |
 | Power at the workload and static IR drop | IR at most 3% per rail | 121.60 mW; IR 0.067% (0.801 mV, VSS) | 131.65 mW; IR 0.058% (0.691 mV, VDD) | sign-off `power`, `ir`, `r39` |
 | Idle power / full load, standard cells with the clock tree | at most 15% | 13.27% (14.03 mW idle, 105.69 mW workload) | 11.61% (13.29 mW idle, 114.41 mW workload) | `make own-idle-power`, `make final-idle-power`, `r39` |
 | Mutants, design's bench alone | at least 85% over all modules, 70% in control | 26 of 30 (86.7%), control 17 of 20 (85%) | 26 of 30 (86.7%), control 15 of 20 (75%) | sign-off `mutants`, `r39` |
@@ -63,7 +64,7 @@ earlier layouts are kept in their records only.
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
 | Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
 | `make signoff` from a clean clone | within 6 hours | `make release` at `d785b0f` ran every step of `make signoff` from an empty build folder and ended after 4.87 h (record `r37`). At `r39`, `make signoff` on the build folder of `r38`, with the stages before the ECO rounds kept by their stamps, ended after 4.45 h | | `r37`, `r39` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | the landing of `52fa50f` passed CI in 718 s; `.ci/run` with 6 threads in a clean clone of `4613d1a` passed in 12.8 min (record `r38`) | | as given |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | `.ci/run` with an empty HOME and 6 threads in a clean clone of `4557d6b`, with no specification folder beside it (so `lock` reads as not applicable): both parts passed (`design`, `bench` 17 of 17, `coverage` 3 of 3, `mutants`; the flow through global placement with `constrained` 19 of 19 in its early run) in 15.7 min, beside the clock report of `r39`; the commits after it change documents and records only, which `make test` does not read. The landing of `52fa50f` passed CI in 718 s | | CI clone of `4557d6b` |
 
 ## Closed and open
 
@@ -110,9 +111,9 @@ Open:
   `make model-tap-scale-unequal` fails.
 - Icarus 13 crashes at the start of `periphery_top_tb`; that bench runs on
   Verilator only.
-- Not run at the mended RTL: the release runs (`make release`), which fail
-  while rows stand in `signoff/pending`, and a `make signoff` from an empty
-  build folder.
+- Release runs (`make release`, `r39`): SIGNOFF FAIL on `goals` alone in
+  both revisions, since the release bars fail on the pending throughput rows.
+- Not run at the mended RTL: a `make signoff` from an empty build folder.
 
 ## RTL freeze
 
