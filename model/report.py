@@ -81,17 +81,27 @@ def bit_errors(estimate, levels, modulation):
 
 
 def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
-            tap_error_db=-30.0, noise=None):
+            tap_error_db=-30.0, noise=None, noise_floor=None, seed_offset=0, observe=None):
+    """Quality tables of one operating point.
+
+    noise replaces the descriptor's NOISE, noise_floor raises it to at least that value and
+    seed_offset moves every slot seed. A dict observe receives the block-row losses
+    ("row_losses") and, per slot, the pass-1 and pass-2 signal and error sums over the
+    slot's segments ("slots").
+    """
     rows = Accumulator()
     segments = Accumulator()
     errors = {}
     floored = 0
-    seed_base = 1000 + int(speed_kmh) * 10 + int(snr_db)
+    seed_base = 1000 + int(speed_kmh) * 10 + int(snr_db) + seed_offset
     for number in range(slots):
         sim = random_slot(seed_base + number, snr_db, speed_kmh, code_mask, qam_share, tap_error_db)
         descriptor = sim["descriptor"]
         if noise is not None:
             descriptor["noise"] = noise
+        if noise_floor is not None:
+            descriptor["noise"] = max(descriptor["noise"], noise_floor)
+        slot = Accumulator()
         codes = jd_model.effective_codes(descriptor["scramble"])
         mask = active_codes(descriptor)
         trace = {}
@@ -124,6 +134,8 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
             segments.add(("pass2", number_segment), sent, pass2, mask)
             segments.add(("exact", number_segment), sent, exact, mask)
             segments.add(("warm", number_segment), sent, as_complex(warm[number_segment]), mask)
+            slot.add("pass1", sent, pass1, mask)
+            slot.add("pass2", sent, pass2, mask)
             floored += int(segment["ls"]["floored"])
 
             # Bit errors of both passes
@@ -137,6 +149,9 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
                         key = (name, "16QAM" if modulation else "QPSK")
                         counted = errors.get(key, (0, 0))
                         errors[key] = (counted[0] + wrong, counted[1] + total)
+        if observe is not None:
+            observe.setdefault("slots", []).append(
+                {name: (slot.signal[name], slot.error[name]) for name in ("pass1", "pass2")})
         log(f"  slot {number + 1} of {slots} done")
 
     # Print the tables
@@ -144,7 +159,9 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
             + ("QPSK and 16QAM mixed" if qam_share > 0 else "QPSK only"))
     lines = [f"Quality at {snr_db:g} dB chip SNR, {speed_kmh:g} km/h, 2 GHz, {slots} slots, {load}, "
              f"tap set error {tap_error_db:g} dB, NOISE "
-             + ("from the SNR" if noise is None else f"set to {noise}"),
+             + ("from the SNR" if noise is None else f"set to {noise}")
+             + ("" if noise_floor is None else f", held at {noise_floor} or more")
+             + ("" if not seed_offset else f", slot seeds moved by {seed_offset}"),
              "SINR = 10 log10(sum |d|^2 / sum |d_hat - d|^2) over active codes, d transmitted",
              "",
              "Pass 1 per block row (dB)",
@@ -159,6 +176,8 @@ def quality(slots, snr_db, speed_kmh, out, log, code_mask=0xFFFF, qam_share=0.5,
             values += [fixed, exact, exact - fixed]
             losses.append(exact - fixed)
         lines.append(f"{row:>4} " + " ".join(f"{v:>{w}.2f}" for v, w in zip(values, (9, 9, 8) * 2)))
+    if observe is not None:
+        observe["row_losses"] = losses
     lines.append(f"loss over the {len(losses)} block rows: mean {np.mean(losses):.2f} dB, "
                  f"largest {np.max(losses):.2f} dB")
     lines += ["", "Pass 1 against pass 2 per segment (dB)",
@@ -332,6 +351,10 @@ def main():
                         help="error of the tap set against the channel; -inf gives the exact taps")
     parser.add_argument("--noise", type=int, default=None,
                         help="descriptor NOISE in place of the value from the SNR, for example 0")
+    parser.add_argument("--noise-floor", type=int, default=None,
+                        help="hold the descriptor NOISE at this value or more")
+    parser.add_argument("--seed-offset", type=int, default=0,
+                        help="move every slot seed of the quality tables by this amount")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -347,10 +370,13 @@ def main():
     for speed in (float(value) for value in arguments.speeds.split(",")):
         log(f"quality at {speed:g} km/h")
         report += quality(arguments.slots, arguments.snr, speed, out, log,
-                          tap_error_db=arguments.tap_error_db, noise=arguments.noise) + [""]
+                          tap_error_db=arguments.tap_error_db, noise=arguments.noise,
+                          noise_floor=arguments.noise_floor,
+                          seed_offset=arguments.seed_offset) + [""]
     log("quality at 350 km/h, 8 codes, QPSK only")
     report += quality(arguments.slots, arguments.snr, 350.0, out, log, 0x5A5A, 0.0,
-                      arguments.tap_error_db, arguments.noise) + [""]
+                      arguments.tap_error_db, arguments.noise, arguments.noise_floor,
+                      arguments.seed_offset) + [""]
     log("midamble edge check")
     report += midamble_check(out, log)
     report += singular_check(log)
