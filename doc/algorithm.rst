@@ -206,6 +206,16 @@ the ratio is 2, so an outer 16QAM level comes out near ``1.5 P_16 2^6`` (3,840),
 below ``THR_16`` (5,120), and is sliced as inner. The chapter Interface,
 section Taps in, gives the rule at the port.
 
+``NOISE`` must be at least 164 times the tap energy of the chapter Interface
+(section Taps in), 82 at the nominal 0.5. That is its value at 20 dB chip SNR
+with 16 codes, since at a tap energy of 0.5 the noise variance gives
+``NOISE = 8192 * 10^(-SNR/10)``, with the SNR in dB. At a higher SNR, hold
+``NOISE`` at the smallest value. Below it the loading is too small for the
+12-bit operands: some slots saturate values in the substitution, and their
+pass 2 comes out between -8 and +6 dB in the model runs, so quality falls as
+the SNR rises. The block does not check the value. Section Quality gives the model runs that set the
+figure.
+
 The output symbols are ``2^6`` times the transmitted symbol in pilot units, so
 a QPSK symbol comes out near ``64 P_QPSK`` per axis. The table gives the scale
 of every stored quantity, where ``F`` is the exact Cholesky factor of the
@@ -721,28 +731,90 @@ report shows a rise of about 1%. Note that at 350 km/h the errors of the
 pass-1 decisions, not their rounding to hard levels, limit pass 2.
 
 Against the exact floating-point MMSE block linear equalizer of each field,
-with the same midamble taps, pass 1 loses 0.6 dB on average over the block
-rows at 20 dB chip SNR, 4.5 dB at 30 dB and 10.6 dB at 40 dB, on 30 static
-16-code slots at each SNR, on the report's four-path profile (0, 2, 5 and 9
-chips at 0, -3, -6 and -10 dB) with a tap set of -30 dB error, which the exact
-equalizer shares. The first two block rows of a field lose most, up
-to 3.8 dB at 20 dB, 13.9 dB at 30 dB and 22.0 dB at 40 dB. With an exact tap
-set, pass 1 loses 6.5 dB on average at 30 dB and 23.1 dB at 40 dB (up to
-16.4 and 30.6 dB in a block row), since the tap error no longer bounds the
-exact equalizer. At the report's channel energy ``NOISE`` is
-8192 x 10^(-SNR/10): 1 at 40 dB, and below 0.5 above 42 dB, where it rounds
-to 0 (the report's simulator keeps 1). With ``NOISE`` = 0 the factor has no
-loading. Noiseless slots with an exact tap set and ``NOISE`` = 0 lose 27.0 dB
-on average and up to 39.0 dB in a block row. Pass 2 comes out
-1.7 to 2.1 dB below the exact equalizer of each segment with the same pilots
-and taps at 20 dB, and 8.2 to 11.0 dB below it at 30 dB. At 30 dB and above,
-pass 2 can fall below pass 1 (7 of the 8 segments at 30 dB, 5 at 40 dB). The
-12-bit operands and the kept block row set this floor. These figures are from
-``model/report.py --speeds 0 --slots 30`` with ``--snr 20``, ``30`` and ``40``,
-with ``--tap-error-db=-inf`` added for the exact tap set, and from
-``model/report.py --speeds 0 --slots 8 --snr 200 --tap-error-db=-inf --noise 0``
-for the noiseless slots; each prints the mean and largest loss of the 44
-block rows.
+which takes the MAC operands ``op(h)`` of the same midamble taps and the same
+``NOISE``, pass 1 loses what the table gives on static 16-code slots, on the
+report's four-path profile (0, 2, 5 and 9 chips at 0, -3, -6 and -10 dB), with
+``NOISE`` at its smallest value of section Signal scale (82) or above.
+The tap set has a -30 dB error, which the exact equalizer shares, or none
+(exact). The figures are the mean loss over the 44 block rows and the loss of
+the worst row, where the first two block rows of a field lose most. They are
+those of the report's own slot seeds, one draw each, and they are examples, not
+limits. Other sets under the same conditions differ widely, since the metric
+adds each block row's error over the slots, so one poorly conditioned slot
+sets a set's figure. The columns on the right give the spread over 20 sets,
+the report's own among them, rounded outward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip SNR
+     - Tap set
+     - Slots a set
+     - Report's seeds: mean, worst row (dB)
+     - 20 sets: mean (dB)
+     - 20 sets: worst row (dB)
+   * - 20 dB
+     - -30 dB
+     - 30
+     - 0.6, 3.8
+     - 0.5 to 0.9
+     - 2.4 to 5.7
+   * - 30 dB
+     - -30 dB
+     - 30
+     - 1.9, 8.5
+     - 1.6 to 2.4
+     - 5.5 to 11.5
+   * - 40 dB
+     - -30 dB
+     - 30
+     - 3.0, 12.6
+     - 2.0 to 3.1
+     - 6.4 to 13.1
+   * - 30 dB
+     - exact
+     - 30
+     - 2.5, 10.2
+     - 2.1 to 3.0
+     - 6.1 to 11.3
+   * - 40 dB
+     - exact
+     - 30
+     - 3.8, 13.8
+     - 2.8 to 3.8
+     - 7.2 to 13.9
+   * - noiseless
+     - exact
+     - 8
+     - 3.8, 12.9
+     - 2.0 to 4.6
+     - 7.3 to 13.2
+
+With ``NOISE`` from the noise variance instead (8 at 30 dB, 1 at 40 dB), 16 of
+the 600 slots saturated values in the substitution at each SNR, their pass 2
+came out between -8.1 and 4.7 dB, and the mean loss ranged from 3.8 to 10.5 dB
+at 30 dB and from 4.4 to 16.3 dB at 40 dB. At the smallest value no slot
+saturated a value in the factor or the substitution, in 600 slots each at
+30 dB, 40 dB and noiseless at tap energies of 0.25, 0.5 and 1 (two slots at a
+tap energy of 1 saturated a few correlation or matched-filter values, from the
+tap energy). At half of it, 1 or 2 slots of 120 did at 40 dB and noiseless at
+each energy. Values in between were not run.
+
+Pass 2 comes out 1.7 to 2.1 dB below the exact equalizer of each segment with
+the same pilots and taps at 20 dB, 6.1 to 6.7 dB below it at 30 dB and 7.3 to
+9.2 dB at 40 dB, and below pass 1 in 6 of the 8 segments at 20 dB and in all 8
+at 30 and 40 dB, on the report's seeds with the -30 dB tap set. The 12-bit
+operands and the kept block row set this floor.
+
+The report's figures are from ``model/report.py --speeds 0 --noise-floor 82``
+with ``--slots 30`` and ``--snr 20``, ``30`` or ``40``, with
+``--tap-error-db=-inf`` added for the exact tap set, and with ``--slots 8
+--snr 200 --tap-error-db=-inf`` for the noiseless slots; each prints the mean
+and largest loss of the 44 block rows. The spreads and the saturation counts
+are from ``model/quality_spread.py``, which runs the same slots in sets with
+the slot seeds moved by ``--seed-step`` for each further set (1000 for the
+spreads) and counts the saturated values of the block's arithmetic in each
+slot. Run r40 gives every command and its figures.
 
 ``model/soft_table.py`` derives the reciprocal and table constants, and
 ``soft_table.py --check`` compares the package with that derivation and

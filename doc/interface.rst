@@ -291,7 +291,7 @@ Registers
    * - 0x06
      - ``DESC_NOISE``
      - read, write
-     - bits 15:0 noise variance, at the scale of the correlation blocks
+     - bits 15:0 noise variance, at the scale of the correlation blocks, at least 164 times the tap energy (82 at the nominal 0.5); smaller values let some slots saturate (chapter Detection algorithm, section Signal scale)
    * - 0x07
      - ``DESC_MIDAMBLE``
      - read, write

@@ -641,6 +641,16 @@ the fix.
      - 0
      - 0
      - 3,199,099
+   * - ``r40_noise_floor``
+     - ``e78ad0b``
+     - reference model only: the smallest ``NOISE`` and the spread of the quality figures
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The figures of the latest whole runs (``r39``) are in ``signoff.csv``, which
 ``signoff run --record`` wrote; those of ``r12`` and ``r13`` are in their
