@@ -80,6 +80,12 @@ ratio, the final revision's hand-off views, and the pinout and grid
 comparisons. No ECO script or metal patch was made for the mends: both
 revisions were laid out again, so none stays in the tree for them.
 
+The smallest descriptor `NOISE` that the 12-bit arithmetic serves, 164 times
+the tap energy, is in the specification (chapter Detection algorithm, section
+Signal scale), from the reference model's run `r40`
+(`runs/r40_noise_floor.rst`), and the quality figures of section Quality
+follow it. No RTL, bench or layout was run for it.
+
 Open:
 
 - Throughput (`doline_jd:goals:bench_slot_cycles`,
@@ -109,6 +115,11 @@ Open:
 - Codes of unequal amplitude, and the midamble edge terms with fewer than 16
   codes, need a gain per code and a midamble amplitude in the descriptor;
   `make model-tap-scale-unequal` fails.
+- A descriptor `NOISE` below 164 times the tap energy (82 at the nominal
+  0.5) lets some slots saturate values in the substitution, at 30 dB chip SNR
+  and above when `NOISE` follows the noise variance (run `r40`). The block
+  neither clamps nor flags it, so software must hold `NOISE` at that value or
+  above. Values between half of it and it were not run.
 - Icarus 13 crashes at the start of `periphery_top_tb`; that bench runs on
   Verilator only.
 - Release runs (`make release`, `r39`): SIGNOFF FAIL on `goals` alone in
