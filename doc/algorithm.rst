@@ -213,8 +213,8 @@ with 16 codes, since at a tap energy of 0.5 the noise variance gives
 ``NOISE`` at the smallest value. Below it the loading is too small for the
 12-bit operands: some slots saturate values in the substitution, and their
 pass 2 comes out between -8 and +6 dB in the model runs, so quality falls as
-the SNR rises. The block does not check the value. Section Quality gives the model runs that set the
-figure.
+the SNR rises. The block does not check the value. Section Quality gives the
+model runs that set the figure.
 
 The output symbols are ``2^6`` times the transmitted symbol in pilot units, so
 a QPSK symbol comes out near ``64 P_QPSK`` per axis. The table gives the scale
