@@ -64,7 +64,7 @@ earlier layouts are kept in their records only.
 | Outline from the final netlist at 54%, 3:2 | final 54%, base near 50% | die 3,082.3 x 2,054.9 um (6.334 mm2, 3:2), the locked outline goal | same outline | `r20_freeze_placement` |
 | Final revision, extra logic | about 8% | - | 14.4% of scan-replaced cell area (open) | `r22_soft_slicer_timing` |
 | `make signoff` from a clean clone | within 6 hours | `make release` at `d785b0f` ran every step of `make signoff` from an empty build folder and ended after 4.87 h (record `r37`). At `r39`, `make signoff` on the build folder of `r38`, with the stages before the ECO rounds kept by their stamps, ended after 4.45 h | | `r37`, `r39` |
-| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | `.ci/run` with an empty HOME and 6 threads in a clean clone of `4557d6b`, with no specification folder beside it (so `lock` reads as not applicable): both parts passed (`design`, `bench` 17 of 17, `coverage` 3 of 3, `mutants`; the flow through global placement with `constrained` 19 of 19 in its early run) in 15.7 min, beside the clock report of `r39`; the commits after it change documents and records only, which `make test` does not read. The landing of `52fa50f` passed CI in 718 s | | CI clone of `4557d6b` |
+| CI (`.ci/run`, empty HOME, clean checkout) | passes, aim 20 minutes | `.ci/run` with an empty HOME and 6 threads in a clean clone of `99a6dd1`, with no specification folder beside it (so `lock` reads as not applicable): both parts passed (`design` 14 of 14, `bench` 17 of 17, `coverage` 3 of 3, `mutants` 2 of 2; the flow through global placement with `constrained` 19 of 19, `exceptions` 3 of 3 and `sdc` 22 of 22 in its early run) in 13.3 min; the commits after it change documents only, which `make test` does not read. CI of `4557d6b` passed in 15.7 min, and the landing of `52fa50f` in 718 s | | CI clone of `99a6dd1` |
 
 ## Closed and open
 
