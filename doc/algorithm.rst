@@ -738,8 +738,8 @@ report's four-path profile (0, 2, 5 and 9 chips at 0, -3, -6 and -10 dB), with
 The tap set has a -30 dB error, which the exact equalizer shares, or none
 (exact). The figures are the mean loss over the 44 block rows and the loss of
 the worst row, where the first two block rows of a field lose most. They are
-those of the report's own slot seeds, one draw each, and they are examples, not
-limits. Other sets under the same conditions differ widely, since the metric
+those of the report's own slot seeds (1000 plus the SNR in dB plus the slot
+number), one draw each, and they are examples, not limits. Other sets under the same conditions differ widely, since the metric
 adds each block row's error over the slots, so one poorly conditioned slot
 sets a set's figure. The columns on the right give the spread over 20 sets,
 the report's own among them, rounded outward.
